@@ -61,6 +61,9 @@ module fpc_bank_compare
   logic                   keep;
   logic [DEPTH_BITS-1:0]  own_depth;
   logic [STACK_BITS-1:0]  other_stack;
+  logic                   way_count_over_limit;
+  logic                   way_count_saturates;
+  logic                   way_limit_zero;
 
   // WAY AS READ
   fpc_bank_window u_window_read (
@@ -128,11 +131,18 @@ module fpc_bank_compare
       way_keep <= keep;
       way_kept_rate <= {start, count_next};
       way_other_stack <= other_stack;
-      way_over_limit <= keep ? count_over_limit : operation_limit == '0;
-      way_saturated <= keep && count_saturates;
+      way_count_over_limit <= count_over_limit;
+      way_count_saturates <= count_saturates;
+      way_limit_zero <= operation_limit == '0;
       way_restart <= !keep;
       way_learned <= !match || own_depth == DEPTH_UNSEEN;
     end
   end
+
+  // COUNT FLAGS
+  // The count tests are registered apart from keep and joined after the register, because the range tests that
+  // decide keep already fill the compare cycle and the merge cycle has time to spare.
+  assign way_over_limit = way_keep ? way_count_over_limit : way_limit_zero;
+  assign way_saturated = way_keep && way_count_saturates;
 
 endmodule

@@ -285,7 +285,7 @@ index e5038ba..09e7444 100644
      .address_low_prefix  (operation_key[KEY_ADDR_LO_MSB -: 96]),
      .address_high_prefix (operation_key[KEY_ADDR_HI_MSB -: 96]),
 diff --git a/rtl/fpc_bank_compare.sv b/rtl/fpc_bank_compare.sv
-index 45b1f94..8bf5aee 100644
+index 0932852..11c5798 100644
 --- a/rtl/fpc_bank_compare.sv
 +++ b/rtl/fpc_bank_compare.sv
 @@ -15,6 +15,7 @@ module fpc_bank_compare
@@ -306,16 +306,16 @@ index 45b1f94..8bf5aee 100644
  );
  
    logic                   read_live;
-@@ -61,6 +63,8 @@ module fpc_bank_compare
-   logic                   keep;
-   logic [DEPTH_BITS-1:0]  own_depth;
-   logic [STACK_BITS-1:0]  other_stack;
+@@ -64,6 +66,8 @@ module fpc_bank_compare
+   logic                   way_count_over_limit;
+   logic                   way_count_saturates;
+   logic                   way_limit_zero;
 +  logic                   dir0_changed;
 +  logic                   dir1_changed;
  
    // WAY AS READ
    fpc_bank_window u_window_read (
-@@ -119,6 +123,12 @@ module fpc_bank_compare
+@@ -122,6 +126,12 @@ module fpc_bank_compare
    assign own_depth = operation_dir ? stacks_word[SWORD_DIR1_MSB -: DEPTH_BITS] : stacks_word[SWORD_DIR0_MSB -: DEPTH_BITS];
    assign other_stack = operation_dir ? stacks_word[SWORD_DIR0_MSB:SWORD_DIR0_LSB] : stacks_word[SWORD_DIR1_MSB:SWORD_DIR1_LSB];
  
@@ -328,8 +328,8 @@ index 45b1f94..8bf5aee 100644
    // COMPARE REGISTERS
    always_ff @(posedge clk_core) begin
      if (compare_load) begin
-@@ -132,6 +142,7 @@ module fpc_bank_compare
-       way_saturated <= keep && count_saturates;
+@@ -136,6 +146,7 @@ module fpc_bank_compare
+       way_limit_zero <= operation_limit == '0;
        way_restart <= !keep;
        way_learned <= !match || own_depth == DEPTH_UNSEEN;
 +      way_stack_changed <= operation_dir ? dir1_changed : dir0_changed;

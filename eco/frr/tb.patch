@@ -1,7 +1,8 @@
 diff --git a/tb/fpc_tb.sv b/tb/fpc_tb.sv
+index db023b2..1f63894 100644
 --- a/tb/fpc_tb.sv
 +++ b/tb/fpc_tb.sv
-@@ -13,6 +13,7 @@
+@@ -13,6 +13,7 @@ module fpc_tb;
    localparam real THROUGHPUT_BOUND = 0.99;
    localparam int IDLE_LATENCY = 20;
    localparam int UNPARSED_LATENCY = 12;
@@ -9,7 +10,7 @@ diff --git a/tb/fpc_tb.sv b/tb/fpc_tb.sv
  
    localparam logic [7:0] ADDR_ID = 8'h00;
    localparam logic [7:0] ADDR_WINDOW_SHIFT = 8'h01;
-@@ -101,6 +102,7 @@
+@@ -101,6 +102,7 @@ module fpc_tb;
    int latency_max = 0;
    int latency_min = 1000000;
    int latency_probes = 0;
@@ -17,7 +18,7 @@ diff --git a/tb/fpc_tb.sv b/tb/fpc_tb.sv
    int verdict_count [4] = '{0, 0, 0, 0};
    int saturated_results = 0;
    logic [31:0] last_timestamp = '0;
-@@ -403,6 +405,7 @@
+@@ -403,6 +405,7 @@ module fpc_tb;
      bit over_limit;
      bit over_other;
      bit learned;
@@ -25,7 +26,7 @@ diff --git a/tb/fpc_tb.sv b/tb/fpc_tb.sv
      bit restart;
      logic [STACK_BITS-1:0] opposite;
      logic [2:0] traffic_class;
-@@ -438,6 +441,7 @@
+@@ -438,6 +441,7 @@ module fpc_tb;
        way = match[0] ? 0 : 1;
        later = difference[way] >= 15'd1 && difference[way] < 15'd16384;
        learned = table_stack[b][k][way][item.dir][43:40] == DEPTH_UNSEEN;
@@ -33,7 +34,7 @@ diff --git a/tb/fpc_tb.sv b/tb/fpc_tb.sv
        opposite = table_stack[b][k][way][!item.dir];
        if (later) begin
          table_start[b][k][way] = window;
-@@ -453,6 +457,7 @@
+@@ -453,6 +457,7 @@ module fpc_tb;
        over_other = count > other_limit;
        word = result_word(VERDICT_MATCH, over_limit, count == 16'hffff, restart, item.parse.ipv6, learned,
                           item.dir, way[0], item.bank, traffic_class, opposite);
@@ -41,7 +42,7 @@ diff --git a/tb/fpc_tb.sv b/tb/fpc_tb.sv
      end else if (!live[0] || !live[1]) begin
        way = !live[0] ? 0 : 1;
        table_valid[b][k][way] = 1'b1;
-@@ -533,6 +538,7 @@
+@@ -533,6 +538,7 @@ module fpc_tb;
      if (res_data[1:0] == VERDICT_FULL) count_full++;
      if (res_data[RES_OVER_LIMIT]) count_over++;
      if (res_data[RES_SATURATED]) saturated_results++;
@@ -49,7 +50,7 @@ diff --git a/tb/fpc_tb.sv b/tb/fpc_tb.sv
      latency = int'(cycle - entry.accept_cycle);
      if (entry.exact_latency > 0 && latency != entry.exact_latency) begin
        fail($sformatf("result of header %0d (%s) took %0d cycles, expected %0d", entry.serial, entry.name, latency, entry.exact_latency));
-@@ -1413,7 +1419,7 @@
+@@ -1413,7 +1419,7 @@ module fpc_tb;
      string header_file;
      string result_file;
      header_file = "tests/cases/model_headers.hex";
@@ -58,7 +59,7 @@ diff --git a/tb/fpc_tb.sv b/tb/fpc_tb.sv
      file = $fopen(header_file, "r");
      if (file == 0) begin
        fail($sformatf("vectors: %s cannot be read", header_file));
-@@ -1460,6 +1466,7 @@
+@@ -1460,6 +1466,7 @@ module fpc_tb;
      if (records == 0) fail("vectors: the header file holds no record");
      $display("vectors: %0d records", records);
      drain(40000);
@@ -66,7 +67,7 @@ diff --git a/tb/fpc_tb.sv b/tb/fpc_tb.sv
    endtask
  
    // TEST: BUCKET
-@@ -1483,6 +1490,80 @@
+@@ -1483,6 +1490,80 @@ module fpc_tb;
      bucket_claims[{bucket, bank}] += count;
    endtask
  
@@ -147,7 +148,7 @@ diff --git a/tb/fpc_tb.sv b/tb/fpc_tb.sv
    task automatic near_keys_in_one_bucket();
      logic [KEY_BITS-1:0] key;
      logic [KEY_BITS-1:0] near [3];
-@@ -1652,6 +1733,8 @@
+@@ -1652,6 +1733,8 @@ module fpc_tb;
      for (int i = 0; i < 4 * 3 * 300; i++) send(hot[i % 4][((i / 4) % 3 == 2) ? 1 : 0], (i == 0) ? 40 : 0);
      drain();
  
