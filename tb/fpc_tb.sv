@@ -28,6 +28,7 @@ module fpc_tb;
   logic clk_reg = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_reg_n = 1'b0;
+  logic scan_mode = 1'b0;
   logic hdr_valid = 1'b0;
   logic hdr_ready;
   logic [HDR_BITS-1:0] hdr_data = '0;
@@ -66,7 +67,7 @@ module fpc_tb;
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(9'h0),
     .scan_out(scan_out)
   );
@@ -115,6 +116,7 @@ module fpc_tb;
   bit core_in_reset = 1'b1;
   bit sweep_wait = 1'b1;
   longint release_cycle = 0;
+  longint sweep_end_cycle = 0;
   int sweep_end_transfers = 0;
 
   // table model
@@ -267,6 +269,7 @@ module fpc_tb;
           end
           if (hdr_ready) begin
             sweep_wait = 1'b0;
+            sweep_end_cycle = cycle;
             if (hdr_valid) sweep_end_transfers++;
           end else if (cycle - release_cycle > 600) begin
             fail("hdr_ready still low 600 cycles after the core reset release");
@@ -1868,8 +1871,21 @@ module fpc_tb;
       send_at(idle_items[i], base + 32'(i), 1, int'(VERDICT_NEW));
     end
     drain();
+
+    // Way 0 of banks 2 and 3 saturates as well, and each flow returns in a later window, where its count restarts
+    sat_time = base + 32'd4096;
+    for (int f = 0; f < 2; f++) begin
+      sat[f] = make_checked_item(unique_bank_flow(6 + f, 2 + f), 1'(f), 1'b1, $sformatf("saturating flow of way 0 in bank %0d", 2 + f));
+    end
+    for (int i = 0; i < 65537; i++) begin
+      for (int f = 0; f < 2; f++) send_at(sat[f], sat_time + 32'(i % 16), 0, (i == 0) ? int'(VERDICT_NEW) : int'(VERDICT_MATCH));
+      while (send_queue.size() > 256) @(posedge clk_core);
+    end
+    for (int f = 0; f < 2; f++) send_at(sat[f], sat_time + 32'd64 + 32'(f), 1, int'(VERDICT_MATCH));
+    drain(200000);
+
     check_counters();
-    if (count_over == 0 || saturated_results < 3) fail("bench: window cases set no over_limit or too few saturated");
+    if (count_over == 0 || saturated_results < 5) fail("bench: window cases set no over_limit or too few saturated");
   endtask
 
   // TEST: REGS
@@ -2085,6 +2101,50 @@ module fpc_tb;
     queue_random(300, 2, 80);
     drain();
     check_counters();
+
+    test_mode_resets();
+  endtask
+
+  // Test mode takes both resets past their two-stage synchronizers, so a core
+  // release at the same phase ends the sweep exactly two cycles earlier.
+  task automatic test_mode_resets();
+    longint functional_cycles;
+    longint bypass_cycles;
+    logic [31:0] value;
+
+    core_reset_pulse(0.3, 4, 0.45);
+    wait_for_sweep();
+    functional_cycles = sweep_end_cycle - release_cycle;
+    wait_cycles(20);
+
+    @(negedge clk_core);
+    scan_mode = 1'b1;
+    core_reset_pulse(0.3, 4, 0.45);
+    wait_for_sweep();
+    bypass_cycles = sweep_end_cycle - release_cycle;
+    if (bypass_cycles != functional_cycles - 2) begin
+      fail($sformatf("with scan_mode high the sweep ended %0d cycles after the core release, %0d without it; expected two fewer",
+                     bypass_cycles, functional_cycles));
+    end
+
+    // traffic and register accesses with the resets bypassed
+    core_reset_mid_traffic(0.37 * core_period_ns, 3, 0.6 * core_period_ns);
+    @(negedge clk_reg);
+    #0.9;
+    rst_reg_n = 1'b0;
+    #6.0;
+    rst_reg_n = 1'b1;
+    reg_read_expect(ADDR_ID, ID_VALUE);
+    reg_write(ADDR_LIMIT0 + 8'd6, 32'h0123);
+    reg_read_expect(ADDR_LIMIT0 + 8'd6, 32'h0123);
+    queue_random(200, 2, 80);
+    drain();
+    check_counters();
+
+    @(negedge clk_core);
+    scan_mode = 1'b0;
+    reg_read(ADDR_LIMIT0 + 8'd6, value);
+    if (value !== 32'h0123) fail($sformatf("LIMIT6 read %08h after scan_mode fell, expected 00000123", value));
   endtask
 
   // TEST: RESET_REG
