@@ -59,7 +59,7 @@ The block has nine scan chains. Chains 0 to 7 are on ``clk_core`` and run throug
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its top level carries M7 to M9 straps, which the chip feeds from its bump grid above the block. The partitions inside bring their supplies out as M6 straps, and the top's straps connect to them.
+The block has one supply pair, VDD and VSS. Its top level carries M7 to M9 straps, which the chip feeds from its bump grid above the block. The block's IR analysis assumes one bump of each rail every 43.2 um, VSS offset from VDD by 21.6 um in x and y, each centred on an M9 strap of its rail (didgeridoo-fpc specification, section Power and IR drop). A chip whose bump grid differs must repeat the analysis. The partitions inside bring their supplies out as M6 straps, and the top's straps connect to them.
 
 The block spends the whole static-drop limit of the specification, section Power and IR drop, inside itself, split between the partitions and the top level as that section gives, and measured from the points where the bumps feed its M9 straps. Any drop in the bumps and the package above them is the chip's. The IR analysis counts the macro powers given in that section, and the cell power in the hand-off reports comes from the activity of the sustained workload.
 

@@ -338,7 +338,7 @@ The macros are single-ported, so a bank alternates read and write slots and take
 
 The read-to-write distance is fixed at three edges. A bank issues two cycles after its previous issue, or four or more, never one or three. Two issues then never differ by three cycles, so no read falls on a write slot, and only the operation issued two cycles earlier can still be writing, so one level of forwarding is enough. An idle bank issues at once, and the latency does not depend on the arrival phase.
 
-When B's bucket equals A's and A wrote a way, B's compare stage uses that way from the last-write register in place of the macro data. This holds when B is a scrub too. A FULL operation writes and forwards nothing. A scrub forwards the ways it cleared as invalid. B's key is compared with A's at issue, while both are in registers, so a forwarded way has ``keyeq`` = (B's key equals A's key) when A wrote it with A's key. This keeps the 296-bit compare out of the loop from the last-write register through the forwarding multiplexer and the compare stage into the merge, which spans two cycles and is the bank's critical loop. All arithmetic (window expiry, count increment, limit compare) is done per way in the compare stage, and the merge only selects.
+When B's bucket equals A's and A wrote a way, B's compare stage uses that way from the last-write register in place of the macro data. This holds when B is a scrub too. A FULL operation writes and forwards nothing. A scrub forwards the ways it cleared as invalid. B's key is compared with A's at issue, while both are in registers, so a forwarded way has ``keyeq`` = (B's key equals A's key) when A wrote it with A's key. This keeps the 296-bit compare out of the loop from the last-write register through the forwarding multiplexer and the compare stage into the merge, which spans two cycles and is the bank's critical loop. All arithmetic (window expiry, count increment, limit compare) is done per way in the compare stage, and the merge only selects. The count's saturation and limit flags are registered beside ``keep`` and joined with it after the compare register, because the window range tests that decide ``keep`` already fill the compare cycle.
 
 An operation enters the bank queue (``BANK_QUEUE_DEPTH`` entries) one cycle after the spine register and issues from its head. The bank issues only with a result credit in hand, so its pipeline never stalls once an operation has issued. The slot rules, forwarding and scrub are checked cycle by cycle in the bank pipeline model, and the credits, tags and results between top and banks in the message model. Both run with ``make model``.
 
@@ -502,7 +502,9 @@ Synthesis maps to the regular-VT library, and timing repair may swap cells to lo
 Power and IR drop
 -----------------
 
-The partitions have M1 and M2 rails and M5 and M6 straps, and bring their supplies out as M6 straps. The macros' M4 supply stripes connect to the M5 straps above them. The top adds M7 to M9 straps fed from the chip's bump grid above the block, and stops every grid layer at the notch.
+The partitions have M1 and M2 rails, M5 straps every 5.4 um and M6 straps every 5.4 um, and bring their supplies out as the M6 straps. The macros' M4 supply stripes connect to the M5 straps above them. The top adds M7 straps every 10.8 um and M8 and M9 straps every 21.6 um, and stops every grid layer at the notch.
+
+We take the chip's bump grid above the block to have one bump of each rail every 43.2 um in both directions, VSS bumps offset from VDD bumps by half that pitch in x and y, and every bump centred on an M9 strap of its rail, which is twice the M9 pitch. The top's sign-off feeds each rail at its bumps, with each 16 um pad contacting its strap along the pad. ``make bump-sources`` writes these feed points into ``signoff/fpc_top.bumps.toml`` from the top's power grid.
 
 The limit of 2% static drop per rail is shared between the levels, because their drops add. A partition may drop 0.8% between its M6 straps and its cells and macros, and the top 1.2% between its M9 straps, where the bumps feed them, and the partition straps. Sign-off adds 8 mW for each 256 x 128 macro, 3 mW for each 256 x 32 macro and 5 mW for the register file, which is 54 mW of macro power per bank and 221 mW for the block. The cell power comes from the activity of the sustained workload.
 
@@ -553,7 +555,7 @@ Sizes
      - Six 16.72 um and two 8.36 um macros make 117.04 um. Four pin channels of 7 um bring the row to 145.04 um. The planned 10 um channels and 16 um band started the bank at 34%, because the first synthesis gave half the estimated logic.
    * - bank height
      - 92.88 um core
-     - The 84 um macro row and a band of at least 8 um. At queue depth 6 the bank has 2,257 um² of cells with scan flip-flops (3,923 flip-flops), so 52% needs (9,129 + 2,257 / 0.52) / 145.04 = 92.86 um, rounded up to two rows. The band is 8.88 um and the start is 52.0% (runs/ place-1).
+     - The 84 um macro row and a band of at least 8 um. At queue depth 6 the bank has 2,260 um² of cells with scan flip-flops (3,924 flip-flops), so 52% needs (9,129 + 2,260 / 0.52) / 145.04 = 92.91 um, rounded to the nearest pair of rows. The band is 8.88 um and the start is 52.0% (runs/ route-2).
    * - front
      - 100.01 x 54.00 um core
      - The width is the notch's. The first synthesis gives 2,908 um² of cells with 5,122 scan flip-flops, and 2,908 / 0.54 / 100.01 = 53.85 um, rounded up to 54.00 um. The start is 53.9%.

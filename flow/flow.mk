@@ -1,6 +1,9 @@
 FLOW_BUILD ?= build
 FLOW_LOG = $(FLOW_BUILD)/$*/logs
-FLOW_RTL := $(wildcard rtl/*.sv)
+# Each level's synthesis follows the RTL files that its settings read.
+FLOW_RTL_fpc_bank := $(wildcard rtl/fpc_pkg.sv rtl/fpc_bank*.sv rtl/fpc_sram_*.sv)
+FLOW_RTL_fpc_front := $(wildcard rtl/fpc_pkg.sv rtl/fpc_front*.sv)
+FLOW_RTL_fpc_top := $(wildcard rtl/*.sv)
 FLOW_COMMON := flow/platform.tcl flow/scripts/open.tcl
 FLOW_VIEW_SOURCE ?= 6_final
 OPENROAD ?= openroad
@@ -34,7 +37,12 @@ $(FLOW_LIB_STAMP):
 	@touch $@
 
 # STAGES
-$(FLOW_BUILD)/%/1_synth.v: flow/scripts/synth.tcl flow/settings/%.tcl flow/platform.tcl $(FLOW_RTL) $(FLOW_LIB_STAMP)
+define flow_synth_rule
+$(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_RTL_$(1))
+endef
+$(foreach level,fpc_bank fpc_front fpc_top,$(eval $(call flow_synth_rule,$(level))))
+
+$(FLOW_BUILD)/%/1_synth.v: flow/scripts/synth.tcl flow/settings/%.tcl flow/platform.tcl $(FLOW_LIB_STAMP)
 	$(call flow_run,1_synth,$(YOSYS) -c flow/scripts/synth.tcl)
 
 $(FLOW_BUILD)/%/2_1_floorplan.odb: $(FLOW_BUILD)/%/1_synth.v flow/scripts/floorplan.tcl flow/scripts/floorplan_%.tcl \
@@ -51,11 +59,18 @@ $(FLOW_BUILD)/%/2_3_pdn.odb: $(FLOW_BUILD)/%/2_2_scan.odb flow/scripts/pdn.tcl f
 $(FLOW_BUILD)/%/3_1_global_place.odb: $(FLOW_BUILD)/%/2_3_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(FLOW_COMMON)
 	$(call flow_run,3_1_global_place,$(OPENROAD) -exit -no_init flow/scripts/global_place.tcl)
 
+$(FLOW_BUILD)/fpc_bank/3_1_global_place.odb: flow/scripts/blockages_fpc_bank.tcl
+
 $(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/3_1_global_place.odb flow/scripts/place.tcl flow/scripts/report_place.tcl $(FLOW_COMMON)
 	$(call flow_run,3_place,$(OPENROAD) -exit -no_init flow/scripts/place.tcl)
 
-$(FLOW_BUILD)/%/4_cts.odb: $(FLOW_BUILD)/%/3_place.odb flow/scripts/cts.tcl $(FLOW_COMMON)
-	$(call flow_run,4_cts,$(OPENROAD) -exit -no_init flow/scripts/cts.tcl)
+$(FLOW_BUILD)/fpc_top/4_1_cts.odb: flow/scripts/cts_fpc_top.tcl
+
+$(FLOW_BUILD)/%/4_1_cts.odb: $(FLOW_BUILD)/%/3_place.odb flow/scripts/cts.tcl $(FLOW_COMMON)
+	$(call flow_run,4_1_cts,$(OPENROAD) -exit -no_init flow/scripts/cts.tcl)
+
+$(FLOW_BUILD)/%/4_cts.odb: $(FLOW_BUILD)/%/4_1_cts.odb flow/scripts/hold.tcl $(FLOW_COMMON)
+	$(call flow_run,4_2_hold,$(OPENROAD) -exit -no_init flow/scripts/hold.tcl)
 
 $(FLOW_BUILD)/%/5_1_global_route.odb: $(FLOW_BUILD)/%/4_cts.odb flow/scripts/global_route.tcl $(FLOW_COMMON)
 	$(call flow_run,5_1_global_route,$(OPENROAD) -exit -no_init flow/scripts/global_route.tcl)
@@ -63,8 +78,17 @@ $(FLOW_BUILD)/%/5_1_global_route.odb: $(FLOW_BUILD)/%/4_cts.odb flow/scripts/glo
 $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/5_1_global_route.odb flow/scripts/detailed_route.tcl $(FLOW_COMMON)
 	$(call flow_run,5_route,$(OPENROAD) -exit -no_init flow/scripts/detailed_route.tcl)
 
-$(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_route.odb flow/scripts/final.tcl $(FLOW_COMMON)
+# Repair on extracted wires, slow corner then fast corner, each with an incremental route.
+$(FLOW_BUILD)/%/5_2_repair_setup.odb: $(FLOW_BUILD)/%/5_route.odb flow/scripts/route_repair.tcl $(FLOW_COMMON)
+	$(call flow_run,5_2_repair_setup,CORNER=SS REPAIR_IN=5_route REPAIR_OUT=5_2_repair_setup $(OPENROAD) -exit -no_init flow/scripts/route_repair.tcl)
+
+$(FLOW_BUILD)/%/5_3_repair_hold.odb: $(FLOW_BUILD)/%/5_2_repair_setup.odb flow/scripts/route_repair.tcl $(FLOW_COMMON)
+	$(call flow_run,5_3_repair_hold,CORNER=FF REPAIR_IN=5_2_repair_setup REPAIR_OUT=5_3_repair_hold $(OPENROAD) -exit -no_init flow/scripts/route_repair.tcl)
+
+$(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_3_repair_hold.odb flow/scripts/final.tcl flow/scripts/final_report.tcl $(FLOW_COMMON)
 	$(call flow_run,6_final,$(OPENROAD) -exit -no_init flow/scripts/final.tcl)
+	$(call flow_run,6_report_SS,CORNER=SS $(OPENROAD) -exit -no_init flow/scripts/final_report.tcl)
+	$(call flow_run,6_report_FF,CORNER=FF $(OPENROAD) -exit -no_init flow/scripts/final_report.tcl)
 
 # GDS
 # Cells are filled from the kit's GDS; the SRAM and register file macros have no layout in the kit and stay empty.
@@ -81,6 +105,10 @@ $(FLOW_BUILD)/%/6_final.gds: $(FLOW_BUILD)/%/6_final.odb flow/scripts/gds.py
 	  $(PYTHON_EXE) flow/scripts/gds.py $(FLOW_BUILD)/$*/6_final.def $@ $*)
 
 $(FLOW_BUILD)/fpc_top/6_final.gds: $(FLOW_BUILD)/fpc_bank/6_final.gds $(FLOW_BUILD)/fpc_front/6_final.gds
+
+# LAYOUT PICTURE
+$(FLOW_BUILD)/%/reports/6_final.png: $(FLOW_BUILD)/%/6_final.odb flow/scripts/image.tcl $(FLOW_COMMON)
+	$(call flow_run,6_image,IMAGE_SOURCE=6_final $(OPENROAD) -exit -no_init flow/scripts/image.tcl)
 
 # PARTITION VIEWS
 # Abstract and timing views for the top, from FLOW_VIEW_SOURCE; each corner's view is written in a session of its own.
@@ -111,7 +139,7 @@ $(1)-place: $(FLOW_BUILD)/fpc_$(1)/3_place.odb
 $(1)-cts: $(FLOW_BUILD)/fpc_$(1)/4_cts.odb
 $(1)-global-route: $(FLOW_BUILD)/fpc_$(1)/5_1_global_route.odb
 $(1)-route: $(FLOW_BUILD)/fpc_$(1)/5_route.odb
-$(1)-final: $(FLOW_BUILD)/fpc_$(1)/6_final.odb $(FLOW_BUILD)/fpc_$(1)/6_final.gds
+$(1)-final: $(FLOW_BUILD)/fpc_$(1)/6_final.odb $(FLOW_BUILD)/fpc_$(1)/6_final.gds $(FLOW_BUILD)/fpc_$(1)/reports/6_final.png
 $(1)-views: $(FLOW_BUILD)/fpc_$(1)/views/written
 $(1)-check: flow-check-$(1)
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-global-place $(1)-place $(1)-cts $(1)-global-route $(1)-route $(1)-final \
@@ -121,5 +149,12 @@ $(foreach level,bank front top,$(eval $(call flow_level_targets,$(level))))
 
 .PHONY: flow-check-bad
 .PRECIOUS: $(FLOW_BUILD)/%/1_synth.v $(FLOW_BUILD)/%/2_1_floorplan.odb $(FLOW_BUILD)/%/2_2_scan.odb \
-  $(FLOW_BUILD)/%/2_3_pdn.odb $(FLOW_BUILD)/%/3_1_global_place.odb $(FLOW_BUILD)/%/3_place.odb $(FLOW_BUILD)/%/4_cts.odb \
-  $(FLOW_BUILD)/%/5_1_global_route.odb $(FLOW_BUILD)/%/5_route.odb $(FLOW_BUILD)/%/6_final.odb $(FLOW_BUILD)/%/6_final.gds $(FLOW_BUILD)/%/views/written
+  $(FLOW_BUILD)/%/2_3_pdn.odb $(FLOW_BUILD)/%/3_1_global_place.odb $(FLOW_BUILD)/%/3_place.odb $(FLOW_BUILD)/%/4_1_cts.odb $(FLOW_BUILD)/%/4_cts.odb \
+  $(FLOW_BUILD)/%/5_1_global_route.odb $(FLOW_BUILD)/%/5_route.odb $(FLOW_BUILD)/%/5_2_repair_setup.odb \
+  $(FLOW_BUILD)/%/5_3_repair_hold.odb $(FLOW_BUILD)/%/6_final.odb $(FLOW_BUILD)/%/6_final.gds $(FLOW_BUILD)/%/views/written
+
+# BUMP FEED POINTS
+# The top's sign-off feeds VDD and VSS at the chip's bumps on the M9 straps; the list follows the top's power grid.
+bump-sources: $(FLOW_BUILD)/fpc_top/2_3_pdn.odb scripts/bump_sources.tcl
+	CHECK_DB=$< BUMP_OUT=signoff/fpc_top.bumps.toml $(OPENROAD) -exit -no_init scripts/bump_sources.tcl
+.PHONY: bump-sources

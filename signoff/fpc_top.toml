@@ -1,4 +1,4 @@
-include = "signoff/fpc_top.limits.toml"
+include = ["signoff/fpc_top.limits.toml", "signoff/fpc_top.bumps.toml"]
 design = "designs/fpc_top.json"
 patience = 3
 

@@ -26,7 +26,11 @@ set core_width [snap_up $row_width [expr {2 * $site_width}]]
 set core_area_needed [expr {$macro_area + $cell_area / $target_utilization}]
 set height_by_utilization [expr {$core_area_needed / $core_width}]
 set height_by_band [expr {$row_height_max + $min_band_um}]
-set core_height [snap_up [expr {max($height_by_utilization, $height_by_band)}] [expr {2 * $row_height}]]
+# The height for the utilization goes to the nearest pair of rows, which keeps the start as close to the target as the
+# row grid allows.
+set row_pair [expr {2 * $row_height}]
+set height_by_rows [expr {round($height_by_utilization / $row_pair) * $row_pair}]
+set core_height [snap_up [expr {max($height_by_rows, $height_by_band)}] $row_pair]
 set start_utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
 puts [format "Floorplan: core width %.2f um = 8 macros %.2f um + 4 pin channels of %.1f um" \
   $core_width [expr {$row_width - 4 * $pin_channel_um}] $pin_channel_um]
@@ -70,3 +74,4 @@ foreach key $row_order {
 
 # PORTS
 source flow/scripts/pins_$level.tcl
+

@@ -1,4 +1,5 @@
-set flow_corners {SS FF}
+# Setup repair on routed wires needs the slow corner alone; hold was repaired at the fast corner after the tree.
+set flow_corners {SS}
 source flow/scripts/open.tcl
 read_db $out_dir/4_cts.odb
 set ::clock_tree_built 1

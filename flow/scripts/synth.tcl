@@ -32,6 +32,19 @@ opt -purge
 # Gates get their test enable tied low here; the scan step wires it to scan_en.
 dffunmap -srst-only
 opt_dff -nosdff
+# Registers whose enable follows an input port late in the cycle keep a data-path enable, because a clock gate's
+# enable must settle before the gate's own clock, which runs ahead of its registers.
+if {[llength $clock_gate_free_registers] > 0} {
+  set wires {}
+  foreach name $clock_gate_free_registers {
+    lappend wires w:$name
+    if {[llength $wires] > 1} {
+      lappend wires %u
+    }
+  }
+  select -set gate_free {*}$wires %ci1:+\[Q\] w:* %d
+  dffunmap -ce-only @gate_free
+}
 clockgate -pos $icg_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 opt -purge
 

@@ -4,6 +4,7 @@ set rtl_files [lsort -unique [glob -nocomplain rtl/fpc_pkg.sv rtl/fpc_bank*.sv r
 set blackbox_modules {}
 set clock_period_ps 833
 set clock_gate_min_flops 4
+set clock_gate_free_registers {}
 
 # FLOORPLAN
 # Utilization counts standard cells, scan flip-flops as swapped, over the core less the macros.
@@ -15,6 +16,9 @@ set pin_channel_um 7.0
 set min_band_um 8.0
 set macro_halo_x_um 1.0
 set macro_halo_y_um 0.0
+# The strip above the rate macros, between the inner pin channels, takes cells at half density.
+set middle_blockage_um 6.0
+set middle_blockage_density 50
 set port_layer M5
 set pin_sides {* top}
 
@@ -28,7 +32,8 @@ set scan_port_side top
 # POWER GRID
 set grid_style partition
 set m5_strap_pitch_um 5.4
-set m6_strap_pitch_um 10.8
+# M6 straps every 5.4 um: at 10.8 um the front dropped 1.1% against the 0.8% that a partition may spend.
+set m6_strap_pitch_um 5.4
 set tap_distance_um 25
 
 # PLACEMENT
@@ -38,6 +43,10 @@ set setup_margin_ps 10
 # CLOCK TREE
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Every gated branch of the bank spans the whole outline, because the queue entries fill the pin channels too. Smaller
+# sink clusters, repeaters every 30 um and double-width clock wires keep the long branch nets from adding 200 ps at
+# global route.
+set cts_options {-sink_clustering_max_diameter 30 -distance_between_buffers 30 -balance_levels -apply_ndr full}
 set hold_margin_ps 10
 set hold_buffer_percent 60
 
@@ -46,3 +55,10 @@ set min_routing_layer M2
 set min_clock_layer M4
 set routing_adjustment 0.15
 set max_routing_layer M6
+
+# ROUTE REPAIR
+# Repair on extracted wires aims past sign-off's limits, because the final extraction moves a few picoseconds.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set slew_margin_pct 10
+set route_setup_margin_ps 5
+set route_hold_margin_ps 5

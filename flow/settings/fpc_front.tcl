@@ -4,6 +4,7 @@ set rtl_files [lsort -unique [glob -nocomplain rtl/fpc_pkg.sv rtl/fpc_front*.sv]
 set blackbox_modules {}
 set clock_period_ps 833
 set clock_gate_min_flops 4
+set clock_gate_free_registers {}
 
 # FLOORPLAN
 # Utilization counts standard cells, scan flip-flops as swapped, over the core. The width is the notch's.
@@ -24,7 +25,8 @@ set scan_port_side left
 # POWER GRID
 set grid_style partition
 set m5_strap_pitch_um 5.4
-set m6_strap_pitch_um 10.8
+# M6 straps every 5.4 um: at 10.8 um the front dropped 1.1% against the 0.8% that a partition may spend.
+set m6_strap_pitch_um 5.4
 set tap_distance_um 25
 set macro_halo_x_um 1.0
 set macro_halo_y_um 0.0
@@ -36,6 +38,7 @@ set setup_margin_ps 10
 # CLOCK TREE
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_options {}
 set hold_margin_ps 10
 set hold_buffer_percent 60
 
@@ -44,3 +47,10 @@ set min_routing_layer M2
 set min_clock_layer M4
 set routing_adjustment 0.15
 set max_routing_layer M6
+
+# ROUTE REPAIR
+# Repair on extracted wires aims past sign-off's limits, because the final extraction moves a few picoseconds.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set slew_margin_pct 10
+set route_setup_margin_ps 5
+set route_hold_margin_ps 5

@@ -5,6 +5,8 @@ set rtl_files [lsort [glob rtl/*.sv]]
 set blackbox_modules {fpc_bank fpc_front}
 set clock_period_ps 833
 set clock_gate_min_flops 4
+# The result skid and output registers load on res_ready, which arrives 415 ps into the cycle.
+set clock_gate_free_registers {res_data u_reorder.skid0 u_reorder.skid1}
 
 # FLOORPLAN
 # Banks 0 and 1 stand below the spine, banks 2 and 3 mirrored above it, the front under the notch at the upper right.
@@ -47,6 +49,12 @@ set setup_margin_ps 10
 # CLOCK TREE
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_options {}
+# Delay chains in front of the partition clock pins, one buffer at a time until the partition's tree middle meets
+# the top registers' mean arrival.
+set partition_clock_buffer BUFx4_ASAP7_75t_L
+set partition_clock_step_ps 18
+set partition_clock_max_buffers 30
 set hold_margin_ps 10
 set hold_buffer_percent 60
 
@@ -55,3 +63,10 @@ set min_routing_layer M2
 set min_clock_layer M4
 set routing_adjustment 0.25
 set max_routing_layer M7
+
+# ROUTE REPAIR
+# Repair on extracted wires aims past sign-off's limits, because the final extraction moves a few picoseconds.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set slew_margin_pct 10
+set route_setup_margin_ps 5
+set route_hold_margin_ps 5

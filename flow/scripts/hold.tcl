@@ -1,0 +1,25 @@
+# Hold is repaired at the fast corner alone, for the reason given in cts.tcl; the slow corner's hold is reported at
+# global route and at the end.
+set flow_corners {FF}
+source flow/scripts/open.tcl
+read_db $out_dir/4_1_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitic_estimates
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# HOLD REPAIR
+# The kit's fractional drives are barred for placement, but its hold buffers give the most delay per area.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $out_dir/4_cts.odb
