@@ -20,5 +20,10 @@ include eco/eco.mk
 ci:
 	bash scripts/ci.sh
 
+# SIGN-OFF
+# Every level to GDS, then the sign-off command and the project's own checks at each level. It takes hours and runs outside CI.
+signoff:
+	bash scripts/signoff.sh
+
 clean:
 	rm -rf build/*

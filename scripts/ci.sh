@@ -21,16 +21,20 @@ step() {
 }
 
 # FUNCTION
-# Each level runs the whole-top bench where the block stands, then its mutants.
+# Each level runs the whole-top bench where the block stands, then its mutants and, since RTL freeze, coverage.
 mkdir -p build/ci
 for level in $LEVELS; do
-  ( signoff run signoff/$level.toml --only lock,design,bench,mutants -j 4 --out build/signoff/$level.ci \
+  ( signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/$level.ci \
       > build/ci/$level.log 2>&1; echo $? > build/ci/$level.status ) &
 done
 wait
 for level in $LEVELS; do
-  step "$level lock, design, bench, mutants" sh -c "cat build/ci/$level.log; test \"\$(cat build/ci/$level.status)\" = 0"
+  step "$level lock, design, bench, mutants, coverage" sh -c "cat build/ci/$level.log; test \"\$(cat build/ci/$level.status)\" = 0"
 done
+
+# BENCH FIGURES
+step "bench figures against the targets" sh scripts/bench_figures.sh build/signoff/fpc_top.ci
+step "bench figure check fails on bad runs" sh tests/bench_figures_bad.sh
 
 # REFERENCE MODEL AND OWN SIMULATIONS
 step "model self-test" python3 model/fpc_model.py --self-test
