@@ -579,6 +579,11 @@ The fast-reroute revision reports path changes in reserved bit 58, ``path_change
 
 The change adds a 44-bit stack compare per way in the compare stage and a select in the merge, inside the same-bucket loop. Macros, pins, power grid, clock tree, the front and the top stay frozen, and each bank may add or move up to 300 cells. The base revision must therefore leave at least 60 ps of setup slack at SS on the paths into the compare registers, placement room for 300 cells beside the merge logic, and clock leaves there that can take a few more flip-flops on the existing scan chains.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 71c9d4b, the last change that the routed runs called for (the compare stage's count flags, run route-2). From here an RTL change needs a reason from a report, a review or a failing test, written in its commit and its run record. The fast-reroute revision changes the RTL only through its patch in ``eco/frr``.
+
 Deviations from the architecture plan
 -------------------------------------
 

@@ -64,3 +64,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the flow after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[9]", "res_data[10]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
+reason = "the bank drives the result's bank field (bits 10:9), which the top inserts, and the reserved bits 63:58 as 0"

@@ -8,7 +8,10 @@ set_parasitic_estimates
 set_dont_use $dont_use_cells
 
 # CLOCK TREE
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets {*}$cts_options
+# No clock net gets a non-default rule: global routing restarts its extra iterations for every such net that meets
+# congestion, which held the top's global route for over half an hour.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets \
+  -apply_ndr none {*}$cts_options
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which exists only now.

@@ -8,6 +8,15 @@ set_propagated_clock [all_clocks]
 set_parasitic_estimates
 set_dont_use $dont_use_cells
 
+# CLOCK RULES
+# Non-default rules are cleared, because global routing restarts its extra iterations for every such net that meets
+# congestion.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # GLOBAL ROUTE
 # Signals use M2 up to the level's top layer; clocks start at M4, above the crowded pin layers.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

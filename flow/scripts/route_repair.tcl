@@ -27,6 +27,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# CLOCK RULES
+# Non-default rules are cleared, because global routing restarts its extra iterations for every such net that meets
+# congestion.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # REPAIR
 global_route -start_incremental
 if {$corner eq "SS"} {

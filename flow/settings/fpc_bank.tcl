@@ -44,9 +44,9 @@ set setup_margin_ps 10
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Every gated branch of the bank spans the whole outline, because the queue entries fill the pin channels too. Smaller
-# sink clusters, repeaters every 30 um and double-width clock wires keep the long branch nets from adding 200 ps at
-# global route.
-set cts_options {-sink_clustering_max_diameter 30 -distance_between_buffers 30 -balance_levels -apply_ndr full}
+# sink clusters, repeaters every 30 um and balanced levels keep the long branch nets from adding 200 ps at global
+# route.
+set cts_options {-sink_clustering_max_diameter 30 -distance_between_buffers 30 -balance_levels}
 set hold_margin_ps 10
 set hold_buffer_percent 60
 
