@@ -78,14 +78,7 @@ $(FLOW_BUILD)/%/5_1_global_route.odb: $(FLOW_BUILD)/%/4_cts.odb flow/scripts/glo
 $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/5_1_global_route.odb flow/scripts/detailed_route.tcl $(FLOW_COMMON)
 	$(call flow_run,5_route,$(OPENROAD) -exit -no_init flow/scripts/detailed_route.tcl)
 
-# Repair on extracted wires, slow corner then fast corner, each with an incremental route.
-$(FLOW_BUILD)/%/5_2_repair_setup.odb: $(FLOW_BUILD)/%/5_route.odb flow/scripts/route_repair.tcl $(FLOW_COMMON)
-	$(call flow_run,5_2_repair_setup,CORNER=SS REPAIR_IN=5_route REPAIR_OUT=5_2_repair_setup $(OPENROAD) -exit -no_init flow/scripts/route_repair.tcl)
-
-$(FLOW_BUILD)/%/5_3_repair_hold.odb: $(FLOW_BUILD)/%/5_2_repair_setup.odb flow/scripts/route_repair.tcl $(FLOW_COMMON)
-	$(call flow_run,5_3_repair_hold,CORNER=FF REPAIR_IN=5_2_repair_setup REPAIR_OUT=5_3_repair_hold $(OPENROAD) -exit -no_init flow/scripts/route_repair.tcl)
-
-$(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_3_repair_hold.odb flow/scripts/final.tcl flow/scripts/final_report.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_route.odb flow/scripts/final.tcl flow/scripts/final_report.tcl $(FLOW_COMMON)
 	$(call flow_run,6_final,$(OPENROAD) -exit -no_init flow/scripts/final.tcl)
 	$(call flow_run,6_report_SS,CORNER=SS $(OPENROAD) -exit -no_init flow/scripts/final_report.tcl)
 	$(call flow_run,6_report_FF,CORNER=FF $(OPENROAD) -exit -no_init flow/scripts/final_report.tcl)
@@ -150,8 +143,7 @@ $(foreach level,bank front top,$(eval $(call flow_level_targets,$(level))))
 .PHONY: flow-check-bad
 .PRECIOUS: $(FLOW_BUILD)/%/1_synth.v $(FLOW_BUILD)/%/2_1_floorplan.odb $(FLOW_BUILD)/%/2_2_scan.odb \
   $(FLOW_BUILD)/%/2_3_pdn.odb $(FLOW_BUILD)/%/3_1_global_place.odb $(FLOW_BUILD)/%/3_place.odb $(FLOW_BUILD)/%/4_1_cts.odb $(FLOW_BUILD)/%/4_cts.odb \
-  $(FLOW_BUILD)/%/5_1_global_route.odb $(FLOW_BUILD)/%/5_route.odb $(FLOW_BUILD)/%/5_2_repair_setup.odb \
-  $(FLOW_BUILD)/%/5_3_repair_hold.odb $(FLOW_BUILD)/%/6_final.odb $(FLOW_BUILD)/%/6_final.gds $(FLOW_BUILD)/%/views/written
+  $(FLOW_BUILD)/%/5_1_global_route.odb $(FLOW_BUILD)/%/5_route.odb $(FLOW_BUILD)/%/6_final.odb $(FLOW_BUILD)/%/6_final.gds $(FLOW_BUILD)/%/views/written
 
 # BUMP FEED POINTS
 # The top's sign-off feeds VDD and VSS at the chip's bumps on the M9 straps; the list follows the top's power grid.

@@ -1,5 +1,5 @@
 source flow/scripts/open.tcl
-read_db $out_dir/5_3_repair_hold.odb
+read_db $out_dir/5_route.odb
 
 # FILL
 filler_placement $fill_cells

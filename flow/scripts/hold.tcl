@@ -14,7 +14,7 @@ estimate_parasitics -placement
 # The kit's fractional drives are barred for placement, but its hold buffers give the most delay per area.
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
-detailed_placement
+detailed_placement -max_displacement $hold_displacement_um
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew
