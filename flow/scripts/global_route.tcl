@@ -21,7 +21,7 @@ foreach net [[ord::get_db_block] getNets] {
 # Signals use M2 up to the level's top layer; clocks start at M4, above the crowded pin layers.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -congestion_report_file $out_dir/reports/5_congestion.rpt -congestion_iterations 50 -allow_congestion
+global_route -congestion_report_file $out_dir/reports/5_congestion.rpt -congestion_iterations $congestion_iterations -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns

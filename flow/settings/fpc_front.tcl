@@ -53,3 +53,5 @@ set min_routing_layer M2
 set min_clock_layer M4
 set routing_adjustment 0.15
 set max_routing_layer M6
+set congestion_iterations 50
+set droute_end_iterations 64

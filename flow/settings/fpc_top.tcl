@@ -70,3 +70,8 @@ set min_routing_layer M2
 set min_clock_layer M4
 set routing_adjustment 0.25
 set max_routing_layer M7
+# The top's global route ends with congestion at the corridor and the spine's right end (run route-3); more
+# iterations ran for over an hour without clearing it, so the top takes a short search and leaves the rest to the
+# detailed router.
+set congestion_iterations 5
+set droute_end_iterations 20
