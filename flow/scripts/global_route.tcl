@@ -26,26 +26,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 
-# PORTS, SLEW AND SETUP ON ROUTED WIRES
+# SLEW AND SETUP ON ROUTED WIRES
 # Long nets across the macros come out slower than the placement estimate. Only setup is repaired here; hold was
-# repaired after the tree, and a hold buffer here costs a reroute each. A port that meets logic without a buffer
-# gets one, so that the port sees one known pin.
-global_route -start_incremental
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  set port_name [get_full_name $port]
-  set net [get_nets -quiet $port_name]
-  if {$net eq "" || [string match clk_* $port_name]} {
-    continue
-  }
-  set loads [get_pins -quiet -of_objects $net]
-  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [get_property [[lindex $loads 0] instance] ref_name]]} {
-    continue
-  }
-  set safe [regsub -all {[][]} $port_name _]
-  insert_buffer -net [get_full_name $net] -buffer_cell [lindex [get_lib_cells */$port_buffer_cell] 0] -buffer_name port_$safe -net_name port_net_$safe
-}
+# repaired after the tree, and a hold buffer here costs a reroute each.
 repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_congestion_incremental.rpt
 estimate_parasitics -global_routing

@@ -47,15 +47,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # sink clusters, repeaters every 30 um and balanced levels keep the long branch nets from adding 200 ps at global
 # route.
 set cts_options {-sink_clustering_max_diameter 30 -distance_between_buffers 30 -balance_levels}
-# Hold is repaired 20 ps past the limit: the front lost 12 ps of hold from the placement estimate to extraction.
-set hold_margin_ps 20
+set hold_margin_ps 10
 set hold_buffer_percent 60
 set hold_displacement_um {27 27}
 
 # ROUTING
-# Ports that meet logic directly get a buffer, and slew and capacitance are repaired with a margin, because the
-# extracted wires come out longer than the global route's.
-set port_buffer_cell BUFx2_ASAP7_75t_R
+# Slew and capacitance are repaired with a margin, because the extracted wires come out longer than the global route's.
 set slew_margin_pct 20
 set min_routing_layer M2
 set min_clock_layer M4

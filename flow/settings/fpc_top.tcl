@@ -55,16 +55,13 @@ set cts_options {}
 set partition_clock_buffer BUFx4_ASAP7_75t_L
 set partition_clock_step_ps 18
 set partition_clock_max_buffers 30
-# Hold is repaired 20 ps past the limit: the front lost 12 ps of hold from the placement estimate to extraction.
-set hold_margin_ps 20
+set hold_margin_ps 10
 set hold_buffer_percent 60
 # The top's hold buffers crowd the result buffers in the spine, beyond the legalizer's default reach of 27 um.
 set hold_displacement_um {100 60}
 
 # ROUTING
-# Ports that meet logic directly get a buffer, and slew and capacitance are repaired with a margin, because the
-# extracted wires come out longer than the global route's.
-set port_buffer_cell BUFx2_ASAP7_75t_R
+# Slew and capacitance are repaired with a margin, because the extracted wires come out longer than the global route's.
 set slew_margin_pct 20
 set min_routing_layer M2
 set min_clock_layer M4
