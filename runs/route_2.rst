@@ -71,8 +71,8 @@ route, with 27 flip-flops above 475 ps where the flow's tree had 241. A bank run
 25 minutes in the incremental global route after repair, in the same loop as the top below, and was stopped. The next
 bank run keeps the clusters, repeaters and level balancing, and no clock net has a non-default rule.
 
-A first repair on the extracted wires (the new route-repair stage, SS) moved the worst setup from -49.4 to -36.2 ps
-before it was stopped for the next run; its hold step did not run.
+A first repair on the extracted wires (a route-repair stage at SS) moved the worst setup from -49.4 to -36.2 ps before
+it was stopped for the next run; its hold step did not run.
 
 Front
 -----
@@ -96,12 +96,12 @@ rtl, crossings, clocks, drc, lvs and routing among them, and fails these:
        ``[[allow]]`` with that reason.
    * - slack
      - setup -2.0 ps at SS, hold -2.4 ps at FF (func and shift)
-     - The new route-repair stages repair setup at SS and hold at FF on extracted wires, with 5 ps of margin.
+     - A route-repair stage on the extracted wires was tried next and withdrawn (run route-3). Open.
    * - electrical
      - 53 pins over the 320 ps slew limit at SS, worst 368 ps; five ports (``key_ready``, four ``scan_out``) meet
        logic with no buffer
-     - The route-repair stage runs ``repair_design`` on extracted wires with 10% margin and buffers every port that
-       meets logic directly.
+     - ``repair_design`` at global route now keeps a 20% slew and capacitance margin. Port buffers stopped OpenROAD
+       in ``insert_buffer`` (run route-3) and stay open.
    * - ir
      - VSS 1.11%, VDD 1.02% against 0.8%
      - The worst drop lies between the top M6 strap (y = 45.5 um) and the core's upper edge (54 um). The M6 straps go

@@ -37,6 +37,7 @@ set m6_strap_pitch_um 5.4
 set tap_distance_um 25
 
 # PLACEMENT
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set place_density 0.50
 set setup_margin_ps 10
 

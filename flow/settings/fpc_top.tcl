@@ -43,6 +43,7 @@ set top_strap_pitch_um 10.8
 set tap_distance_um 25
 
 # PLACEMENT
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set place_density 0.60
 set setup_margin_ps 10
 

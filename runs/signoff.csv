@@ -1,0 +1,16 @@
+name,figure,value
+fpc_front,bench_headers_per_cycle,1
+fpc_front,bench_idle_latency_cycles,21
+fpc_front,bench_reverse_headers_per_cycle,0.9972
+fpc_front,cell_area_um2,3553.26
+fpc_front,core_area_um2,5400.43
+fpc_front,die_area_um2,5567.93
+fpc_front,excepted_endpoints,0
+fpc_front,exceptions,2
+fpc_front,hold_slack_ns,-0.004848
+fpc_front,period_ns,0.833
+fpc_front,power_mw,22.4943
+fpc_front,setup_slack_ns,-0.001702
+fpc_front,synth_cells,17400
+fpc_front,timed_endpoints,21278
+fpc_front,wire_length_um,177618
