@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow from committed files, at eight threads. WNS, TNS and hold are at SS with the flow's
 functional constraints, 5% derates and 25 ps setup uncertainty; hold before the clock tree is with ideal clocks and is
-repaired after the tree. Area is standard-cell area without taps. Records of the runs that decided something are beside
+repaired after the tree. Routed rows give the final extracted figures, hold at SS with FF in brackets, and where a
+sign-off run exists its figures. Area is standard-cell area without taps. Records of the runs that decided something are beside
 this table.
 
 .. list-table::
@@ -89,6 +90,56 @@ this table.
      - 78 cells over by 1 to 3 tracks
      - not routed
      - 2,402
+   * - route-2
+     - 71c9d4b
+     - fpc_bank
+     - GDS and views
+     - -62.2
+     - -257.8
+     - -67.9 (FF -98.7)
+     - none
+     - 0
+     - 3,043
+   * - route-2
+     - 71c9d4b
+     - fpc_front
+     - GDS, views, sign-off
+     - -2.0
+     - -5.5
+     - +21.2 (FF -2.4)
+     - none
+     - 0
+     - 3,553
+   * - route-3
+     - bf50c79
+     - fpc_bank
+     - GDS, views, sign-off
+     - -135.0
+     - -509.7
+     - -78.1 (FF -90.7)
+     - none
+     - 0
+     - 2,958
+   * - route-3
+     - bf50c79
+     - fpc_front
+     - GDS, views, sign-off
+     - -1.7
+     - -1.7
+     - +21.8 (FF -4.8)
+     - none
+     - 0
+     - 3,553
+   * - route-3
+     - bf50c79
+     - fpc_top
+     - global route, repair unfinished
+     - -354.8 before repair
+     - -147,032
+     - not measured
+     - about 2,300 cells
+     - not routed
+     - not measured
 
 Records:
 
@@ -96,3 +147,6 @@ Records:
 - ``place_1.rst``: every level placed on the derived floorplans.
 - ``place_2.rst``: the same after the scan stitching fix, with the scan shift simulation.
 - ``route_1.rst``: the bank's first global route on the 52% floorplan, which ends with congestion.
+- ``route_2.rst``: the first routed bank and front, the front's first sign-off run and the top's first attempt.
+- ``route_3.rst``: every level's clock and routing settings, the bank's and front's sign-off runs, and the top's
+  global route.
