@@ -33,7 +33,9 @@ repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/reports/5_congestion_incremental.rpt
+# The incremental route may end over capacity where the first one did; without this it searches on for as long as
+# any cell is over.
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/5_congestion_incremental.rpt
 estimate_parasitics -global_routing
 
 # REPORTS
