@@ -7,7 +7,9 @@ set_dont_use $dont_use_cells
 # PORT BUFFERS
 # Every port gets a buffer of its own, so that sign-off sees one known cell behind each port and the partition's
 # timing view does not depend on the logic inside.
-buffer_ports -inputs -outputs -buffer_cell [lindex [get_lib_cells */$port_buffer_cell] 0]
+if {$buffer_all_ports} {
+  buffer_ports -inputs -outputs -buffer_cell [lindex [get_lib_cells */$port_buffer_cell] 0]
+}
 
 # ELECTRICAL AND TIMING REPAIR
 estimate_parasitics -placement

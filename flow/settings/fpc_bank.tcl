@@ -38,6 +38,7 @@ set tap_distance_um 25
 
 # PLACEMENT
 set port_buffer_cell BUFx2_ASAP7_75t_R
+set buffer_all_ports 1
 set place_density 0.50
 set setup_margin_ps 10
 

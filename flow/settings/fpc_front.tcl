@@ -33,6 +33,7 @@ set macro_halo_y_um 0.0
 
 # PLACEMENT
 set port_buffer_cell BUFx2_ASAP7_75t_R
+set buffer_all_ports 1
 set place_density 0.70
 set setup_margin_ps 20
 

@@ -44,6 +44,9 @@ set tap_distance_um 25
 
 # PLACEMENT
 set port_buffer_cell BUFx2_ASAP7_75t_R
+# Most top ports run straight to a partition's buffered port, and the header bus has no rows under it at the notch,
+# where buffer_ports left the legalizer without room (DPL-0036).
+set buffer_all_ports 0
 set place_density 0.60
 set setup_margin_ps 10
 
