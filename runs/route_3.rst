@@ -94,8 +94,14 @@ Global routing takes 21 s, detailed routing 12 minutes to no violation. ``signof
 - electrical: 38 pins over the 320 ps slew limit at SS, worst 336 ps, and five ports without a buffer.
 
 Clock latency 256 ps, skew 48 ps and port skew 18 ps at SS; power 22.5 mW; 22,041 cells; wire length 177,618 um.
-A rebuild with port buffers at placement and margins of 15 ps (hold) and 20 ps (setup) was started and had not
-finished its global route when this record was written.
+A rebuild with port buffers at placement and margins of 15 ps (hold) and 20 ps (setup) reached -489.0 ps at global
+route after repair and was stopped before detailed routing. Hold repair had put a hold buffer between an input port
+and its new port buffer, and the buffer then drove the long net to the port buffer::
+
+   1   32.5  787.2  357.3 1012.3 ^ hold3184/Y (HB4xp67_ASAP7_75t_R)
+   1   22.9  202.6  325.5 1337.8 ^ input1090/Y (BUFx2_ASAP7_75t_R)
+
+The front's margins are back at 10 ps. The port buffers stay in the flow and have not been run to the end.
 
 Top
 ---

@@ -35,14 +35,13 @@ set macro_halo_y_um 0.0
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set buffer_all_ports 1
 set place_density 0.70
-set setup_margin_ps 20
+set setup_margin_ps 10
 
 # CLOCK TREE
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_options {}
-# The front lost 15 ps of hold and 12 ps of setup from the estimates to extraction (run route-3).
-set hold_margin_ps 15
+set hold_margin_ps 10
 set hold_buffer_percent 60
 set hold_displacement_um {27 27}
 
