@@ -43,7 +43,7 @@ Closed:
 Open:
 
 - The bank's clock tree: every gated branch spans the whole outline, and its leaf nets add 150 to 200 ps after routing, which causes the bank's setup, hold, port-skew and clock-slew misses (run route-3). The next step is in the floorplan and the gating, not in the tree builder's settings.
-- The bank's IR drop in the middle column, and the last picoseconds of the front's slack and slew; port buffers at placement and the front's larger margins are in the flow but not yet run to the end.
+- The bank's IR drop in the middle column, and the last picoseconds of the front's slack and slew. Port buffers at the partitions' placement are in the flow but not yet run to the end; larger front margins were tried and withdrawn (run route-3).
 - The top: global routing ends with about 2,300 congested cells at the corridor between bank 1 and the front and at the spine's right end; no routed top, GDS, top sign-off, flat timing or full-chain scan simulation yet.
 - The compare stage's 60 ps for the fast-reroute revision, and the revision's layout ECO and sign-off configurations.
 - Three surviving mutants are listed in [runs/route_3.rst](runs/route_3.rst) with the reason each is not caught.
