@@ -131,13 +131,13 @@ this table.
      - 0
      - 3,553
    * - route-3
-     - bf50c79
+     - 6bf0639
      - fpc_top
-     - global route, repair unfinished
-     - -354.8 before repair
-     - -147,032
-     - not measured
-     - about 2,300 cells
+     - global route; detailed route started
+     - -124.9
+     - -42,033
+     - -41.0
+     - congested (report holds 20,000 entries)
      - not routed
      - not measured
 

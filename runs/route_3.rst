@@ -106,12 +106,36 @@ The front's margins are back at 10 ps. The port buffers stay in the flow and hav
 Top
 ---
 
-From the route-2 views of the bank and the route-3 views of the front, the top reached the end of global routing
-with congestion (``[WARNING GRT-0115] Global routing finished with congestion``) and -354.8 ps before repair, on the
-global-route parasitics. Its repair had run for more than an hour when this record was written, so the top has no
-routed database, GDS or sign-off run yet. The congestion sits at the corridor between bank 1 and the front and at the
-spine's right end, where the hash, dispatch, result buffers, write arbiter, reorder memory and 7,041 hold buffers
-share about 9,000 um2 with the routes from the front's key port.
+A first top from the route-2 views of the bank and the route-3 views of the front ended global routing with
+congestion (``[WARNING GRT-0115] Global routing finished with congestion``) and -354.8 ps before repair, and its
+incremental route after repair was still searching after 80 minutes. With ``-allow_congestion`` on that incremental
+route, and the top rebuilt from synthesis with the route-3 views of both partitions (commit 6bf0639, port buffers off at
+the top), the stage ends in 242 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Hold WNS (ps)
+   * - after the tree and the partition delay chains
+     - -11.2
+     - -109.7 at SS before hold repair
+   * - after hold repair at FF (4,144 hold buffers)
+     - +72.6 at FF
+     - +9.7 at FF
+   * - global route, before and after repair
+     - -337.6, then -124.9 (TNS -42,033)
+     - -41.0 at SS
+
+The remaining misses after repair are ``hdr_data`` into the front (-124.9 ps) and ``res_ready`` into the result skid
+and output registers (-114.7 ps), both across the congested corridor and the spine's right end. The congestion report
+holds 20,000 entries, the most that it writes. Detailed routing with 20 iterations was started and had not ended when
+this record was written, so the top has no routed database, GDS or sign-off run yet.
+
+The top's floorplan needs more room where the front's key port, the header control ports, the result stage and the
+reorder logic meet. That is the next work at the top, with a wider corridor and a spine that is not sized for 50%
+of the top's own cells alone, now that hold buffers add about 4,100 cells to its 18,000.
 
 Own checks
 ----------

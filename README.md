@@ -8,13 +8,13 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level behaviour is [
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see the specification, section RTL freeze). The bank and the front are routed to GDS with hand-off views, and each has a full `signoff run`, recorded in [runs/route_3.rst](runs/route_3.rst) and `runs/signoff.csv`. The top has reached the end of global routing, with congestion, and has no routed database or sign-off run yet. Every failed sign-off item stands in [signoff/pending](signoff/pending) with its figure and cause.
+The design is not signed off. The RTL is frozen (see the specification, section RTL freeze). The bank and the front are routed to GDS with hand-off views, and each has a full `signoff run`, recorded in [runs/route_3.rst](runs/route_3.rst) and `runs/signoff.csv`. The top has reached the end of global routing, with congestion and -124.9 ps of setup after repair, and has no routed database or sign-off run yet. Every failed sign-off item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
 The figures below come from run route-3 (the flow of commit bf50c79, RTL of commit 71c9d4b), whose sign-off runs are in `runs/signoff.csv`, and from the bench at the same commit.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 833 ps, 25 ps setup uncertainty, 5% OCV | sign-off setup slack: front -1.7 ps (one endpoint), bank -135.0 ps (14 endpoints); top not routed (-3.4 ps after its tree) | route-3, bf50c79 |
+| Core clock at SS, 0.63 V, 100 C | 833 ps, 25 ps setup uncertainty, 5% OCV | sign-off setup slack: front -1.7 ps (one endpoint), bank -135.0 ps (14 endpoints); top not routed (-11.2 ps after its tree, -124.9 ps at global route) | route-3, bf50c79 |
 | Hold at SS and FF | no negative slack | front -4.8 ps at FF (three endpoints); bank -78.1 ps at SS, -90.7 ps at FF | route-3, bf50c79 |
 | Skew at port registers | within 5% of the period (41.65 ps) | front 18 ps, bank 73 ps | route-3, bf50c79 |
 | Slew | 320 ps data, 60 ps clock | front 38 pins over (worst 336 ps); bank 83 pins over (worst 623 ps), clock 65.6 ps at TT | route-3, bf50c79 |
