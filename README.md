@@ -31,7 +31,7 @@ The figures below come from run route-3 (the flow of commit bf50c79, RTL of comm
 | Throughput on the named traffic model | at least 0.99 headers per cycle | 1.0000; close-reverse workload 0.9972 | bench `test=workload`, `test=reverse`, 71c9d4b |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | CI, bf50c79 |
 | Size | about 117,000 placed cells, 33 macros | bank 17,960 four times, front 22,041, top not routed; 33 macros | route-3, bf50c79 |
-| Compare-stage slack for the fast-reroute revision | at least 60 ps | +29.1 ps at placement; the routed bank misses setup there too | route-3, bf50c79 |
+| Compare-stage slack for the fast-reroute revision | at least 60 ps | +29.1 ps at placement, -19.2 ps at sign-off of the routed bank (`u_compare_way1.way_restart`) | route-3, bf50c79 |
 
 Closed:
 
