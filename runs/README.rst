@@ -133,7 +133,7 @@ this table.
    * - route-3
      - 6bf0639
      - fpc_top
-     - global route; detailed route started
+     - global route; detailed route stopped (DRT-0255 at two result pins)
      - -124.9
      - -42,033
      - -41.0

@@ -130,8 +130,15 @@ the top), the stage ends in 242 s:
 
 The remaining misses after repair are ``hdr_data`` into the front (-124.9 ps) and ``res_ready`` into the result skid
 and output registers (-114.7 ps), both across the congested corridor and the spine's right end. The congestion report
-holds 20,000 entries, the most that it writes. Detailed routing with 20 iterations was started and had not ended when
-this record was written, so the top has no routed database, GDS or sign-off run yet.
+holds 20,000 entries, the most that it writes. Detailed routing then stopped in its first iteration at the result
+pins on the bottom edge::
+
+   Failed to find a path between pin res_data[45] and source aps:
+   [ERROR DRT-0255] Maze Route cannot find path of net res_data[45] in worker of routeBox ( 367080 0 ) ( 371070 3990 ).
+
+The pins of ``res_data`` sit in the bottom 4 um of the die, under the result stage, and the router found no access
+path to two of them. So the top has no routed database, GDS or sign-off run yet, and flat timing and the full-chain
+scan simulation could not run.
 
 The top's floorplan needs more room where the front's key port, the header control ports, the result stage and the
 reorder logic meet. That is the next work at the top, with a wider corridor and a spine that is not sized for 50%

@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level behaviour is [
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see the specification, section RTL freeze). The bank and the front are routed to GDS with hand-off views, and each has a full `signoff run`, recorded in [runs/route_3.rst](runs/route_3.rst) and `runs/signoff.csv`. The top has reached the end of global routing, with congestion and -124.9 ps of setup after repair, and has no routed database or sign-off run yet. Every failed sign-off item stands in [signoff/pending](signoff/pending) with its figure and cause.
+The design is not signed off. The RTL is frozen (see the specification, section RTL freeze). The bank and the front are routed to GDS with hand-off views, and each has a full `signoff run`, recorded in [runs/route_3.rst](runs/route_3.rst) and `runs/signoff.csv`. The top has reached the end of global routing, with congestion and -124.9 ps of setup after repair; its detailed route stopped at two result pins on the bottom edge (DRT-0255), so it has no routed database or sign-off run yet. Every failed sign-off item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
 The figures below come from run route-3 (the flow of commit bf50c79, RTL of commit 71c9d4b), whose sign-off runs are in `runs/signoff.csv`, and from the bench at the same commit.
 
@@ -44,7 +44,7 @@ Open:
 
 - The bank's clock tree: every gated branch spans the whole outline, and its leaf nets add 150 to 200 ps after routing, which causes the bank's setup, hold, port-skew and clock-slew misses (run route-3). The next step is in the floorplan and the gating, not in the tree builder's settings.
 - The bank's IR drop in the middle column, and the last picoseconds of the front's slack and slew. Port buffers at the partitions' placement are in the flow but not yet run to the end; larger front margins were tried and withdrawn (run route-3).
-- The top: global routing ends with about 2,300 congested cells at the corridor between bank 1 and the front and at the spine's right end; no routed top, GDS, top sign-off, flat timing or full-chain scan simulation yet.
+- The top: global routing ends congested at the corridor between bank 1 and the front and at the spine's right end, and detailed routing finds no access to two result pins on the bottom edge; no routed top, GDS, top sign-off, flat timing or full-chain scan simulation yet.
 - The compare stage's 60 ps for the fast-reroute revision, and the revision's layout ECO and sign-off configurations.
 - Three surviving mutants are listed in [runs/route_3.rst](runs/route_3.rst) with the reason each is not caught.
 
