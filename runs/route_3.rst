@@ -1,9 +1,9 @@
-Run route-3: every level to GDS and sign-off
-=============================================
+Run route-3: bank and front to sign-off, top to global route
+============================================================
 
-The bank and front were rebuilt from their placed databases with the flow of commit bf50c79, and the top from the bank's and front's views, at
-eight threads. This run decided the clock settings of all three levels and withdrew three
-changes that broke the tools. Its sign-off runs are the first at every level.
+The bank and front were rebuilt from their placed databases with the flow of commit bf50c79, and the top from the
+bank's and front's views, at eight threads. This run decided the clock settings of all three levels and withdrew three
+changes that broke the tools. It holds the bank's first sign-off run and the front's second.
 
 Changes that held
 -----------------
@@ -17,8 +17,8 @@ Changes that held
 - At the top, the result skid and output registers keep a data-path enable, so ``res_ready`` no longer feeds a clock
   gate's enable (192 flip-flops, three gates fewer).
 - At the top, a chain of buffers in front of each partition's clock pin brings the middle of the partition's tree to
-  the median arrival of the top's flip-flops. After the tree the top's worst setup is -3.4 ps at SS, against
-  -119.5 ps in run route-2::
+  the median arrival of the top's flip-flops. After the tree the top's worst setup is -3.4 ps at SS in the first top
+  of this run and -11.2 ps in the last, against -119.5 ps in run route-2::
 
      Partition clocks: 5657 top flip-flops, median arrival 770.0 ps
      Partition clocks: u_bank0 pin 298.2 -> 462.0 ps, tree middle 318.7 ps, 6 buffers
