@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 YOSYS ?= yosys
 
 # THREADS
-# Yosys runs read_slang on 8 threads and ABC on one; every OpenROAD session sets 8 threads in flow/platform.tcl.
+# Yosys runs read_slang and every OpenROAD session on the thread count of flow/platform.tcl (8 unless FLOW_THREADS is set).
 
 export FLOW_HOME
 export BUILD_ROOT := $(FLOW_BUILD)

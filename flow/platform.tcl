@@ -77,8 +77,9 @@ foreach vt $vt_flavours {
 }
 
 # THREADS
-# Every tool runs on at most eight threads, so that runs repeat at a fixed count.
-set flow_threads 8
+# Every tool runs on eight threads, so that runs repeat at a fixed count. FLOW_THREADS sets another fixed count for
+# runs side by side; a run record names the count it used.
+set flow_threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # PARTITIONS
 # A level that holds hardened partitions names them in its settings; their views come from their own builds.
