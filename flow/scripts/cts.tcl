@@ -7,6 +7,11 @@ read_constraints
 set_parasitic_estimates
 set_dont_use $dont_use_cells
 
+# LEVEL STEPS BEFORE THE TREE
+if {[file exists flow/scripts/cts_pre_$level.tcl]} {
+  source flow/scripts/cts_pre_$level.tcl
+}
+
 # CLOCK TREE
 # No clock net gets a non-default rule: global routing restarts its extra iterations for every such net that meets
 # congestion, which held the top's global route for over half an hour.

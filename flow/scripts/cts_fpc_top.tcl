@@ -1,11 +1,106 @@
-# PARTITION CLOCK ALIGNMENT
-# The tree builder brings every partition's clock pin to about the same arrival and balances the top's registers
-# against the partitions' deepest leaves, so a partition's own registers run ahead of the top registers that face
-# its ports (the bank by about 180 ps, the front by about 300 ps at SS). A chain of buffers in front of each
-# partition's clock pin moves the middle of its tree, halfway between the view's shortest and longest clock paths,
-# to the median arrival of the top's flip-flops.
+# LEAF BALANCING
+# The tree builder does not balance the clock gates' branches against each other: the result buffers' word gates
+# alone spread from 745 to 815 ps at SS, and the words shifting between them then needed over 1,000 hold buffers.
+# Each leaf net of clk_core whose flip-flops' median arrival is early gets a chain of buffers in front of its driver,
+# up to a target near the latest leaves.
 set block [ord::get_db_block]
 estimate_parasitics -placement
+
+proc leaf_nets {clock_name} {
+  # Leaf nets of one clock and their flip-flop clock pins, as a dict of net name to pin names.
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] $clock_name] < 0} {
+      continue
+    }
+    dict lappend leaves [[$iterm getNet] getName] [$inst getName]/CLK
+  }
+  return $leaves
+}
+
+proc median_arrival {pin_names} {
+  set arrivals {}
+  foreach name $pin_names {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return ""
+  }
+  return [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+}
+
+proc leaf_driver_input {net_name} {
+  # The clock input of the cell that drives a leaf net: a buffer's A or a clock gate's CLK.
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      return [$inst getName]/$input
+    }
+  }
+  return ""
+}
+
+set balance_buffer [lindex [get_lib_cells */$clock_balance_buffer] 0]
+set leaves [leaf_nets $scan_core_clock]
+set medians {}
+dict for {net pins} $leaves {
+  set median [median_arrival $pins]
+  if {$median ne ""} {
+    lappend medians $median
+  }
+}
+set sorted [lsort -real $medians]
+set balance_target [lindex $sorted [expr {int([llength $sorted] * $clock_balance_percentile / 100.0)}]]
+puts [format "Leaf balancing: %d leaf nets, medians %.1f to %.1f ps, target %.1f ps" \
+  [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $balance_target]
+set balance_count 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set inserted 0
+  dict for {net pins} $leaves {
+    set median [median_arrival $pins]
+    set input [leaf_driver_input $net]
+    if {$median eq "" || $input eq ""} {
+      continue
+    }
+    set needed [expr {int(($balance_target - $median) / $clock_balance_step_ps + 0.5)}]
+    set box [[$block findInst [file dirname $input]] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    for {set index 0} {$index < $needed} {incr index} {
+      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $input] -location $location \
+        -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
+      incr balance_count
+      incr inserted
+    }
+  }
+  estimate_parasitics -placement
+  puts "Leaf balancing: pass $pass, $inserted buffers"
+  if {$inserted == 0} {
+    break
+  }
+}
+set medians {}
+dict for {net pins} $leaves {
+  set median [median_arrival $pins]
+  if {$median ne ""} {
+    lappend medians $median
+  }
+}
+set sorted [lsort -real $medians]
+puts [format "Leaf balancing: %d buffers, medians now %.1f to %.1f ps" $balance_count [lindex $sorted 0] [lindex $sorted end]]
 
 proc view_clock_paths {lib_file} {
   set channel [open $lib_file]
@@ -30,24 +125,131 @@ proc pin_arrival {pin_name} {
   return $arrival
 }
 
-# TOP REGISTERS
-# The median of the flip-flops' clock arrivals, so that the few register-clock flip-flops do not move it.
-set arrivals {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
-    continue
+# PARTITION TAPS AND TRUNK
+# Each partition's clock pin goes back on the root net, where the tree builder's register and gate trees part, through
+# a tap buffer there. The top's own trees then get a chain of buffers ahead of them, on the path that all their
+# registers share, until their median arrival is the latest that a partition's tree middle needs behind its tap.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
   }
-  set arrival [get_property [sta::find_pin [$inst getName]/CLK] arrival_max_rise]
-  if {$arrival ne ""} {
-    lappend arrivals $arrival
+  return $loads
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set root_net [[$block findBTerm $scan_core_clock] getNet]
+while {[llength [net_loads $root_net]] == 1} {
+  set inst [[lindex [net_loads $root_net] 0] getInst]
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+    break
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set root_net [$iterm getNet]
+    }
   }
 }
-if {[llength $arrivals] == 0} {
-  error "partition clocks: no top flip-flop has a clock arrival"
+set root_driver [net_driver $root_net]
+if {$root_driver ne ""} {
+  set root_box [$root_driver getBBox]
+} else {
+  set root_box [[$block findBTerm $scan_core_clock] getBBox]
 }
-set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
-puts [format "Partition clocks: %d top flip-flops, median arrival %.1f ps" [llength $arrivals] $target]
+set root_location [list [ord::dbu_to_microns [$root_box xMin]] [ord::dbu_to_microns [$root_box yMin]]]
+puts "Partition clocks: root net [$root_net getName], [llength [net_loads $root_net]] loads"
+foreach entry $::partition_clock_pins {
+  [[$block findInst [lindex $entry 0]] findITerm $scan_core_clock] connect $root_net
+}
+estimate_parasitics -placement
+foreach entry $::partition_clock_pins {
+  set name [lindex $entry 0]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$clock_root_buffer] 0] -load_pins [get_pins $name/$scan_core_clock] \
+    -location $root_location -buffer_name ${name}_clock_tap -net_name ${name}_clock_tap_net
+  # Repeaters on the way to a far partition, which a single tap drove at up to 170 ps of wire delay.
+  set box [[[$block findInst $name] findITerm $scan_core_clock] getBBox]
+  set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lassign $root_location root_x root_y
+  set distance [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
+  set segments [expr {int(ceil($distance / $clock_repeater_um))}]
+  for {set index 1} {$index < $segments} {incr index} {
+    set fraction [expr {double($index) / $segments}]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$clock_root_buffer] 0] -load_pins [get_pins $name/$scan_core_clock] \
+      -location [list [expr {$root_x + $fraction * ($pin_x - $root_x)}] [expr {$root_y + $fraction * ($pin_y - $root_y)}]] \
+      -buffer_name ${name}_clock_repeater_$index -net_name ${name}_clock_repeater_net_$index
+  }
+}
+estimate_parasitics -placement
+
+proc top_median {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/CLK]
+    if {$pin eq "" || [lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] $::scan_core_clock] < 0} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "partition clocks: no top flip-flop has a clock arrival"
+  }
+  return [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+}
+
+proc partition_need {} {
+  # The latest of the partitions' tap arrivals plus their tree middles.
+  global partition_names
+  set need 0.0
+  foreach entry $::partition_clock_pins {
+    set name [lindex $entry 0]
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    lassign [view_clock_paths [lindex [partition_libs SS] [lsearch $partition_names [$master getName]]]] shortest longest
+    set need [expr {max($need, [pin_arrival $name/$::scan_core_clock] + ($shortest + $longest) / 2)}]
+  }
+  return $need
+}
+
+set trunk_buffer [lindex [get_lib_cells */$clock_balance_buffer] 0]
+set trunk_count 0
+puts [format "Partition clocks: top median %.1f ps, partitions need %.1f ps" [top_median] [partition_need]]
+while {[top_median] < [partition_need] - $clock_balance_step_ps / 2 && $trunk_count < $clock_trunk_max_buffers} {
+  set tree_pins {}
+  foreach iterm [net_loads $root_net] {
+    set name [[$iterm getInst] getName]
+    if {![string match *_clock_tap* $name]} {
+      lappend tree_pins $name/[[$iterm getMTerm] getName]
+    }
+  }
+  insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins $tree_pins] -location $root_location \
+    -buffer_name clock_trunk_$trunk_count -net_name clock_trunk_net_$trunk_count
+  incr trunk_count
+  estimate_parasitics -placement
+}
+puts [format "Partition clocks: %d trunk buffers, top median %.1f ps" $trunk_count [top_median]]
+
+# PARTITION CLOCK ALIGNMENT
+# A chain of buffers behind each partition's tap moves the middle of its tree, halfway between the view's shortest
+# and longest clock paths, to the median arrival of the top's flip-flops.
+set target [top_median]
+puts [format "Partition clocks: median arrival of the top's flip-flops %.1f ps" $target]
 
 # DELAY CHAINS
 set buffer [lindex [get_lib_cells */$partition_clock_buffer] 0]

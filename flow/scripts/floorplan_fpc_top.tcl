@@ -20,17 +20,17 @@ lassign [macro_size $front] front_width front_height
 lassign [macro_size $reorder] reorder_width reorder_height
 
 # SPINE
-# The spine holds the reorder memory at its right end and the top's own cells, less those of the result stage.
+# The spine holds the top's own cells, less those of the result stage, and carries the key and operation buses to the
+# four banks; it keeps at least the height that it had around the reorder memory in the first layouts.
 set partition_area [expr {4 * $bank_width * $bank_height + $front_width * $front_height}]
 set top_cell_area [expr {$cell_area}]
 set spine_width [expr {2 * $bank_width + $channel_um}]
 set result_height_estimate [expr {2 * $bank_height + 2 * $edge_um - $front_height - $header_gap_um - $channel_um}]
 set result_area [expr {$front_width * max(0.0, $result_height_estimate)}]
 set spine_by_area [expr {max(0.0, $top_cell_area / $spine_utilization - $result_area) / $spine_width}]
-set spine_by_memory [expr {$reorder_height + 2 * $macro_halo_y_um + 2 * $row_height}]
-set spine_height [snap_up [expr {max($spine_by_area, $spine_by_memory)}] [expr {2 * $row_height}]]
-puts [format "Floorplan: spine height %.2f um: %.2f um for %.1f um2 of top cells at %.0f%% beside a %.0f um2 result stage, %.2f um for the reorder memory" \
-  $spine_height $spine_by_area $top_cell_area [expr {100 * $spine_utilization}] $result_area $spine_by_memory]
+set spine_height [snap_up [expr {max($spine_by_area, $spine_min_um)}] [expr {2 * $row_height}]]
+puts [format "Floorplan: spine height %.2f um: %.2f um for %.1f um2 of top cells at %.0f%% beside a %.0f um2 result stage, at least %.2f um" \
+  $spine_height $spine_by_area $top_cell_area [expr {100 * $spine_utilization}] $result_area $spine_min_um]
 
 # OUTLINE
 # Columns: edge, bank 0 or 2, channel, bank 1 or 3, corridor, front and notch. Rows: edge, lower banks, spine,
@@ -68,9 +68,11 @@ foreach name $upper x [list $x_left $x_right_bank] {
 }
 place_macro -macro_name $front_instance -location [list $x_front $y_front] -orientation R0
 
-# The reorder memory sits at the right end of the spine, clear of the corridor, with its pins facing the spine.
-set x_reorder [expr {$x_right_bank + $bank_width - $reorder_width}]
-set y_reorder [expr {$y_spine + ($spine_height - $reorder_height) / 2}]
+# The reorder memory stands in the result stage under the front, next to the output registers that it feeds, with its
+# pins facing the corridor. At the spine's right end it blocked the key bus from the front, and the corridor and the
+# spine's end overflowed at global route (runs route-3 and route-4).
+set x_reorder [expr {$x_front + $macro_halo_x_um}]
+set y_reorder [expr {($y_low + $y_front - $reorder_height) / 2}]
 place_macro -macro_name [$reorder getName] -location [list $x_reorder $y_reorder] -orientation R0
 $reorder setHalo [expr {round($macro_halo_x_um * $dbu)}] [expr {round($macro_halo_y_um * $dbu)}] 0 [expr {round($macro_halo_y_um * $dbu)}] 0
 

@@ -13,7 +13,13 @@ estimate_parasitics -placement
 # HOLD REPAIR
 # The kit's fractional drives are barred for placement, but its hold buffers give the most delay per area.
 unset_dont_use [get_lib_cells */HB*]
+if {[info exists hold_untouched_nets]} {
+  set_dont_touch [get_nets $hold_untouched_nets]
+}
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+if {[info exists hold_untouched_nets]} {
+  unset_dont_touch [get_nets $hold_untouched_nets]
+}
 detailed_placement -max_displacement $hold_displacement_um
 check_placement -verbose
 estimate_parasitics -placement

@@ -5,7 +5,7 @@
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch_um -offset 1.5
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width_um -spacing 0.072 -pitch $m5_strap_pitch_um -offset $m5_strap_offset_um
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch_um -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $top_strap_pitch_um -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.48 -pitch [expr {2 * $top_strap_pitch_um}] -offset 4.0

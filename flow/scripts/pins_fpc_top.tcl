@@ -42,9 +42,14 @@ proc port_names {patterns} {
 }
 
 proc place_along {names edge start fixed} {
-  # One pin every pin_step from start along a vertical (left) or horizontal (bottom) edge.
+  # One pin every pin_step from start along a vertical (left) or horizontal (bottom) edge, from the track next to start.
   global pin_step pin_depth pin_width side_layer edge_layer
-  set position $start
+  set layer [expr {$edge eq "vertical" ? $side_layer : $edge_layer}]
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks [expr {$edge eq "vertical" ? [$grid getGridY] : [$grid getGridX]}]
+  set origin [ord::dbu_to_microns [lindex $tracks 0]]
+  set track_pitch [ord::dbu_to_microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+  set position [expr {$origin + $track_pitch * round(($start - $origin) / $track_pitch)}]
   foreach name $names {
     if {$edge eq "vertical"} {
       place_pin -pin_name $name -layer $side_layer -location [list $fixed $position] -pin_size [list $pin_depth $pin_width] -placed_status
@@ -74,9 +79,41 @@ foreach iterm [$front getITerms] {
 place_along [lmap entry [lsort -real -index 1 $control_pins] {lindex $entry 0}] vertical [expr {$notch_y + 1.0}] [expr {$notch_x - $pin_depth / 2}]
 
 # RESULTS
+# Result pins stand on every tenth M5 track under the result stage and keep 0.3 um from the M5 supply straps, whose
+# pairs the grid centres at the strap offset and pitch from the core's left edge. Off-track pins, or pins against a
+# strap, left the detailed router without a path (DRT-0255, run route-3).
 set result_names [port_names {res_*}]
 set result_center [ord::dbu_to_microns [expr {([[$front getBBox] xMin] + [$die xMax]) / 2}]]
-place_along $result_names horizontal [expr {$result_center - $pin_step * [llength $result_names] / 2}] [expr {[ord::dbu_to_microns [$die yMin]] + $pin_depth / 2}]
+set m5_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set candidates {}
+foreach track [$m5_tracks getGridX] {
+  set x [ord::dbu_to_microns $track]
+  if {abs($x - $result_center) > 80.0} {
+    continue
+  }
+  set phase [expr {fmod($x - $core_left - $m5_strap_offset_um + $m5_strap_width_um / 2 + $m5_strap_pitch_um, $m5_strap_pitch_um)}]
+  if {$phase < $m5_strap_pair_um + $result_strap_clearance_um || $phase > $m5_strap_pitch_um - $result_strap_clearance_um} {
+    continue
+  }
+  lappend candidates $x
+}
+set candidates [lmap {x skip1 skip2 skip3 skip4 skip5 skip6 skip7 skip8 skip9} $candidates {set x}]
+set first 0
+foreach x $candidates {
+  if {$x >= $result_center} {
+    break
+  }
+  incr first
+}
+set first [expr {max(0, $first - [llength $result_names] / 2)}]
+if {$first + [llength $result_names] > [llength $candidates]} {
+  error "pins: no room for [llength $result_names] result pins on the bottom edge"
+}
+set result_y [expr {[ord::dbu_to_microns [$die yMin]] + $pin_depth / 2}]
+foreach name $result_names x [lrange $candidates $first [expr {$first + [llength $result_names] - 1}]] {
+  place_pin -pin_name $name -layer $edge_layer -location [list $x $result_y] -pin_size [list $pin_width $pin_depth] -placed_status
+}
 
 # LEFT EDGE
 # Centred on the spine, where the register port and the reset synchronizers sit.

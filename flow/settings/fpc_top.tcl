@@ -19,6 +19,7 @@ set channel_limit_um 12.0
 set edge_um 2.16
 set header_gap_um 2.16
 set spine_utilization 0.50
+set spine_min_um 30.5
 set macro_halo_x_um 1.0
 set macro_halo_y_um 1.0
 set pin_sides {reg_* left clk_* left rst_* left scan_* left hdr_data* notch_bottom hdr_valid notch_side hdr_ready notch_side
@@ -26,6 +27,9 @@ set pin_sides {reg_* left clk_* left rst_* left scan_* left hdr_data* notch_bott
 set facing {u_bank0 up u_bank1 up u_bank2 down u_bank3 down}
 set side_layer M4
 set edge_layer M5
+set m5_strap_width_um 0.12
+set m5_strap_pair_um 0.312
+set result_strap_clearance_um 0.3
 
 # SCAN
 # Core chain k runs through the top's own flip-flops, then the front and the four banks; clk_reg has chain 8.
@@ -38,6 +42,7 @@ set scan_port_side left
 # POWER GRID
 set grid_style top
 set m5_strap_pitch_um 5.4
+set m5_strap_offset_um 1.5
 set m6_strap_pitch_um 5.4
 set top_strap_pitch_um 10.8
 set tap_distance_um 25
@@ -53,13 +58,24 @@ set setup_margin_ps 10
 # CLOCK TREE
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_options {}
+set cts_options {-balance_levels}
+# Leaf nets of clk_core are brought up to the 90th percentile of the leaves' median arrivals, one buffer per 24 ps.
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_step_ps 24
+set clock_balance_percentile 90
+# The top's registers wait behind a trunk of buffers ahead of the root for the partitions' trees.
+set clock_trunk_max_buffers 40
+set clock_repeater_um 60
 # Delay chains in front of the partition clock pins, one buffer at a time until the partition's tree middle meets
 # the top registers' mean arrival.
 set partition_clock_buffer BUFx4_ASAP7_75t_L
 set partition_clock_step_ps 18
 set partition_clock_max_buffers 30
 set hold_margin_ps 10
+# The header bus runs from the notch edge straight into the front's pins across a 2 um gap without rows. Its hold
+# buffers landed far from both and their wires overflowed the gap and the front (run route-4), so the front repairs
+# these inputs with extra margin and the top leaves the nets alone.
+set hold_untouched_nets {hdr_data[*]}
 set hold_buffer_percent 60
 # The top's hold buffers crowd the result buffers in the spine, beyond the legalizer's default reach of 27 um.
 set hold_displacement_um {100 60}
