@@ -533,12 +533,25 @@ The die is a 417.74 x 223.02 um rectangle with a 103.34 x 97.12 um notch at its 
 - Each bank's eight macros stand in one row along its edge away from the spine. From left to right they are address low, address high, stack and rate of way 0, then rate, stack, address high and address low of way 1. Every macro has its signal pins on one vertical edge on M4, so the address pair and the stack and rate pair of each way are mirrored to face each other across a 10 um pin channel, which holds their read registers and compare slices. The two rate macros stand back to back in the middle, and their half height leaves room between them and the spine-side band for the merge logic, next to both ways' compare slices. The queue and issue logic and the bank's ports sit in a band along the spine-side edge. The macros block M1 to M4 only.
 - The lower banks are placed as drawn, and the upper banks are mirrored (MX), so the ports of all four banks face the spine.
 - The front sits under the notch with its top edge on the notch's lower inner edge, where ``hdr_data`` enters. The header control ports come in on the notch's vertical inner edge near the corner and reach the front's left edge at its top. The notch is no taller than the upper bank row, so the front's left edge faces the spine, and the key leaves there into the hash and dispatch logic.
-- The spine holds the register port's ``clk_reg`` side at its left end, the spine registers beside each bank, and at its right end the core side of the register port, the time register, hash, dispatch, the result buffers, the write arbiter and the reorder memory.
-- The corridor between bank 1 and the front carries only the 64-bit result and its handshake down to the result stage, whose output register sits beside the bottom edge.
+- The spine holds the register port's ``clk_reg`` side at its left end, the spine registers beside each bank, and at its right end the core side of the register port, the time register, hash, dispatch, the result buffers and the write arbiter.
+- The reorder memory stands in the result stage under the front, with its pins facing the corridor. In the spine's right end it blocked the key bus from the front, and the corridor and the spine's end overflowed at global route (runs route-3 and route-4).
+- The corridor between bank 1 and the front carries the reorder memory's write port and the result handshake down to the result stage, whose output register sits beside the bottom edge.
 - Plain channels between partitions are at most 12 um wide.
 - The partitions route signals up to M6 and the top up to M7, which it also uses over the partitions.
 
-Pins are placed by query from the interface groups. The top places each ``hdr_data`` pin on M5 directly above the front's matching pin, one on every second M5 track (0.096 um), so the 1,024 pins span about 98 um of the 100 um edge. Pins on a horizontal edge use vertical layers (M5, and M7 at the top), and pins on a vertical edge use M4 and M6.
+Pins are placed by query from the interface groups. The result pins stand on every tenth M5 track under the result stage, at least 0.3 um from the M5 supply straps. The top places each ``hdr_data`` pin on M5 directly above the front's matching pin, one on every second M5 track (0.096 um), so the 1,024 pins span about 98 um of the 100 um edge. Pins on a horizontal edge use vertical layers (M5, and M7 at the top), and pins on a vertical edge use M4 and M6.
+
+Clock trees
+~~~~~~~~~~~
+
+Each partition builds its own tree from its clock pin, and its timing views give the shortest and longest clock paths behind the pin. At the top the tree builder sees only the top's own registers, clock gates and the reorder memory, because it pads every register to the longest path of a partition that hangs on the same tree. After the tree:
+
+- Every ``clk_core`` leaf net whose registers arrive early gets a chain of buffers in front of its driver, up to the 90th percentile of the leaf nets' median arrivals. The tree builder leaves the branches behind different clock gates up to 70 ps apart.
+- Each partition's clock pin is fed from the net where the top's trees part, through a tap buffer there and repeaters every 60 um.
+- A trunk of buffers ahead of the top's trees delays all of the top's registers together, until their median arrival reaches the latest partition's tap arrival plus the middle of its tree.
+- A chain of buffers behind each other tap then brings that partition's tree middle to the same median.
+
+Port registers at every level are then clocked near the mean arrival that the port budgets count from, and the top's delay sits on paths that its registers share.
 
 Sizes
 ~~~~~
@@ -561,7 +574,7 @@ Sizes
      - The width is the notch's. The first synthesis gives 2,908 um² of cells with 5,122 scan flip-flops, and 2,908 / 0.54 / 100.01 = 53.85 um, rounded up to 54.00 um. The start is 53.9%.
    * - spine height
      - 30.78 um
-     - The busiest cut, left of banks 1 and 3, carries the operation bus (about 400 wires), the results of banks 0 and 2 (142), the register crossing (75), the current window (15) and the credits, about 640 wires. M4 and M6 give 36.5 tracks per micron, so 30 um gives 1,094 tracks and a use of 58% before straps. The reorder memory (28 um tall with its halo) also sits in the spine, which sets the 30.78 um.
+     - The busiest cut, left of banks 1 and 3, carries the operation bus (about 400 wires), the results of banks 0 and 2 (142), the register crossing (75), the current window (15) and the credits, about 640 wires. M4 and M6 give 36.5 tracks per micron, so 30 um gives 1,094 tracks and a use of 58% before straps. The spine was first sized for the reorder memory (28 um tall with its halo), and keeps at least 30.5 um, rounded to 30.78 um, now that the memory stands in the result stage.
    * - corridor
      - 10.02 um wide
      - About 75 signals, the result word and its handshake. Its track use is read from the top's global route, which has not run yet.

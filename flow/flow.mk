@@ -60,17 +60,20 @@ $(FLOW_BUILD)/%/3_1_global_place.odb: $(FLOW_BUILD)/%/2_3_pdn.odb flow/scripts/g
 	$(call flow_run,3_1_global_place,$(OPENROAD) -exit -no_init flow/scripts/global_place.tcl)
 
 $(FLOW_BUILD)/fpc_bank/3_1_global_place.odb: flow/scripts/blockages_fpc_bank.tcl
+$(FLOW_BUILD)/fpc_bank/2_1_floorplan.odb: flow/scripts/constraints_fpc_bank.tcl
 
 $(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/3_1_global_place.odb flow/scripts/place.tcl flow/scripts/report_place.tcl $(FLOW_COMMON)
 	$(call flow_run,3_place,$(OPENROAD) -exit -no_init flow/scripts/place.tcl)
 
-$(FLOW_BUILD)/fpc_top/4_1_cts.odb: flow/scripts/cts_fpc_top.tcl
+$(FLOW_BUILD)/fpc_top/4_1_cts.odb: flow/scripts/cts_pre_fpc_top.tcl flow/scripts/cts_fpc_top.tcl
+$(FLOW_BUILD)/fpc_bank/4_1_cts.odb: flow/scripts/cts_pre_fpc_bank.tcl
 
 $(FLOW_BUILD)/%/4_1_cts.odb: $(FLOW_BUILD)/%/3_place.odb flow/scripts/cts.tcl $(FLOW_COMMON)
 	$(call flow_run,4_1_cts,$(OPENROAD) -exit -no_init flow/scripts/cts.tcl)
 
 $(FLOW_BUILD)/%/4_cts.odb: $(FLOW_BUILD)/%/4_1_cts.odb flow/scripts/hold.tcl $(FLOW_COMMON)
 	$(call flow_run,4_2_hold,$(OPENROAD) -exit -no_init flow/scripts/hold.tcl)
+	$(call flow_run,4_3_hold_slow,HOLD_PASS=slow $(OPENROAD) -exit -no_init flow/scripts/hold.tcl)
 
 $(FLOW_BUILD)/%/5_1_global_route.odb: $(FLOW_BUILD)/%/4_cts.odb flow/scripts/global_route.tcl $(FLOW_COMMON)
 	$(call flow_run,5_1_global_route,$(OPENROAD) -exit -no_init flow/scripts/global_route.tcl)

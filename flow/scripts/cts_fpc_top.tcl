@@ -265,16 +265,40 @@ foreach inst [$block getInsts] {
   set box [[$inst findITerm $scan_core_clock] getBBox]
   set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  set offset [expr {[dict exists $partition_clock_offset_ps $name] ? [dict get $partition_clock_offset_ps $name] : 0.0}]
   set before [pin_arrival $clock_pin]
   set added 0
-  while {[pin_arrival $clock_pin] + $middle < $target - $partition_clock_step_ps / 2 && $added < $partition_clock_max_buffers} {
+  while {[pin_arrival $clock_pin] + $middle < $target + $offset - $partition_clock_step_ps / 2 && $added < $partition_clock_max_buffers} {
     insert_buffer -buffer_cell $buffer -load_pins [get_pins $clock_pin] -location $location \
       -buffer_name ${name}_clock_delay_$added -net_name ${name}_clock_delay_net_$added
     incr added
     estimate_parasitics -placement
   }
-  puts [format "Partition clocks: %s pin %.1f -> %.1f ps, tree middle %.1f ps, %d buffers" \
-    $name $before [pin_arrival $clock_pin] $middle $added]
+  puts [format "Partition clocks: %s pin %.1f -> %.1f ps, tree middle %.1f ps, offset %.1f ps, %d buffers" \
+    $name $before [pin_arrival $clock_pin] $middle $offset $added]
 }
+
+# MEMORY WRITE CLOCK
+# The reorder memory's write port is fed from the write arbiter in the spine, about 50 um away, while the tree brought
+# its clock pins 75 ps ahead of the top's registers (run route-4). Its write clock alone gets a chain up to the
+# registers' median; the read clock stays early, ahead of the output registers that it feeds.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match $reorder_pattern [$inst getName]]} {
+    continue
+  }
+  set pin [$inst getName]/$memory_write_clock_pin
+  set box [[$inst findITerm $memory_write_clock_pin] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set before [pin_arrival $pin]
+  set added 0
+  while {[pin_arrival $pin] < $target - $partition_clock_step_ps / 2 && $added < $partition_clock_max_buffers} {
+    insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -location $location \
+      -buffer_name memory_clock_delay_$added -net_name memory_clock_delay_net_$added
+    incr added
+    estimate_parasitics -placement
+  }
+  puts [format "Memory clock: %s %.1f -> %.1f ps, %d buffers" $pin $before [pin_arrival $pin] $added]
+}
+
 detailed_placement
 estimate_parasitics -placement

@@ -3,7 +3,7 @@ set flow_corners [list $::env(CORNER)]
 source flow/scripts/open.tcl
 read_db $out_dir/6_final.odb
 set ::clock_tree_built 1
-read_constraints
+read_constraints 0
 set_propagated_clock [all_clocks]
 read_spef $out_dir/6_final.spef
 

@@ -29,8 +29,14 @@ report_tns
 # SLEW AND SETUP ON ROUTED WIRES
 # Long nets across the macros come out slower than the placement estimate. Only setup is repaired here; hold was
 # repaired after the tree, and a hold buffer here costs a reroute each.
+if {[info exists keep_hold_buffers] && $keep_hold_buffers} {
+  set_dont_touch [get_cells hold*]
+}
 repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
+if {[info exists keep_hold_buffers] && $keep_hold_buffers} {
+  unset_dont_touch [get_cells hold*]
+}
 global_route -start_incremental
 detailed_placement
 # The incremental route may end over capacity where the first one did; without this it searches on for as long as

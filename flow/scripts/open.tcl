@@ -25,13 +25,17 @@ if {[llength $flow_corners] > 1} {
   }
 }
 
-proc read_constraints {} {
+proc read_constraints {{repair 1}} {
   global level
   # The flow leaves scan_en free in the functional constraints, so that shift paths are repaired for hold too.
   set ::flow_scan_enable_free 1
   read_sdc constraints/$level.func.sdc
   # scan_en changes only between shift and capture; the shift mode times it at 10 ns, so it is no 833 ps path here.
   set_false_path -setup -from [get_ports scan_en]
+  # Repair targets of a level beyond the sign-off constraints; reports read the constraints alone.
+  if {$repair && [file exists flow/scripts/constraints_$level.tcl]} {
+    source flow/scripts/constraints_$level.tcl
+  }
 }
 
 proc set_parasitic_estimates {} {

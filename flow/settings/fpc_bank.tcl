@@ -31,18 +31,28 @@ set scan_port_side top
 
 # POWER GRID
 set grid_style partition
-set m5_strap_pitch_um 5.4
+# M5 straps every 2.7 um: at 5.4 um the rails between via stacks dropped 1.15% under the clock buffers of the
+# middle column.
+set m5_strap_pitch_um 2.7
 # M6 straps every 5.4 um: at 10.8 um the front dropped 1.1% against the 0.8% that a partition may spend.
 set m6_strap_pitch_um 5.4
 set tap_distance_um 25
 
 # PLACEMENT
+# Paths into the compare registers are repaired to 60 ps beyond the period, the room that the fast-reroute revision
+# needs.
+set compare_reserve_ps 60
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set buffer_all_ports 1
 set place_density 0.50
 set setup_margin_ps 10
 
 # CLOCK TREE
+# Each clock gate is copied for every group of at most 48 of its registers within 30 um, before the tree is built.
+# Groups of fewer than 24 registers stay whole whatever their span.
+set clock_gate_region_sinks 48
+set clock_gate_region_min_sinks 12
+set clock_gate_region_um 30.0
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Every gated branch of the bank spans the whole outline, because the queue entries fill the pin channels too. Smaller
@@ -50,6 +60,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # route.
 set cts_options {-sink_clustering_max_diameter 30 -distance_between_buffers 30 -balance_levels}
 set hold_margin_ps 10
+# Hold is repaired at FF alone, and HB4xp67 takes about 215 ps at SS on a loaded net, so only the two shortest hold
+# buffers are used.
+set hold_buffer_cells {HB1xp67_* HB2xp67_*}
 set hold_buffer_percent 60
 set hold_displacement_um {27 27}
 

@@ -33,7 +33,10 @@ set macro_halo_y_um 0.0
 
 # PLACEMENT
 set port_buffer_cell BUFx2_ASAP7_75t_R
-set buffer_all_ports 1
+# The header band under the top edge is full after hold repair. With a buffer at every port, every repair cell there
+# was legalized far from its net, and none of five attempts got through global routing with usable timing (run
+# route-4), so the front keeps the placement of run route-3.
+set buffer_all_ports 0
 set place_density 0.70
 set setup_margin_ps 10
 

@@ -22,6 +22,7 @@ set spine_utilization 0.50
 set spine_min_um 30.5
 set macro_halo_x_um 1.0
 set macro_halo_y_um 1.0
+set partition_halo_um 1.08
 set pin_sides {reg_* left clk_* left rst_* left scan_* left hdr_data* notch_bottom hdr_valid notch_side hdr_ready notch_side
   hdr_length* notch_side hdr_dir notch_side hdr_timestamp* notch_side res_* bottom}
 set facing {u_bank0 up u_bank1 up u_bank2 down u_bank3 down}
@@ -71,16 +72,29 @@ set clock_repeater_um 60
 set partition_clock_buffer BUFx4_ASAP7_75t_L
 set partition_clock_step_ps 18
 set partition_clock_max_buffers 30
+# The front's header inputs needed 45 ps of hold at FF and its key outputs kept 36 ps, while setup on the headers
+# kept 63 ps at SS (run route-4), so its tree middle stands ahead of the top's registers.
+set partition_clock_offset_ps {u_front -30}
+set memory_write_clock_pin wclk
 set hold_margin_ps 10
+# Hold at SS missed by 33 ps at the banks' result outputs, where the banks' earliest leaves launch (run route-4).
+set hold_slow_corner 1
 # The header bus runs from the notch edge straight into the front's pins across a 2 um gap without rows. Its hold
 # buffers landed far from both and their wires overflowed the gap and the front (run route-4), so the front repairs
 # these inputs with extra margin and the top leaves the nets alone.
-set hold_untouched_nets {hdr_data[*]}
+# The hold buffer that res_ready needed for the event counters drove the skid registers' enables as well, which
+# then missed setup at SS by 166 ps, so res_ready is repaired only behind its first gates.
+set hold_untouched_nets {hdr_data[*] res_ready}
+# The larger hold cells drive a wire with up to 160 ps at SS; the two smallest give less delay per cell.
+set hold_buffer_cells {HB1xp67_* HB2xp67_*}
 set hold_buffer_percent 60
 # The top's hold buffers crowd the result buffers in the spine, beyond the legalizer's default reach of 27 um.
 set hold_displacement_um {100 60}
 
 # ROUTING
+# Setup repair on routed wires turned a hold buffer on res_ready into a BUFx12f of the fastest flavour, and hold at FF
+# missed by 40.9 ps at the end (run route-4), so the hold buffers keep their cells here.
+set keep_hold_buffers 1
 # Slew and capacitance are repaired with a margin, because the extracted wires come out longer than the global route's.
 set slew_margin_pct 20
 set min_routing_layer M2
