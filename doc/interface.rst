@@ -159,7 +159,7 @@ An access is a four-phase handshake on ``clk_reg``:
 3. The requester lowers ``reg_req``.
 4. The block lowers ``reg_ack``. The requester raises ``reg_req`` again only after ``reg_ack`` is low.
 
-Outside a reset and the sweep after a core reset, and with no earlier access still finishing, ``reg_ack`` rises within 8 ``clk_reg`` cycles of ``reg_req``. Writes to a read-only or unused address are ignored and acknowledged as usual. Unused addresses and unused bits read 0.
+Outside a reset and the sweep after a core reset, and with no earlier access still finishing, ``reg_ack`` rises within 8 ``clk_reg`` cycles of ``reg_req``. Writes to a read-only or unused address are ignored and acknowledged as usual. No field is wider than 16 bits, so writes ignore bits 31 to 16 of ``reg_wdata``. Unused addresses and unused bits read 0.
 
 Result word
 -----------

@@ -140,6 +140,26 @@ this table.
      - congested (report holds 20,000 entries)
      - not routed
      - not measured
+   * - route-4
+     - 6ab615f
+     - fpc_bank
+     - GDS, views, sign-off
+     - -17.7
+     - -46.8
+     - -48.0 (FF -64.7)
+     - one track in about 270 cells
+     - 0
+     - 3,074
+   * - route-4
+     - 6ab615f
+     - fpc_top
+     - GDS, sign-off
+     - -20.0
+     - -137.4
+     - -9.0 (FF -14.1)
+     - three cells
+     - 1
+     - 3,918
 
 Records:
 
@@ -150,3 +170,5 @@ Records:
 - ``route_2.rst``: the first routed bank and front, the front's first sign-off run and the top's first attempt.
 - ``route_3.rst``: every level's clock and routing settings, the bank's and front's sign-off runs, and the top's
   global route.
+- ``route_4.rst``: the bank's regional clock gates and second sign-off run, the front's port-buffer attempts, and the
+  top's clock taps and trunk, floorplan fixes, first routed database and first sign-off run.

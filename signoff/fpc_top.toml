@@ -56,5 +56,34 @@ reason = "scan flip-flops and chains are added by the flow after synthesis"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
-reason = "the register request enters on clk_reg and crosses to clk_core through a two-stage synchronizer"
+from = ["request", "acknowledge"]
+reason = "the register request crosses from clk_reg to clk_core, and the acknowledge back, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.first_stage", "u_reg_reset_sync.second_stage"]
+reason = "the register reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+reason = "the core reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["read_data"]
+to = ["reg_rdata"]
+reason = "the core holds the read data from its acknowledge until the request drops, and the register side loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_address", "request_we", "request_wdata"]
+to = ["idle_windows", "limits", "read_data", "u_dispatch.window_shift"]
+reason = "the register side holds address, write enable and write data while the request is high, and the core uses them on the synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "register fields are at most 16 bits wide, so writes ignore bits 31 to 16"
