@@ -537,6 +537,7 @@ The die is a 417.74 x 223.02 um rectangle with a 103.34 x 97.12 um notch at its 
 - The reorder memory stands in the result stage under the front, with its pins facing the corridor. In the spine's right end it blocked the key bus from the front, and the corridor and the spine's end overflowed at global route (runs route-3 and route-4).
 - The corridor between bank 1 and the front carries the reorder memory's write port and the result handshake down to the result stage, whose output register sits beside the bottom edge.
 - Plain channels between partitions are at most 12 um wide.
+- Each partition carries a halo of 1.08 um at the top, so that the top's M5 and M6 straps stop clear of the partitions' pins, and the front's halo reaches over the header gap, which then holds no strap.
 - The partitions route signals up to M6 and the top up to M7, which it also uses over the partitions.
 
 Pins are placed by query from the interface groups. The result pins stand on every tenth M5 track under the result stage, at least 0.3 um from the M5 supply straps. The top places each ``hdr_data`` pin on M5 directly above the front's matching pin, one on every second M5 track (0.096 um), so the 1,024 pins span about 98 um of the 100 um edge. Pins on a horizontal edge use vertical layers (M5, and M7 at the top), and pins on a vertical edge use M4 and M6.
