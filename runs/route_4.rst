@@ -186,8 +186,11 @@ gatesim, clocks, constrained, exceptions, sdc, lvs, drc, mutants and goals, and 
   A halo of 0.945 um gave the rail its strap, but the rebuild then missed setup by 273 ps at global route, with four
   hold buffers on the ``res_ready`` cone, and was stopped. The worst VDD nodes are the four banks' supply terminals.
 - rtl: bits 9 to 61 of the 24 result-buffer words (1,272 registers) and of the reorder memory's write data differ
-  from the RTL, and five registers are undecided. equiv proves the same registers against the synthesized netlist,
-  and gatesim passes the bench on the final netlist. The cause is not found.
+  from the RTL, and five registers are undecided. The synthesized netlist names each word's bits 0 to 61 in a row
+  (``words[0][0]`` to ``words[0][61]``), because synthesis drops the constant bank-field bits 9 and 10 before it names
+  the flip-flops, so its ``words[w][9]`` is the RTL's bit 11, and 53 shifted bits in 24 words are the 1,272
+  registers. equiv proves the final netlist against the synthesized one, and gatesim passes the bench on it.
+  Synthesis must keep the register names, which needs a new top netlist and layout.
 - structure, crossings and equiv: the configuration had not listed the upper 16 bits of ``reg_wdata`` as unread and
   the register port's crossings. With those entries, structure and crossings pass (``--only`` run). equiv still finds
   the front's eight scan inputs rewired by the stitching, which ``[[inserted]]`` cannot name, since it takes

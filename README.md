@@ -45,7 +45,7 @@ Open:
 
 - The top's IR drop: the halo around the banks left the spine's first rail above the lower banks without a strap, and the worst VDD nodes are the banks' own supply terminals. A rebuild with the halo half a row shorter gave the rail its strap but missed setup by 273 ps at global route, with hold buffers on the `res_ready` cone, and was stopped (run route-4).
 - Setup and hold at every level by 10 to 65 ps, the partitions' data slew, the bank's clock slew and port skew, and the port skew across levels at the banks (run route-4).
-- The top's `rtl` check: bits 9 to 61 of the 24 result-buffer words and of the reorder memory's write data differ from the RTL, while `equiv` proves the final netlist against the synthesized one and `gatesim` passes the bench on it. The cause is not found.
+- The top's `rtl` check: bits 9 to 61 of the 24 result-buffer words and of the reorder memory's write data differ from the RTL. Synthesis names each word's flip-flops in a row after it drops the constant bank-field bits 9 and 10, so the names from bit 9 up are shifted by two; `equiv` proves the final netlist against the synthesized one and `gatesim` passes the bench on it. Synthesis must keep the register names.
 - The top's `equiv` check: the scan stitching rewires the front's eight scan inputs, which the synthesized top ties and which `[[inserted]]` cannot name.
 - The top's ports without a buffer (1,071, most of them the header bus, which goes straight into the front's buffered pins), and the front's five ports without a buffer.
 - The compare stage's 60 ps for the fast-reroute revision, and the revision's layout ECO and sign-off configurations.
