@@ -5,9 +5,10 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Functional mode holds scan_en and scan_mode low. The flow leaves scan_en free, so that shift paths get hold repair too.
-set_case_analysis 0 [get_ports scan_mode]
+# Functional mode holds scan_en and scan_mode low. The flow leaves both free, so that shift paths get hold repair too
+# and the resets' path from their ports, which scan_mode selects, gets setup repair.
 if {![info exists ::flow_scan_enable_free] || !$::flow_scan_enable_free} {
+  set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -492,7 +492,7 @@ Depth 4 misses 0.99 on the close-reverse workload. Depths 5 and 6 both meet 0.99
 Scan
 ----
 
-Each partition has eight scan chains on ``clk_core`` with scan ports in its RTL. At the top, core chain k runs from ``scan_in[k]`` through the top's own core flip-flops, the front, bank 0, bank 1, bank 2 and bank 3 to ``scan_out[k]``, for k from 0 to 7. The ``clk_reg`` flip-flops form chain 8, so no chain crosses clocks. A synchronizer's first stage is never the last flip-flop of a chain. The flow stitches the chains and ties the SE pin of every clock gate to ``scan_en``. Both clocks shift at 100 MHz. The chains hold about 2,900 flip-flops each by estimate, about 29 us per load, and the first synthesis gives the real count.
+Each partition has eight scan chains on ``clk_core`` with scan ports in its RTL. At the top, core chain k runs from ``scan_in[k]`` through the front, bank 0, bank 1, bank 2 and bank 3, as the RTL joins them, and then through the top's own core flip-flops to ``scan_out[k]``, for k from 0 to 7. The top's flip-flops come last, so that every partition's scan input stays as the RTL and the synthesized netlist connect it and only ``scan_out`` is moved by the stitching. The ``clk_reg`` flip-flops form chain 8, so no chain crosses clocks. A synchronizer's first stage is never the last flip-flop of a chain. The flow stitches the chains and ties the SE pin of every clock gate to ``scan_en``. Both clocks shift at 100 MHz. The chains hold about 2,900 flip-flops each by estimate, about 29 us per load, and the first synthesis gives the real count.
 
 Threshold voltage mix
 ---------------------
@@ -502,9 +502,11 @@ Synthesis maps to the regular-VT library, and timing repair may swap cells to lo
 Power and IR drop
 -----------------
 
-The partitions have M1 and M2 rails, M5 straps every 5.4 um and M6 straps every 5.4 um, and bring their supplies out as the M6 straps. The macros' M4 supply stripes connect to the M5 straps above them. The top adds M7 straps every 10.8 um and M8 and M9 straps every 21.6 um, and stops every grid layer at the notch.
+The partitions have M1 and M2 rails, M5 straps every 5.4 um and M6 straps every 5.4 um, and bring their supplies out as the M6 straps. The macros' M4 supply stripes connect to the M5 straps above them. The top adds M7 straps every 10.8 um and M8 and M9 straps of 2 um, the widest that the kit allows, every 7.2 um, and stops every grid layer at the notch. M8 and M9 carry no signals. The reorder memory has M5 straps of its own every 1.8 um, because its M4 supply stripes are only 8.4 um long and the core straps crossed them twice.
 
-We take the chip's bump grid above the block to have one bump of each rail every 43.2 um in both directions, VSS bumps offset from VDD bumps by half that pitch in x and y, and every bump centred on an M9 strap of its rail, which is twice the M9 pitch. The top's sign-off feeds each rail at its bumps, with each 16 um pad contacting its strap along the pad. ``make bump-sources`` writes these feed points into ``signoff/fpc_top.bumps.toml`` from the top's power grid.
+Each partition's abstract gives its supply straps as pieces one M5 strap pitch long (2.7 um in the bank, 5.4 um in the front), since the partition takes its current into the strap at each M5 strap. The top's drop analysis draws a block's current at the middle of each pin shape, so one shape for each strap would put a bank's whole current on 17 points, each 3 um to 7 um of M6 away from the nearest M7 strap.
+
+We take the chip's bump grid above the block to have one bump of each rail every 43.2 um in both directions, VSS bumps offset from VDD bumps by half that pitch in x and y, and every bump centred on an M9 strap of its rail, which is six times the M9 pitch. The top's sign-off feeds each rail at its bumps, with each 16 um pad contacting every strap of its rail under it along the pad. ``make bump-sources`` writes these feed points into ``signoff/fpc_top.bumps.toml`` from the top's power grid.
 
 The limit of 2% static drop per rail is shared between the levels, because their drops add. A partition may drop 0.8% between its M6 straps and its cells and macros, and the top 1.2% between its M9 straps, where the bumps feed them, and the partition straps. Sign-off adds 8 mW for each 256 x 128 macro, 3 mW for each 256 x 32 macro and 5 mW for the register file, which is 54 mW of macro power per bank and 221 mW for the block. The cell power comes from the activity of the sustained workload.
 
@@ -537,7 +539,7 @@ The die is a 417.74 x 223.02 um rectangle with a 103.34 x 97.12 um notch at its 
 - The reorder memory stands in the result stage under the front, with its pins facing the corridor. In the spine's right end it blocked the key bus from the front, and the corridor and the spine's end overflowed at global route (runs route-3 and route-4).
 - The corridor between bank 1 and the front carries the reorder memory's write port and the result handshake down to the result stage, whose output register sits beside the bottom edge.
 - Plain channels between partitions are at most 12 um wide.
-- Each partition carries a halo of 1.08 um at the top, so that the top's M5 and M6 straps stop clear of the partitions' pins, and the front's halo reaches over the header gap, which then holds no strap.
+- Each partition carries a halo of 0.945 um at the top, so that the top's M5 and M6 straps stop clear of the partitions' pins, and the front's halo reaches over the header gap, which then holds no strap. A halo of 1.08 um ended the M5 straps exactly on the first VSS rail above the lower banks, which then had no via to the grid (run route-4).
 - The partitions route signals up to M6 and the top up to M7, which it also uses over the partitions.
 
 Pins are placed by query from the interface groups. The result pins stand on every tenth M5 track under the result stage, at least 0.3 um from the M5 supply straps. The top places each ``hdr_data`` pin on M5 directly above the front's matching pin, one on every second M5 track (0.096 um), so the 1,024 pins span about 98 um of the 100 um edge. Pins on a horizontal edge use vertical layers (M5, and M7 at the top), and pins on a vertical edge use M4 and M6.

@@ -1,8 +1,8 @@
 # BUMP FEED POINTS
 # Writes the [power] feed points of the top for sign-off, from the M9 straps of the top's database. The chip's bump
 # grid above the block has one bump of each rail every bump_pitch_um in x and y, VSS bumps offset by half a pitch in
-# both directions, and every bump centred on an M9 strap of its own net. A bump pad of pad_um square contacts its
-# strap along the pad, which is given as feed points every point_step_um. Bumps over the notch, or whose pad leaves
+# both directions, and every bump centred on an M9 strap of its own net. A bump pad of pad_um square contacts each
+# strap of its net under it along the pad, which is given as feed points every point_step_um. Bumps over the notch, or whose pad leaves
 # the die, are left out.
 set bump_pitch_um 43.2
 set pad_um 16.0
@@ -93,19 +93,28 @@ foreach net_name {VDD VSS} offset {0.0 0.5} {
       if {![inside_die $x $y $half]} {
         continue
       }
-      set strap ""
+      set centred 0
+      set under {}
       foreach candidate $net_straps {
         lassign $candidate strap_x strap_y0 strap_y1
-        if {abs($strap_x - $x) < 0.01 && $strap_y0 <= $y - $half && $strap_y1 >= $y + $half} {
-          set strap $candidate
+        if {$strap_y0 > $y - $half || $strap_y1 < $y + $half} {
+          continue
+        }
+        if {abs($strap_x - $x) < 0.01} {
+          set centred 1
+        }
+        if {abs($strap_x - $x) <= $half} {
+          lappend under $strap_x
         }
       }
-      if {$strap eq ""} {
+      if {!$centred} {
         error [format "bump_sources: %s bump at %.2f %.2f has no strap under it" $net_name $x $y]
       }
       incr bumps
-      for {set dy [expr {-$half}]} {$dy <= $half + 0.001} {set dy [expr {$dy + $point_step_um}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $dy}]]
+      foreach strap_x $under {
+        for {set dy [expr {-$half}]} {$dy <= $half + 0.001} {set dy [expr {$dy + $point_step_um}]} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $dy}]]
+        }
       }
     }
   }

@@ -281,7 +281,7 @@ foreach inst [$block getInsts] {
 # MEMORY WRITE CLOCK
 # The reorder memory's write port is fed from the write arbiter in the spine, about 50 um away, while the tree brought
 # its clock pins 75 ps ahead of the top's registers (run route-4). Its write clock alone gets a chain up to the
-# registers' median; the read clock stays early, ahead of the output registers that it feeds.
+# registers' median and an offset; the read clock stays early, ahead of the output registers that it feeds.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || ![string match $reorder_pattern [$inst getName]]} {
     continue
@@ -291,7 +291,8 @@ foreach inst [$block getInsts] {
   set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
   set before [pin_arrival $pin]
   set added 0
-  while {[pin_arrival $pin] < $target - $partition_clock_step_ps / 2 && $added < $partition_clock_max_buffers} {
+  while {[pin_arrival $pin] < $target + $memory_write_clock_offset_ps - $partition_clock_step_ps / 2 \
+      && $added < $partition_clock_max_buffers} {
     insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -location $location \
       -buffer_name memory_clock_delay_$added -net_name memory_clock_delay_net_$added
     incr added

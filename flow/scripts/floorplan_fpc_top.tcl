@@ -80,7 +80,19 @@ foreach name $bank_instances {
 # The reorder memory stands in the result stage under the front, next to the output registers that it feeds, with its
 # pins facing the corridor. At the spine's right end it blocked the key bus from the front, and the corridor and the
 # spine's end overflowed at global route (runs route-3 and route-4).
+# It moves right, a site at a time, until its halo clears the M5 strap pair beside it: with a pair under the halo, the
+# rows ending at the halo reached their nearest strap 5 um away, and the clock buffers there dropped 12 mV (run route-5).
 set x_reorder [expr {$x_front + $macro_halo_x_um}]
+while {1} {
+  set halo_left [expr {$x_reorder - $macro_halo_x_um}]
+  set phase [expr {fmod($halo_left - $inset - $m5_strap_offset_um + $m5_strap_width_um / 2 + 10 * $m5_strap_pitch_um, $m5_strap_pitch_um)}]
+  set pair_start [expr {$halo_left - $phase}]
+  if {$pair_start + $m5_strap_pair_um + 0.1 <= $halo_left && $pair_start + $m5_strap_pitch_um > $x_reorder} {
+    break
+  }
+  set x_reorder [expr {$x_reorder + $site_width}]
+}
+puts [format "Floorplan: reorder memory at x %.3f um, strap pair at %.3f um" $x_reorder $pair_start]
 set y_reorder [expr {($y_low + $y_front - $reorder_height) / 2}]
 place_macro -macro_name [$reorder getName] -location [list $x_reorder $y_reorder] -orientation R0
 $reorder setHalo [expr {round($macro_halo_x_um * $dbu)}] [expr {round($macro_halo_y_um * $dbu)}] 0 [expr {round($macro_halo_y_um * $dbu)}] 0

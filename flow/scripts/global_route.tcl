@@ -29,10 +29,11 @@ report_tns
 # SLEW AND SETUP ON ROUTED WIRES
 # Long nets across the macros come out slower than the placement estimate. Only setup is repaired here; hold was
 # repaired after the tree, and a hold buffer here costs a reroute each.
+# Slew repair runs before the hold buffers are held, because it stops on a net whose load it may not buffer.
+repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 if {[info exists keep_hold_buffers] && $keep_hold_buffers} {
   set_dont_touch [get_cells hold*]
 }
-repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
 if {[info exists keep_hold_buffers] && $keep_hold_buffers} {
   unset_dont_touch [get_cells hold*]

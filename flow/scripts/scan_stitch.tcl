@@ -1,7 +1,7 @@
 # SCAN STITCHING
 # Chains are cut from the globally placed flip-flops by location: each core chain takes a strip across the port edge,
 # runs away from the edge in one half of it and back in the other, so it starts and ends near its ports. At the top,
-# each core chain then passes through the partitions in the order of scan_segments. Flip-flops on clk_reg form their
+# each core chain first passes through the partitions in the order of scan_segments. Flip-flops on clk_reg form their
 # own chain. Flip-flops without a scan twin (reset synchronizers) stay out.
 
 set block [ord::get_db_block]
@@ -111,10 +111,17 @@ proc release_net {net} {
 }
 
 proc connect_output_port {bterm net} {
-  # The RTL drives scan_out with a constant; the port moves onto the chain's last net.
+  # The port moves onto the chain's last net. A net that the RTL drives from a partition's scan_out keeps its loads on
+  # the chain and gets a name of its own, because a net named like the port would be written as the port.
   set old [$bterm getNet]
+  if {$old eq $net} {
+    return
+  }
   $bterm disconnect
   $bterm connect $net
+  if {[llength [$old getITerms]] > 0} {
+    $old rename "scan_chain_[string map {[ _ ] {}} [$bterm getName]]"
+  }
   release_net $old
 }
 
@@ -192,26 +199,80 @@ proc split_strips {members count} {
 }
 
 proc stitch {chain_index members segments} {
-  # scan_in[k], the members, each segment's scan_in[k] to scan_out[k], then scan_out[k].
+  # scan_in[k], each segment's scan_in[k] to scan_out[k], the members, then scan_out[k]. The partitions come first,
+  # as the RTL already chains them from scan_in[k], so their scan inputs stay as synthesized.
   global block
   set net [[$block findBTerm "scan_in\[$chain_index\]"] getNet]
-  foreach inst $members {
-    connect_input [$inst findITerm SI] $net
-    set net [output_net $inst QN]
-  }
   foreach segment $segments {
     set inst [$block findInst $segment]
     connect_input [$inst findITerm "scan_in\[$chain_index\]"] $net
     set net [output_net $inst "scan_out\[$chain_index\]"]
   }
+  foreach inst $members {
+    connect_input [$inst findITerm SI] $net
+    set net [output_net $inst QN]
+  }
   connect_output_port [$block findBTerm "scan_out\[$chain_index\]"] $net
   puts "Scan: chain $chain_index has [llength $members] flip-flops and [llength $segments] partitions"
 }
 
+# CHAIN ENDS
+# The last flip-flop of a chain drives scan_out, so in the functional mode it is a port register and must be clocked
+# near the other port registers. Where the settings name output ports (scan_end_ports), each core chain ends on a
+# flip-flop that already drives one of them.
+proc port_flop {bterm} {
+  # The scan flip-flop that drives an output port, looking through buffers and inverters.
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver findITerm SI] ne "NULL"} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 set core_members [expr {[dict exists $flops $scan_core_clock] ? [dict get $flops $scan_core_clock] : {}}]
+set chain_ends {}
+if {[info exists scan_end_ports]} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![string match $scan_end_ports [$bterm getName]]} {
+      continue
+    }
+    set inst [port_flop $bterm]
+    if {$inst ne "" && [lsearch -exact $core_members $inst] >= 0 && [lsearch -exact $chain_ends $inst] < 0 \
+        && ![dict exists $first_stages [$inst getName]]} {
+      lappend chain_ends $inst
+    }
+    if {[llength $chain_ends] == $scan_chains} {
+      break
+    }
+  }
+  if {[llength $chain_ends] < $scan_chains} {
+    error "scan: [llength $chain_ends] flip-flops drive $scan_end_ports, $scan_chains chains need one each"
+  }
+  set core_members [lmap inst $core_members {expr {[lsearch -exact $chain_ends $inst] < 0 ? $inst : [continue]}}]
+}
+
 set chain_index 0
 foreach strip [split_strips $core_members $scan_chains] {
-  stitch $chain_index [order_chain $strip] $scan_segments
+  set chain [order_chain $strip]
+  if {[llength $chain_ends] > 0} {
+    lappend chain [lindex $chain_ends $chain_index]
+  }
+  stitch $chain_index $chain $scan_segments
   incr chain_index
 }
 foreach root [dict keys $flops] {

@@ -21,6 +21,17 @@ hierarchy -check -top $top_module
 setattr -unset init
 
 # COARSE
+# Register arrays that hold constant bits are mapped to flip-flops before the memory passes, which would narrow the
+# array first and then number each word's flip-flops without the constant bits, so that names no longer match the RTL.
+if {[info exists memory_map_early] && $memory_map_early} {
+  synth -top $top_module -flatten -run :coarse
+  yosys proc
+  flatten
+  opt_clean
+  memory_collect
+  memory_map
+  opt_clean
+}
 synth -top $top_module -flatten -run :fine
 
 # FINE

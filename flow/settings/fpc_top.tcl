@@ -7,6 +7,8 @@ set clock_period_ps 833
 set clock_gate_min_flops 4
 # The result skid and output registers load on res_ready, which arrives 415 ps into the cycle.
 set clock_gate_free_registers {res_data u_reorder.skid0 u_reorder.skid1}
+# The result buffers' words carry the constant bank field in bits 9 and 10.
+set memory_map_early 1
 
 # FLOORPLAN
 # Banks 0 and 1 stand below the spine, banks 2 and 3 mirrored above it, the front under the notch at the upper right.
@@ -22,7 +24,7 @@ set spine_utilization 0.50
 set spine_min_um 30.5
 set macro_halo_x_um 1.0
 set macro_halo_y_um 1.0
-set partition_halo_um 1.08
+set partition_halo_um 0.945
 set pin_sides {reg_* left clk_* left rst_* left scan_* left hdr_data* notch_bottom hdr_valid notch_side hdr_ready notch_side
   hdr_length* notch_side hdr_dir notch_side hdr_timestamp* notch_side res_* bottom}
 set facing {u_bank0 up u_bank1 up u_bank2 down u_bank3 down}
@@ -33,11 +35,15 @@ set m5_strap_pair_um 0.312
 set result_strap_clearance_um 0.3
 
 # SCAN
-# Core chain k runs through the top's own flip-flops, then the front and the four banks; clk_reg has chain 8.
+# Core chain k runs through the front and the four banks as the RTL joins them, then the top's own flip-flops.
+# clk_reg has chain 8.
 set scan_chains 8
 set scan_core_clock clk_core
 set scan_clock_chains {clk_reg 8}
 set scan_segments {u_front u_bank0 u_bank1 u_bank2 u_bank3}
+# Each core chain ends on a result output register, which is clocked with the other port registers; the chains'
+# own last flip-flops stood 68 ps after their mean (run route-5).
+set scan_end_ports {res_data*}
 set scan_port_side left
 
 # POWER GRID
@@ -46,6 +52,12 @@ set m5_strap_pitch_um 5.4
 set m5_strap_offset_um 1.5
 set m6_strap_pitch_um 5.4
 set top_strap_pitch_um 10.8
+# M8 and M9 straps at the kit's widest (2 um), with the 1 um spacing that wide metal needs; six strap pairs every
+# 43.2 um bump pitch.
+set bump_strap_width_um 2.0
+set bump_strap_spacing_um 1.0
+set bump_strap_pitch_um 7.2
+set memory_m5_strap_pitch_um 1.8
 set tap_distance_um 25
 
 # PLACEMENT
@@ -76,6 +88,9 @@ set partition_clock_max_buffers 30
 # kept 63 ps at SS (run route-4), so its tree middle stands ahead of the top's registers.
 set partition_clock_offset_ps {u_front -30}
 set memory_write_clock_pin wclk
+# The write data comes from the result buffers through the arbiter's eight gate levels, and at the routed top the write
+# clock still stood 58 ps ahead of the result buffers' clocks (setup -31.1 ps into wdata_in).
+set memory_write_clock_offset_ps 40
 set hold_margin_ps 10
 # Hold at SS missed by 33 ps at the banks' result outputs, where the banks' earliest leaves launch (run route-4).
 set hold_slow_corner 1
