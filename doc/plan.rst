@@ -492,7 +492,7 @@ Depth 4 misses 0.99 on the close-reverse workload. Depths 5 and 6 both meet 0.99
 Scan
 ----
 
-Each partition has eight scan chains on ``clk_core`` with scan ports in its RTL. At the top, core chain k runs from ``scan_in[k]`` through the front, bank 0, bank 1, bank 2 and bank 3, as the RTL joins them, and then through the top's own core flip-flops to ``scan_out[k]``, for k from 0 to 7. The top's flip-flops come last, so that every partition's scan input stays as the RTL and the synthesized netlist connect it and only ``scan_out`` is moved by the stitching. The ``clk_reg`` flip-flops form chain 8, so no chain crosses clocks. A synchronizer's first stage is never the last flip-flop of a chain. The flow stitches the chains and ties the SE pin of every clock gate to ``scan_en``. Both clocks shift at 100 MHz. The chains hold about 2,900 flip-flops each by estimate, about 29 us per load, and the first synthesis gives the real count.
+Each partition has eight scan chains on ``clk_core`` with scan ports in its RTL. At the top, core chain k runs from ``scan_in[k]`` through the front, bank 0, bank 1, bank 2 and bank 3, as the RTL joins them, and then through the top's own core flip-flops to ``scan_out[k]``, for k from 0 to 7. The top's flip-flops come last, so that every partition's scan input stays as the RTL and the synthesized netlist connect it and only ``scan_out`` is moved by the stitching. Each core chain ends on one of the ``res_data`` output registers. The last flip-flop of a chain drives ``scan_out`` in the functional mode too, which makes it a port register, and the result registers are already port registers clocked near the port registers' mean. The core chains' ``scan_in`` and ``scan_out`` ports therefore stand on the bottom edge beside the result pins, near the front where the chains begin and the result stage where they end, and ``scan_en``, ``scan_mode`` and chain 8's ports stay on the left edge. The ``clk_reg`` flip-flops form chain 8, so no chain crosses clocks. A synchronizer's first stage is never the last flip-flop of a chain. The flow stitches the chains and ties the SE pin of every clock gate to ``scan_en``. Both clocks shift at 100 MHz. The chains hold about 2,900 flip-flops each by estimate, about 29 us per load, and the first synthesis gives the real count.
 
 Threshold voltage mix
 ---------------------
@@ -555,6 +555,11 @@ Each partition builds its own tree from its clock pin, and its timing views give
 - A chain of buffers behind each other tap then brings that partition's tree middle to the same median.
 
 Port registers at every level are then clocked near the mean arrival that the port budgets count from, and the top's delay sits on paths that its registers share.
+
+Routed repair
+~~~~~~~~~~~~~
+
+A repair round runs on the routed database of each level before fill, as an ECO would. It extracts the routed wires, loads the slow and fast corners and times them against the functional constraints. Clock sinks far from their leaf driver get a buffer beside them, a clock gate whose port registers arrive late moves to a nearer and earlier net of the main tree, and leaf nets whose port registers arrive early get a delay buffer. Setup repair then sizes cells only, and slew and capacitance repair and hold repair follow, the hold repair guarded by the setup margin at the slow corner. Unchanged cells stay where they are, the wires of every changed net are removed, and the global and detailed routers take those nets up again. The detailed router reroutes much of the design from its guides, so the margins of this round are wider than at global route.
 
 Sizes
 ~~~~~

@@ -1,5 +1,23 @@
 source flow/scripts/open.tcl
-read_db $out_dir/5_route.odb
+read_db $out_dir/5_3_repair.odb
+
+# ORPHAN CELLS
+# A repair can leave a buffer with neither input nor output connected; it serves nothing and would float.
+set block [ord::get_db_block]
+set orphans {}
+foreach inst [$block getInsts] {
+  set signals [lmap iterm [$inst getITerms] {expr {[$iterm getSigType] in {POWER GROUND} ? [continue] : $iterm}}]
+  if {[llength $signals] == 0 || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[llength [lmap iterm $signals {expr {[$iterm getNet] eq "NULL" ? [continue] : $iterm}}]] == 0} {
+    lappend orphans $inst
+  }
+}
+foreach inst $orphans {
+  puts "Final: removing unconnected [$inst getName]"
+  odb::dbInst_destroy $inst
+}
 
 # FILL
 filler_placement $fill_cells

@@ -32,8 +32,6 @@ proc read_constraints {{repair 1}} {
   read_sdc constraints/$level.func.sdc
   # scan_en changes only between shift and capture; the shift mode times it at 10 ns, so it is no 833 ps path here.
   set_false_path -setup -from [get_ports scan_en]
-  # scan_in feeds only scan inputs, which the shift mode times at 10 ns; at the top it runs across the die to the front.
-  set_false_path -setup -from [get_ports -quiet scan_in*]
   # Repair targets of a level beyond the sign-off constraints; reports read the constraints alone.
   if {$repair && [file exists flow/scripts/constraints_$level.tcl]} {
     source flow/scripts/constraints_$level.tcl

@@ -1,6 +1,7 @@
 # Header data enters across the notch's lower edge, straight above the front's own pins; the header controls enter on
-# the notch's side edge next to the corner, in the order of the front's pins. Results leave on the bottom edge under
-# the result stage, and the register port, clocks, resets and scan ports on the left edge beside the spine.
+# the notch's side edge next to the corner, in the order of the front's pins. Results and the core chains' scan ports
+# are on the bottom edge under the result stage, and the register port, clocks, resets
+# and the other scan ports on the left edge beside the spine.
 # Every pin is placed here, because the pin placer fails on region constraints with a notched outline.
 set block [ord::get_db_block]
 set front [$block findInst $front_instance]
@@ -82,7 +83,15 @@ place_along [lmap entry [lsort -real -index 1 $control_pins] {lindex $entry 0}] 
 # Result pins stand on every tenth M5 track under the result stage and keep 0.3 um from the M5 supply straps, whose
 # pairs the grid centres at the strap offset and pitch from the core's left edge. Off-track pins, or pins against a
 # strap, left the detailed router without a path (DRT-0255, run route-3).
-set result_names [port_names {res_*}]
+# The core chains' scan ports stand beside them, since each chain starts at the front, above the result stage, and
+# ends on a result output register.
+set scan_names {}
+foreach direction {in out} {
+  for {set k 0} {$k < $scan_chains} {incr k} {
+    lappend scan_names "scan_$direction\[$k\]"
+  }
+}
+set result_names [concat [port_names {res_*}] $scan_names]
 set result_center [ord::dbu_to_microns [expr {([[$front getBBox] xMin] + [$die xMax]) / 2}]]
 set m5_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
@@ -120,5 +129,6 @@ foreach name $result_names x [lrange $candidates $first [expr {$first + [llength
 set lower_bank [$block findInst [lindex $bank_instances 0]]
 set upper_bank [$block findInst [lindex $bank_instances 2]]
 set spine_center [ord::dbu_to_microns [expr {([[$lower_bank getBBox] yMax] + [[$upper_bank getBBox] yMin]) / 2}]]
-set left_names [port_names {clk_core rst_core_n clk_reg rst_reg_n reg_* scan_*}]
+set left_names [port_names [list clk_core rst_core_n clk_reg rst_reg_n reg_* scan_en scan_mode "scan_in\[$scan_chains\]" \
+  "scan_out\[$scan_chains\]"]]
 place_along $left_names vertical [expr {$spine_center - $pin_step * [llength $left_names] / 2}] [expr {[ord::dbu_to_microns [$die xMin]] + $pin_depth / 2}]

@@ -75,3 +75,22 @@ set routing_adjustment 0.15
 set max_routing_layer M6
 set congestion_iterations 50
 set droute_end_iterations 64
+
+# ROUTED REPAIR
+set repair_routed 1
+set repair_port_buffers {}
+# Clock pins are held to 55 ps at SS, which is about 52 ps at TT, where the limit of 60 ps applies.
+set repair_clock_pin_slew_ps 55
+# Clock sinks and gates move to another net within 20 um, and at most 40 ps earlier than they arrive now.
+set repair_clock_reach_um 20
+set repair_clock_shift_ps 40
+set repair_port_skew_margin_ps 6
+set repair_clock_buffer BUFx12f_ASAP7_75t_L
+set repair_clock_delay_buffer BUFx12f_ASAP7_75t_L
+# Repaired nets are timed on the placement estimate until they are routed again, and in this crowded block some came
+# back from the router with 60% more wire, so the margins are wide.
+set repair_slew_margin_pct 30
+set repair_setup_margin_ps 15
+set repair_hold_margin_ps 10
+set repair_hold_buffer_percent 10
+set repair_displacement_um {20 10}

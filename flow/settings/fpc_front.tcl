@@ -57,3 +57,25 @@ set routing_adjustment 0.15
 set max_routing_layer M6
 set congestion_iterations 50
 set droute_end_iterations 64
+
+# ROUTED REPAIR
+set repair_routed 1
+# These five ports meet a flip-flop or a gate directly. The header band under the top edge had no room for a buffer
+# at every port at placement, so only they get one here.
+set repair_port_buffers {key_ready scan_out[0] scan_out[1] scan_out[3] scan_out[7]}
+set repair_clock_pin_slew_ps 55
+# Clock sinks and gates move to another net within 20 um, and at most 40 ps earlier than they arrive now.
+set repair_clock_reach_um 20
+set repair_clock_shift_ps 40
+set repair_port_skew_margin_ps 6
+set repair_clock_buffer BUFx12f_ASAP7_75t_L
+set repair_clock_delay_buffer BUFx12f_ASAP7_75t_L
+# Repaired nets are timed on the placement estimate until they are routed again, and in the crowded bank some came
+# back from the router with 60% more wire, so the slew and setup margins are as wide here. A hold margin of 10 ps
+# gave 273 hold buffers, and four of them found no site in the header band.
+set repair_slew_margin_pct 30
+set repair_setup_margin_ps 15
+set repair_hold_margin_ps 5
+set repair_hold_buffer_percent 10
+# The header band under the top edge is full, so new cells may move up to 40 um.
+set repair_displacement_um {40 20}

@@ -25,7 +25,7 @@ set spine_min_um 30.5
 set macro_halo_x_um 1.0
 set macro_halo_y_um 1.0
 set partition_halo_um 0.945
-set pin_sides {reg_* left clk_* left rst_* left scan_* left hdr_data* notch_bottom hdr_valid notch_side hdr_ready notch_side
+set pin_sides {reg_* left clk_* left rst_* left scan_en left scan_mode left {scan_in\[8\]} left {scan_out\[8\]} left {scan_in\[[0-7]\]} bottom {scan_out\[[0-7]\]} bottom hdr_data* notch_bottom hdr_valid notch_side hdr_ready notch_side
   hdr_length* notch_side hdr_dir notch_side hdr_timestamp* notch_side res_* bottom}
 set facing {u_bank0 up u_bank1 up u_bank2 down u_bank3 down}
 set side_layer M4
@@ -121,3 +121,19 @@ set max_routing_layer M7
 # detailed router.
 set congestion_iterations 5
 set droute_end_iterations 20
+
+# ROUTED REPAIR
+set repair_routed 1
+set repair_port_buffers {}
+set repair_clock_pin_slew_ps 55
+# Clock sinks and gates move to another net within 20 um, and at most 40 ps earlier than they arrive now.
+set repair_clock_reach_um 20
+set repair_clock_shift_ps 40
+set repair_port_skew_margin_ps 6
+set repair_clock_buffer BUFx12f_ASAP7_75t_L
+set repair_clock_delay_buffer BUFx12f_ASAP7_75t_L
+set repair_slew_margin_pct 20
+set repair_setup_margin_ps 10
+set repair_hold_margin_ps 5
+set repair_hold_buffer_percent 10
+set repair_displacement_um {40 20}
