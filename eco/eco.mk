@@ -1,15 +1,18 @@
 # FAST-REROUTE REVISION SOURCES
 # The frozen tree is copied and the revision's patch applied to the copy, so make still rebuilds the base from rtl/.
-FRR_BUILD := build/frr
+FRR_BUILD := $(FLOW_BUILD)/frr
 FRR_SOURCE := $(FRR_BUILD)/src
+FRR_SOURCE_STAMP := $(FRR_BUILD)/src.applied
 FRR_PATCHES := eco/frr/rtl.patch eco/frr/tb.patch
 
-.PHONY: eco-frr-src eco-frr-vectors
+.PHONY: eco-frr-src eco-frr-vectors eco-frr-bank eco-frr-top
+
+eco-frr-src: $(FRR_SOURCE_STAMP)
 
 # Each patch gets a dry run before it is applied, so that a patch that no
 # longer fits stops make and leaves no half-patched copy behind.
-eco-frr-src:
-	rm -rf $(FRR_SOURCE)
+$(FRR_SOURCE_STAMP): $(FRR_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/cases/* model/*)
+	rm -rf $(FRR_SOURCE) $@
 	mkdir -p $(FRR_SOURCE)
 	cp -r rtl tb tests model $(FRR_SOURCE)/
 	for patch_file in $(FRR_PATCHES); do \
@@ -25,6 +28,7 @@ eco-frr-src:
 	    exit 1; \
 	  }; \
 	done
+	touch $@
 
 # FAST-REROUTE VECTORS
 # The revision's results file must be what its generator writes, and the base files must stay as they are.
@@ -35,3 +39,63 @@ eco-frr-vectors: eco-frr-src
 	cmp $(FRR_BUILD)/cases/model_headers.hex tests/cases/model_headers.hex
 	cmp $(FRR_BUILD)/cases/model_results.hex tests/cases/model_results.hex
 	cmp $(FRR_BUILD)/cases/model_results_frr.hex $(FRR_SOURCE)/tests/cases/model_results_frr.hex
+
+# FAST-REROUTE BANK
+# The revision is synthesized by the flow's own script into its own build root, and its changed cones are copied into
+# the routed base bank, which stays as it is. Every later stage is the flow's own script on that build root.
+FRR_BANK := $(FRR_BUILD)/fpc_bank
+FRR_ENV := LEVEL=fpc_bank BUILD_ROOT=$(FRR_BUILD)
+
+define eco_run
+	@mkdir -p $(FRR_BANK)/logs
+	@echo "frr $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(FRR_BANK)/logs/$(1).log 2>&1 || { tail -30 $(FRR_BANK)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(FRR_BANK)/logs/$(1).time; cat $(FRR_BANK)/logs/$(1).time
+endef
+
+$(FRR_BANK)/1_synth.v: $(FRR_SOURCE_STAMP) flow/scripts/synth.tcl flow/settings/fpc_bank.tcl flow/platform.tcl $(FLOW_LIB_STAMP)
+	@mkdir -p $(FRR_BANK)
+	ln -sfn ../lib $(FRR_BUILD)/lib
+	$(call eco_run,1_synth,$(FRR_ENV) RTL_FILES="`ls $(FRR_SOURCE)/rtl/fpc_pkg.sv $(FRR_SOURCE)/rtl/fpc_bank*.sv \
+	  $(FRR_SOURCE)/rtl/fpc_sram_*.sv`" $(YOSYS) -c flow/scripts/synth.tcl)
+
+$(FRR_BANK)/5_1_eco_patch.odb: $(FRR_BANK)/1_synth.v $(FLOW_BUILD)/fpc_bank/1_synth.v $(FLOW_BUILD)/fpc_bank/6_final.odb \
+    eco/frr/patch_netlist.tcl $(FLOW_COMMON)
+	$(call eco_run,5_1_eco_patch,$(FRR_ENV) ECO_BASE=$(FLOW_BUILD)/fpc_bank $(OPENROAD) -exit -no_init eco/frr/patch_netlist.tcl)
+
+$(FRR_BANK)/5_3_repair.odb: $(FRR_BANK)/5_1_eco_patch.odb eco/frr/route.tcl $(FLOW_COMMON)
+	$(call eco_run,5_2_eco_route,$(FRR_ENV) $(OPENROAD) -exit -no_init eco/frr/route.tcl)
+
+$(FRR_BANK)/6_final.odb: $(FRR_BANK)/5_3_repair.odb flow/scripts/final.tcl flow/scripts/final_report.tcl $(FLOW_COMMON)
+	$(call eco_run,6_final,$(FRR_ENV) $(OPENROAD) -exit -no_init flow/scripts/final.tcl)
+	$(call eco_run,6_report_SS,$(FRR_ENV) CORNER=SS $(OPENROAD) -exit -no_init flow/scripts/final_report.tcl)
+	$(call eco_run,6_report_FF,$(FRR_ENV) CORNER=FF $(OPENROAD) -exit -no_init flow/scripts/final_report.tcl)
+
+$(FRR_BANK)/6_final.gds: $(FRR_BANK)/6_final.odb flow/scripts/gds.py
+	$(call eco_run,6_gds,GDS_TECHNOLOGY=$(FLOW_PLATFORM)/KLayout/asap7.lyt GDS_ALLOW_EMPTY=fake GDS_LEFS="$(FLOW_LEFS)" \
+	  GDS_SOURCES="$(FLOW_CELL_GDS)" $(PYTHON_EXE) flow/scripts/gds.py $(FRR_BANK)/6_final.def $@ fpc_bank)
+
+$(FRR_BANK)/views/written: $(FRR_BANK)/6_final.odb flow/scripts/views.tcl constraints/fpc_bank.func.sdc $(FLOW_COMMON)
+	$(call eco_run,views_SS,$(FRR_ENV) CORNER=SS VIEW_SOURCE=6_final $(OPENROAD) -exit -no_init flow/scripts/views.tcl)
+	$(call eco_run,views_TT,$(FRR_ENV) CORNER=TT VIEW_SOURCE=6_final $(OPENROAD) -exit -no_init flow/scripts/views.tcl)
+	$(call eco_run,views_FF,$(FRR_ENV) CORNER=FF VIEW_SOURCE=6_final $(OPENROAD) -exit -no_init flow/scripts/views.tcl)
+	@touch $@
+
+eco-frr-bank: $(FRR_BANK)/6_final.gds $(FRR_BANK)/views/written
+
+# FAST-REROUTE TOP
+# The top's database stays as it is; only its GDS changes, since it takes the revised bank's layout.
+$(FRR_BUILD)/fpc_top/6_final.gds: $(FLOW_BUILD)/fpc_top/6_final.odb $(FRR_BANK)/6_final.gds $(FRR_BANK)/views/written \
+    $(FLOW_BUILD)/fpc_front/6_final.gds flow/scripts/gds.py
+	@mkdir -p $(FRR_BUILD)/fpc_top
+	GDS_TECHNOLOGY=$(FLOW_PLATFORM)/KLayout/asap7.lyt GDS_ALLOW_EMPTY=fake \
+	  GDS_LEFS="$(FLOW_LEFS) $(FRR_BANK)/views/fpc_bank.lef $(FLOW_BUILD)/fpc_front/views/fpc_front.lef" \
+	  GDS_SOURCES="$(FLOW_CELL_GDS) $(FRR_BANK)/6_final.gds $(FLOW_BUILD)/fpc_front/6_final.gds" \
+	  $(PYTHON_EXE) flow/scripts/gds.py $(FLOW_BUILD)/fpc_top/6_final.def $@ fpc_top > $(FRR_BUILD)/fpc_top/6_gds.log 2>&1 || \
+	  { tail -30 $(FRR_BUILD)/fpc_top/6_gds.log; exit 1; }
+
+eco-frr-top: $(FRR_BUILD)/fpc_top/6_final.gds
+
+.PRECIOUS: $(FRR_BANK)/1_synth.v $(FRR_BANK)/5_1_eco_patch.odb $(FRR_BANK)/5_3_repair.odb $(FRR_BANK)/6_final.odb $(FRR_BANK)/6_final.gds \
+  $(FRR_BANK)/views/written $(FRR_BUILD)/fpc_top/6_final.gds

@@ -160,6 +160,36 @@ this table.
      - three cells
      - 1
      - 3,918
+   * - route-5
+     - abcfd2b
+     - fpc_bank
+     - routed repair, GDS, views, sign-off
+     - -28.2
+     - -250.6
+     - +18.2 (FF -0.7)
+     - one track in about 270 cells (route-4's global route)
+     - 0
+     - 3,135
+   * - route-5
+     - abcfd2b
+     - fpc_front
+     - routed repair, GDS, views, sign-off (PASS)
+     - +4.7
+     - 0
+     - +23.9 (FF +4.3)
+     - none (route-3's global route)
+     - 0
+     - 3,562
+   * - route-5
+     - abcfd2b
+     - fpc_top
+     - GDS, sign-off
+     - +1.4
+     - 0
+     - +5.1 (FF +2.1)
+     - 512 entries of one track
+     - 0
+     - 3,838
 
 Records:
 
@@ -172,3 +202,5 @@ Records:
   global route.
 - ``route_4.rst``: the bank's regional clock gates and second sign-off run, the front's port-buffer attempts, and the
   top's clock taps and trunk, floorplan fixes, first routed database and first sign-off run.
+- ``route_5.rst``: the repair round on the routed partitions, the front's first SIGNOFF PASS, and the top's register
+  names, scan order, power grid and partition abstracts.

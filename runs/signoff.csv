@@ -2,46 +2,46 @@ name,figure,value
 fpc_bank,bench_headers_per_cycle,1
 fpc_bank,bench_idle_latency_cycles,21
 fpc_bank,bench_reverse_headers_per_cycle,0.9972
-fpc_bank,cell_area_um2,3074.09
+fpc_bank,cell_area_um2,3135.14
 fpc_bank,core_area_um2,13471.7
 fpc_bank,die_area_um2,13729.8
 fpc_bank,excepted_endpoints,0
 fpc_bank,exceptions,2
-fpc_bank,hold_slack_ns,-0.06468
+fpc_bank,hold_slack_ns,-0.000711
 fpc_bank,period_ns,0.833
-fpc_bank,power_mw,88.8872
-fpc_bank,setup_slack_ns,-0.01771
+fpc_bank,power_mw,88.9625
+fpc_bank,setup_slack_ns,-0.028155
 fpc_bank,synth_cells,12542
 fpc_bank,timed_endpoints,18040
-fpc_bank,wire_length_um,264708
+fpc_bank,wire_length_um,269420
 fpc_front,bench_headers_per_cycle,1
 fpc_front,bench_idle_latency_cycles,21
 fpc_front,bench_reverse_headers_per_cycle,0.9972
-fpc_front,cell_area_um2,3553.26
+fpc_front,cell_area_um2,3562.01
 fpc_front,core_area_um2,5400.43
 fpc_front,die_area_um2,5567.93
 fpc_front,excepted_endpoints,0
 fpc_front,exceptions,2
-fpc_front,hold_slack_ns,-0.004848
+fpc_front,hold_slack_ns,0.004345
 fpc_front,period_ns,0.833
-fpc_front,power_mw,22.4943
-fpc_front,setup_slack_ns,-0.001702
+fpc_front,power_mw,22.5129
+fpc_front,setup_slack_ns,0.004681
 fpc_front,synth_cells,17400
 fpc_front,timed_endpoints,21278
-fpc_front,wire_length_um,177618
+fpc_front,wire_length_um,177925
 fpc_top,bench_headers_per_cycle,1
 fpc_top,bench_idle_latency_cycles,21
 fpc_top,bench_reverse_headers_per_cycle,0.9972
-fpc_top,cell_area_um2,3918.42
+fpc_top,cell_area_um2,3838.46
 fpc_top,core_area_um2,92474.4
 fpc_top,die_area_um2,93165.3
-fpc_top,excepted_endpoints,2040
+fpc_top,excepted_endpoints,2016
 fpc_top,exceptions,18
-fpc_top,hold_slack_ns,-0.014118
+fpc_top,hold_slack_ns,0.002096
 fpc_top,max_delays_ns,0.833
 fpc_top,period_ns,0.833
-fpc_top,power_mw,403.851
-fpc_top,setup_slack_ns,-0.128466
-fpc_top,synth_cells,17434
-fpc_top,timed_endpoints,28178
-fpc_top,wire_length_um,291862
+fpc_top,power_mw,404.594
+fpc_top,setup_slack_ns,0.001423
+fpc_top,synth_cells,16947
+fpc_top,timed_endpoints,28130
+fpc_top,wire_length_um,284592

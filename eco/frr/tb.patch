@@ -1,5 +1,5 @@
 diff --git a/tb/fpc_tb.sv b/tb/fpc_tb.sv
-index db023b2..1f63894 100644
+index 23c4ab7..99e1858 100644
 --- a/tb/fpc_tb.sv
 +++ b/tb/fpc_tb.sv
 @@ -13,6 +13,7 @@ module fpc_tb;
@@ -10,7 +10,7 @@ index db023b2..1f63894 100644
  
    localparam logic [7:0] ADDR_ID = 8'h00;
    localparam logic [7:0] ADDR_WINDOW_SHIFT = 8'h01;
-@@ -101,6 +102,7 @@ module fpc_tb;
+@@ -102,6 +103,7 @@ module fpc_tb;
    int latency_max = 0;
    int latency_min = 1000000;
    int latency_probes = 0;
@@ -18,7 +18,7 @@ index db023b2..1f63894 100644
    int verdict_count [4] = '{0, 0, 0, 0};
    int saturated_results = 0;
    logic [31:0] last_timestamp = '0;
-@@ -403,6 +405,7 @@ module fpc_tb;
+@@ -406,6 +408,7 @@ module fpc_tb;
      bit over_limit;
      bit over_other;
      bit learned;
@@ -26,7 +26,7 @@ index db023b2..1f63894 100644
      bit restart;
      logic [STACK_BITS-1:0] opposite;
      logic [2:0] traffic_class;
-@@ -438,6 +441,7 @@ module fpc_tb;
+@@ -441,6 +444,7 @@ module fpc_tb;
        way = match[0] ? 0 : 1;
        later = difference[way] >= 15'd1 && difference[way] < 15'd16384;
        learned = table_stack[b][k][way][item.dir][43:40] == DEPTH_UNSEEN;
@@ -34,7 +34,7 @@ index db023b2..1f63894 100644
        opposite = table_stack[b][k][way][!item.dir];
        if (later) begin
          table_start[b][k][way] = window;
-@@ -453,6 +457,7 @@ module fpc_tb;
+@@ -456,6 +460,7 @@ module fpc_tb;
        over_other = count > other_limit;
        word = result_word(VERDICT_MATCH, over_limit, count == 16'hffff, restart, item.parse.ipv6, learned,
                           item.dir, way[0], item.bank, traffic_class, opposite);
@@ -42,7 +42,7 @@ index db023b2..1f63894 100644
      end else if (!live[0] || !live[1]) begin
        way = !live[0] ? 0 : 1;
        table_valid[b][k][way] = 1'b1;
-@@ -533,6 +538,7 @@ module fpc_tb;
+@@ -536,6 +541,7 @@ module fpc_tb;
      if (res_data[1:0] == VERDICT_FULL) count_full++;
      if (res_data[RES_OVER_LIMIT]) count_over++;
      if (res_data[RES_SATURATED]) saturated_results++;
@@ -50,16 +50,18 @@ index db023b2..1f63894 100644
      latency = int'(cycle - entry.accept_cycle);
      if (entry.exact_latency > 0 && latency != entry.exact_latency) begin
        fail($sformatf("result of header %0d (%s) took %0d cycles, expected %0d", entry.serial, entry.name, latency, entry.exact_latency));
-@@ -1413,7 +1419,7 @@ module fpc_tb;
+@@ -1416,7 +1422,9 @@ module fpc_tb;
      string header_file;
      string result_file;
      header_file = "tests/cases/model_headers.hex";
 -    result_file = "tests/cases/model_results.hex";
 +    result_file = "tests/cases/model_results_frr.hex";
++    // The revision's results stand in its own source copy, which a plusarg names from the project root.
++    void'($value$plusargs("results=%s", result_file));
      file = $fopen(header_file, "r");
      if (file == 0) begin
        fail($sformatf("vectors: %s cannot be read", header_file));
-@@ -1460,6 +1466,7 @@ module fpc_tb;
+@@ -1463,6 +1471,7 @@ module fpc_tb;
      if (records == 0) fail("vectors: the header file holds no record");
      $display("vectors: %0d records", records);
      drain(40000);
@@ -67,7 +69,7 @@ index db023b2..1f63894 100644
    endtask
  
    // TEST: BUCKET
-@@ -1483,6 +1490,80 @@ module fpc_tb;
+@@ -1486,6 +1495,80 @@ module fpc_tb;
      bucket_claims[{bucket, bank}] += count;
    endtask
  
@@ -148,7 +150,7 @@ index db023b2..1f63894 100644
    task automatic near_keys_in_one_bucket();
      logic [KEY_BITS-1:0] key;
      logic [KEY_BITS-1:0] near [3];
-@@ -1652,6 +1733,8 @@ module fpc_tb;
+@@ -1655,6 +1738,8 @@ module fpc_tb;
      for (int i = 0; i < 4 * 3 * 300; i++) send(hot[i % 4][((i / 4) % 3 == 2) ? 1 : 0], (i == 0) ? 40 : 0);
      drain();
  

@@ -2,53 +2,53 @@
 
 didgeridoo-fpc is the bidirectional MPLS flow-pairing classifier of a packet-capture ASIC, one per 400GbE link, in ASAP7 at 1.20 GHz. The front partition parses each packet's first 128 bytes, walks up to ten MPLS labels and orders the inner IPv4 or IPv6 endpoints into a 296-bit key that is the same for both directions. The top hashes the key to one of four bank partitions, each with 256 two-way buckets in eight SRAM macros and a read-modify-write pipeline that pairs the two directions, learns their label stacks and counts packets per rate window. Results leave in packet order through a reorder memory, one header per cycle.
 
-![The top after detailed routing, run route-4: four banks, the spine between them, the front under the notch and the result stage below it](runs/images/top_route4.png)
+![The top after detailed routing, run route-5: four banks, the spine between them, the front under the notch and the result stage below it, under the M8 and M9 straps](runs/images/top_route5.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port-level behaviour is [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration are [doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see the specification, section RTL freeze). Every level is routed to GDS from committed files, and each has a full `signoff run`, recorded in [runs/route_4.rst](runs/route_4.rst) (bank and top) and [runs/route_3.rst](runs/route_3.rst) (front), with its figures in `runs/signoff.csv`. Every failed sign-off item stands in [signoff/pending](signoff/pending) with its figure and cause.
+The design is not signed off. The RTL is frozen (see the specification, section RTL freeze). Every level is routed to GDS from committed files, each with a full `signoff run` recorded in [runs/route_5.rst](runs/route_5.rst) and `runs/signoff.csv`. Every failed sign-off item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
-The figures below come from run route-4 (the flow of commit 6ab615f, RTL of commit 71c9d4b) for the bank and the top, from run route-3 (the flow of commit bf50c79) for the front, which was not rebuilt at commit 6ab615f; the later flow changes are level hooks and settings that the front does not use, and its port buffers are off again, and from the bench at commit 71c9d4b.
+The figures below come from run route-5 (the flow of commit abcfd2b, RTL of commit 71c9d4b) and from the bench at commit 71c9d4b. The bank and the front were taken from their routed databases of runs route-4 and route-3 through the new repair stage on the routed wires. The top was rebuilt from synthesis on their new views.
 
-| Target | Specification | Measured | Run and commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 833 ps, 25 ps setup uncertainty, 5% OCV | sign-off setup slack: top -20.0 ps (22 endpoints; -128.5 ps from `rst_core_n` in the `shift` mode), bank -17.7 ps (4 endpoints), front -1.7 ps (one endpoint); flat across the levels -21.0 ps | route-4, 6ab615f; front route-3, bf50c79 |
-| Hold at SS and FF | no negative slack | top -9.0 ps at SS, -14.1 ps at FF; bank -48.0 ps at SS, -64.7 ps at FF (scan paths); front -4.8 ps at FF; flat -48.0 and -64.7 ps, the bank's | route-4, 6ab615f; front route-3 |
-| Skew at port registers | within 5% of the period (41.65 ps) | top passes; bank 52.5 ps; front 18 ps. Across levels (own check, 30 ps): front 19.5 ps, banks 54.0 to 59.8 ps | route-4, 6ab615f; front route-3 |
-| Slew | 320 ps data, 60 ps clock | top 16 pins over (worst 426 ps), clock passes; bank 35 pins over (worst 431 ps), clock 110.7 ps at TT on 6 pins; front 38 pins over (worst 336 ps) | route-4, 6ab615f; front route-3 |
-| Static IR drop | 2% per rail: 0.8% in a partition, 1.2% at the top | bank 0.48% (VDD), 0.74% (VSS); front 0.60%; top 10.96% (VDD, at the banks' supply terminals) and 28.66% (VSS, at a rail without a strap under the banks' halo) | route-4, 6ab615f; front route-3 |
-| DRC and LVS | no error beyond a stock block's | bank and front pass both; top passes LVS and DRC (194 of 966 windows), with one router violation left (M6 spacing at `hdr_timestamp[20]`) | route-4, 6ab615f; front route-3 |
-| Power on the sustained workload | reported | 403.9 mW for the whole block at the top; bank 88.9 mW (81.0 mW of it the macros'); front 22.5 mW | route-4, 6ab615f; front route-3 |
-| Register clock, scan shift | 250 MHz asynchronous, 100 MHz | constrained in the `func` and `shift` modes; every chain of the final netlists shifts through, the top's nine chains with the partitions in them (3,299 to 3,304 flip-flops, and 61 on `clk_reg`) | route-4, 6ab615f |
-| Port budgets | headers 330 ps, results 415 ps, register port 1.8 ns | in the SDC from the mean clock arrival; sdc and constrained pass at every level | route-4, 6ab615f; front route-3 |
-| SLVT share | at most 32% of cells | top 4.0%, bank 2.4 to 3.9%, front 2.1%, 2.9% over all levels (final) | route-4, 6ab615f |
-| Starting utilization | bank 52%, front 54% | bank 52.0%, front 53.9%; final 70.1% and 65.8% | route-4, 6ab615f; front route-3 |
-| Plain channels between partitions | at most 12 um | 10.02 um (three channels) | route-4, 6ab615f |
-| Routing layers | partitions to M6, top to M7 | as specified at every level | route-4, 6ab615f |
+| Core clock at SS, 0.63 V, 100 C | 833 ps, 25 ps setup uncertainty, 5% OCV | sign-off setup slack: top +1.4 ps, front +4.7 ps, bank -28.2 ps (16 endpoints); flat across the levels (own check) -22.0 ps, and -17.3 ps on paths between levels (the top's scan inputs and header inputs into the front) | route-5 |
+| Hold at SS and FF | no negative slack | top +5.1 ps at SS and +2.1 ps at FF, front +23.9 ps at SS and +4.3 ps at FF, bank +18.2 ps at SS and -0.7 ps at FF (one macro address pin); flat -0.8 ps at SS and -1.5 ps at FF | route-5 |
+| Skew at port registers | within 5% of the period (41.65 ps) | top 33.3 ps, front 18.2 ps, bank 34.6 ps. Across levels (own check, 30 ps): front passes, banks 34.3 to 46.1 ps | route-5 |
+| Slew | 320 ps data, 60 ps clock | top and front pass both; bank 20 data pins over (worst 458 ps), clock 50.0 ps | route-5 |
+| Static IR drop | 2% per rail: 0.8% in a partition, 1.2% at the top | bank 0.74%, front 0.60%; top 2.00% (VDD) and 2.03% (VSS) at the reorder memory's own supply pins, every cell and partition terminal at most 0.9% | route-5 |
+| DRC and LVS | no error beyond a stock block's | top passes DRC (194 of 966 windows) and LVS, with no router violation; bank and front pass both | route-5 |
+| Power on the sustained workload | reported | 404.6 mW for the whole block at the top; bank 89.0 mW (81.0 mW of it the macros'); front 22.5 mW | route-5 |
+| Register clock, scan shift | 250 MHz asynchronous, 100 MHz | constrained in the `func` and `shift` modes; every chain of the final netlists shifts through (own check), the top's core chains with the partitions in them (3,297 to 3,303 flip-flops) and chain 8 (61) | route-5 |
+| Port budgets | headers 330 ps, results 415 ps, register port 1.8 ns | in the SDC from the mean clock arrival; sdc and constrained pass at every level | route-5 |
+| SLVT share | at most 32% of cells | top 3.6%, 2.8% over all levels (own check) | route-5 |
+| Starting utilization | bank 52%, front 54% | bank 52.0%, front 53.9% | route-4, route-3 |
+| Plain channels between partitions | at most 12 um | 10.02 um (three channels) | route-5 |
+| Routing layers | partitions to M6, top to M7 | as specified at every level | route-5 |
 | Header to result without contention | at most 26 cycles | 20 (parsed), 12 (unparsed), 21 for a second header on one bank | bench `test=latency`, 71c9d4b |
 | Throughput on the named traffic model | at least 0.99 headers per cycle | 1.0000; close-reverse workload 0.9972 | bench `test=workload`, `test=reverse`, 71c9d4b |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | CI, 6ab615f |
-| Size | about 117,000 placed cells, 33 macros | 121,987 cells over all levels in the final layouts (own check), 33 macros | route-4, 6ab615f |
-| Compare-stage slack for the fast-reroute revision | at least 60 ps | +26.1 ps on the flow's extraction of the routed bank (+71.0 ps at global route) | route-4, 6ab615f |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | route-5 |
+| Size | about 117,000 placed cells, 33 macros | 124,388 cells over all levels in the final layouts (own check), 33 macros | route-5 |
+| Compare-stage slack for the fast-reroute revision | at least 60 ps | +52.6 ps on the flow's extraction of the routed bank | route-5 |
 
 Closed:
 
 - The specification, the reference and protocol models, the RTL and the bench. At every level lock, design, bench, mutants and coverage pass (100% of lines and branches), and CI runs them on every landing.
 - A routed database and GDS of every level, with hand-off views of the partitions and a full sign-off run of each.
-- The bank's IR drop (0.48% and 0.74% with M5 straps every 2.7 um), and its clock gates, now copied by region before the tree (run route-4).
-- The top's congestion and its result pins' access: the reorder memory moved into the result stage, and the result pins stand on M5 tracks clear of the straps (run route-4).
-- Flat timing across the levels and the full-chain scan shift simulation run from the final netlists, and the four-state simulation from the RTL.
+- The front: `signoff run signoff/fpc_front.toml` ends SIGNOFF PASS (run route-5).
+- The top's timing, clocks, slew, register names, equivalence, routing and LVS: slack, clocks, rtl, equiv, structure and routing pass (run route-5).
+- The bank's clocks (port skew and clock-pin slew), IR drop, equivalence and routing.
 
 Open:
 
-- The top's IR drop: the halo around the banks left the spine's first rail above the lower banks without a strap, and the worst VDD nodes are the banks' own supply terminals. A rebuild with the halo half a row shorter gave the rail its strap but missed setup by 273 ps at global route, with hold buffers on the `res_ready` cone, and was stopped (run route-4).
-- Setup and hold at every level by 10 to 65 ps, the partitions' data slew, the bank's clock slew and port skew, and the port skew across levels at the banks (run route-4).
-- The top's `rtl` check: bits 9 to 61 of the 24 result-buffer words and of the reorder memory's write data differ from the RTL. Synthesis names each word's flip-flops in a row after it drops the constant bank-field bits 9 and 10, so the names from bit 9 up are shifted by two; `equiv` proves the final netlist against the synthesized one and `gatesim` passes the bench on it. Synthesis must keep the register names.
-- The top's `equiv` check: the scan stitching rewires the front's eight scan inputs, which the synthesized top ties and which `[[inserted]]` cannot name.
-- The top's ports without a buffer (1,071, most of them the header bus, which goes straight into the front's buffered pins), and the front's five ports without a buffer.
-- The compare stage's 60 ps for the fast-reroute revision, and the revision's layout ECO and sign-off configurations.
+- The bank's setup (-28.2 ps on 16 endpoints), one hold miss of 0.7 ps at FF and 20 slew misses. The routed repair round reroutes most nets from their guides, and nets that it repaired came back with more wire; a second round stopped in slew repair (`RSZ-0074`).
+- The top's drop at the reorder memory's supply pins, 14 mV against the 8.4 mV of the top's share. The kit's view gives the memory's supply as short M4 stripes, and M6 straps of its own over the memory were left without vias in the one attempt.
+- The top's ports without a buffer (1,075, the header bus and the core chains' scan inputs), which run straight into the front's buffered pins across a gap without rows for cells.
+- The port skew across levels at the banks (own check, 34 to 46 ps against 30 ps), and flat timing across the levels (own check), which misses setup by 17.3 ps from the top's scan and header inputs into the front, where the top's own run with the front's view passes.
+- The top's check of levels, which needs the bank's run to pass.
+- The compare stage's 60 ps for the fast-reroute revision (52.6 ps), and the revision itself: a script copies the revision's changed logic into the routed bank, and equiv proves the result, but 747 cells were added against the 300 allowed, the new compare paths missed setup by about 230 ps at global route, and its detailed route did not finish. The revision's configurations have not run.
 - Surviving mutants are listed in [runs/route_3.rst](runs/route_3.rst) with the reason each is not caught.
 
 ## Layout of the repository
@@ -81,5 +81,6 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make signoff` | every level to GDS, `signoff run` at every level (recorded), then the project's own checks (hours, outside CI) |
 | `make bump-sources` | the top's IR feed points at the bumps, written into `signoff/fpc_top.bumps.toml` |
 | `make eco-frr-src` | the fast-reroute revision's sources in `build/frr/src` |
+| `make eco-frr-bank` | the revision's changed logic copied into the routed bank, then its route, final database, GDS and views in `build/frr/fpc_bank` (does not yet complete) |
 
 `build/` is meant to be a link to a cache folder. Every stage writes its checkpoint to `build/LEVEL/`, and each OpenROAD session uses eight threads unless `FLOW_THREADS` sets another count.
