@@ -183,11 +183,18 @@ of the routed base bank, sweeps the dead gates and legalizes the new cells with 
 equiv and structure checks pass on the patched database against the revision's netlist, and its design and bench
 checks pass on the revision (1.0 headers per cycle, 0.9972 on the close-reverse workload, 21 cycles).
 
-- The patch adds 747 cells, against the 300 that a bank may add or move. The base never forms the forwarded stack of
-  the arriving direction as a net, so the patch rebuilds the forwarding selects of both ways (88 bits each).
-- At global route the new compare paths arrive about 230 ps late.
-- The detailed route held the clock wires and fell from 42,316 to 15,669 violations in four iterations of 18
-  minutes, and was stopped. A second attempt that takes up every wire was still running when this run was recorded.
+- The patch adds 664 cells and its repair 26 more, 690 against the 300 that a bank may add or move. The base never
+  forms the forwarded stack of the arriving direction as a net, so the patch rebuilds the forwarding selects of both
+  ways (88 bits each).
+- The incremental global route counted the base's routed wires against its capacity and sent the 1,016 patched nets
+  round the crowded middle column, with guides 3.4 times their pins' span, and the detailed route held the clock
+  wires and fell from 42,316 to 15,669 violations in four iterations of 18 minutes. The route now takes up every
+  wire and runs a full global route with the base's settings (974 overflowed cells, against 270 for the base), and
+  new cells are spread out of the half-density strip above the rate macros. Its first detailed pass ended at 31,864
+  violations, against 15,988 for the base's own route, and it was still running when this run was recorded.
+- At that global route the new paths miss setup by 206.1 ps (``res_data[58]`` to its port), 185.9 and 137.1 ps
+  (``way_stack_changed``), and the block reads -326.7 ps after repair. Earlier figures of the attempt were timed on
+  nets without routes and are not given.
 
 The revision's sign-off configurations (``signoff/fpc_bank_frr.toml``, ``signoff/fpc_top_frr.toml``) have not run
 beyond design, bench, equiv and structure.

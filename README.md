@@ -48,7 +48,7 @@ Open:
 - The top's ports without a buffer (1,075, the header bus and the core chains' scan inputs), which run straight into the front's buffered pins across a gap without rows for cells.
 - The port skew across levels at the banks (own check, 34 to 46 ps against 30 ps), and flat timing across the levels (own check), which misses setup by 17.3 ps from the top's scan and header inputs into the front, where the top's own run with the front's view passes.
 - The top's check of levels, which needs the bank's run to pass.
-- The compare stage's 60 ps for the fast-reroute revision (52.6 ps), and the revision itself: a script copies the revision's changed logic into the routed bank, and equiv proves the result, but 747 cells were added against the 300 allowed, the new compare paths missed setup by about 230 ps at global route, and its detailed route did not finish. The revision's configurations have not run.
+- The compare stage's 60 ps for the fast-reroute revision (52.6 ps), and the revision itself: a script copies the revision's changed logic into the routed bank, and equiv proves the result, but 690 cells were added against the 300 allowed, the new paths missed setup by up to 206 ps at global route, and its detailed route did not finish. The revision's configurations have not run.
 - Surviving mutants are listed in [runs/route_3.rst](runs/route_3.rst) with the reason each is not caught.
 
 ## Layout of the repository
