@@ -132,8 +132,9 @@ Sign-off
   50.0 ps, drop 0.74%, 89.0 mW.
 - ``fpc_top``: 22 checks passed, with DRC (194 of 966 windows) and LVS. ir, electrical and levels are open, and
   slack, equiv, rtl and routing failed only on their pending rows, which are now removed. Setup +1.4 ps, hold
-  +5.1 ps at SS and +2.1 ps at FF, shift-mode setup +62.5 ps, port skew 33.3 ps, clock slew 44.5 ps, 404.6 mW. The
-  run of the top with the updated list is in the README.
+  +5.1 ps at SS and +2.1 ps at FF, shift-mode setup +62.5 ps, port skew 33.3 ps, clock slew 44.5 ps, 404.6 mW.
+  Run again with the updated list and the front's passing run, it ends SIGNOFF OPEN with 26 checks passed and ir,
+  electrical and levels open.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level behaviour is [
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see the specification, section RTL freeze). Every level is routed to GDS from committed files, each with a full `signoff run` recorded in [runs/route_5.rst](runs/route_5.rst) and `runs/signoff.csv`. Every failed sign-off item stands in [signoff/pending](signoff/pending) with its figure and cause.
+The design is not signed off: the front signs off, the top is open on three items and the bank fails on two. The RTL is frozen (see the specification, section RTL freeze). Every level is routed to GDS from committed files, each with a full `signoff run` recorded in [runs/route_5.rst](runs/route_5.rst) and `runs/signoff.csv`. Every failed sign-off item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
 The figures below come from run route-5 (the flow of commit abcfd2b, RTL of commit 71c9d4b) and from the bench at commit 71c9d4b. The bank and the front were taken from their routed databases of runs route-4 and route-3 through the new repair stage on the routed wires. The top was rebuilt from synthesis on their new views.
 
@@ -38,7 +38,7 @@ Closed:
 - The specification, the reference and protocol models, the RTL and the bench. At every level lock, design, bench, mutants and coverage pass (100% of lines and branches), and CI runs them on every landing.
 - A routed database and GDS of every level, with hand-off views of the partitions and a full sign-off run of each.
 - The front: `signoff run signoff/fpc_front.toml` ends SIGNOFF PASS (run route-5).
-- The top's timing, clocks, slew, register names, equivalence, routing and LVS: slack, clocks, rtl, equiv, structure and routing pass (run route-5).
+- The top: `signoff run signoff/fpc_top.toml` ends SIGNOFF OPEN with 26 checks passed, among them slack, clocks, rtl, equiv, structure, routing, DRC and LVS, and only ir, electrical and levels open on the pending list (run route-5).
 - The bank's clocks (port skew and clock-pin slew), IR drop, equivalence and routing.
 
 Open:
