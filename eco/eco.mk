@@ -64,11 +64,27 @@ $(FRR_BANK)/1_synth.v: $(FRR_SOURCE_STAMP) flow/scripts/synth.tcl flow/settings/
 $(FRR_BANK)/5_1_eco_patch.odb: $(FRR_BANK)/1_synth.v $(FLOW_BUILD)/fpc_bank/6_final.odb eco/frr/patch_netlist.tcl $(FLOW_COMMON)
 	$(call eco_run,5_1_eco_patch,$(FRR_ENV) ECO_BASE=$(FLOW_BUILD)/fpc_bank $(OPENROAD) -exit -no_init eco/frr/patch_netlist.tcl)
 
-$(FRR_BANK)/5_3_repair.odb: $(FRR_BANK)/5_1_eco_patch.odb eco/frr/route.tcl flow/scripts/route_changed.tcl $(FLOW_COMMON)
-	$(call eco_run,5_2_eco_route,$(FRR_ENV) $(OPENROAD) -exit -no_init eco/frr/route.tcl)
+# The changed nets take their guides from a route of every net, and the detailed route then routes every net
+# again from its guides. The routed ECO of the base flow, threshold swaps and hold buffers, follows on the extracted
+# wires.
+$(FRR_BANK)/5_1_eco_guides.txt: $(FRR_BANK)/5_1_eco_patch.odb eco/frr/guides.tcl $(FLOW_COMMON)
+	$(call eco_run,5_1_eco_guides,$(FRR_ENV) $(OPENROAD) -exit -no_init eco/frr/guides.tcl)
 
-$(FRR_BANK)/6_final.odb: $(FRR_BANK)/5_3_repair.odb flow/scripts/final.tcl flow/scripts/final_report.tcl $(FLOW_COMMON)
-	$(call eco_run,6_final,$(FRR_ENV) FINAL_SOURCE=5_3_repair $(OPENROAD) -exit -no_init flow/scripts/final.tcl)
+$(FRR_BANK)/5_route.odb: $(FRR_BANK)/5_1_eco_guides.txt eco/frr/route.tcl flow/scripts/route_changed.tcl $(FLOW_COMMON)
+	$(call eco_run,5_2_eco_route,$(FRR_ENV) FLOW_THREADS=7 $(OPENROAD) -exit -no_init eco/frr/route.tcl)
+
+$(FRR_BANK)/5_3_repair.odb: $(FRR_BANK)/5_route.odb eco/frr/extract.tcl $(FLOW_COMMON)
+	$(call eco_run,5_3_extract,$(FRR_ENV) $(OPENROAD) -exit -no_init eco/frr/extract.tcl)
+
+$(FRR_BANK)/5_4_eco.odb: $(FRR_BANK)/5_3_repair.odb flow/scripts/eco_routed.tcl flow/scripts/route_changed.tcl $(FLOW_COMMON)
+	$(call eco_run,5_4_eco_swap,$(FRR_ENV) ECO_PASS=swap $(OPENROAD) -exit -no_init flow/scripts/eco_routed.tcl)
+	$(call eco_run,5_4_eco,$(FRR_ENV) $(OPENROAD) -exit -no_init flow/scripts/eco_routed.tcl)
+
+$(FRR_BANK)/5_5_slew.odb: $(FRR_BANK)/5_4_eco.odb eco/frr/slew.tcl flow/scripts/route_changed.tcl $(FLOW_COMMON)
+	$(call eco_run,5_5_slew,$(FRR_ENV) $(OPENROAD) -exit -no_init eco/frr/slew.tcl)
+
+$(FRR_BANK)/6_final.odb: $(FRR_BANK)/5_5_slew.odb flow/scripts/final.tcl flow/scripts/final_report.tcl $(FLOW_COMMON)
+	$(call eco_run,6_final,$(FRR_ENV) FINAL_SOURCE=5_5_slew $(OPENROAD) -exit -no_init flow/scripts/final.tcl)
 	$(call eco_run,6_report_SS,$(FRR_ENV) CORNER=SS $(OPENROAD) -exit -no_init flow/scripts/final_report.tcl)
 	$(call eco_run,6_report_FF,$(FRR_ENV) CORNER=FF $(OPENROAD) -exit -no_init flow/scripts/final_report.tcl)
 
@@ -82,7 +98,10 @@ $(FRR_BANK)/views/written: $(FRR_BANK)/6_final.odb flow/scripts/views.tcl constr
 	$(call eco_run,views_FF,$(FRR_ENV) CORNER=FF VIEW_SOURCE=6_final $(OPENROAD) -exit -no_init flow/scripts/views.tcl)
 	@touch $@
 
-eco-frr-bank: $(FRR_BANK)/6_final.gds $(FRR_BANK)/views/written
+$(FRR_BANK)/reports/6_final.png: $(FRR_BANK)/6_final.odb flow/scripts/image.tcl $(FLOW_COMMON)
+	$(call eco_run,6_image,$(FRR_ENV) IMAGE_SOURCE=6_final $(OPENROAD) -exit -no_init flow/scripts/image.tcl)
+
+eco-frr-bank: $(FRR_BANK)/6_final.gds $(FRR_BANK)/views/written $(FRR_BANK)/reports/6_final.png
 
 # FAST-REROUTE TOP
 # The top's database stays as it is; only its GDS changes, since it takes the revised bank's layout.
@@ -97,5 +116,7 @@ $(FRR_BUILD)/fpc_top/6_final.gds: $(FLOW_BUILD)/fpc_top/6_final.odb $(FRR_BANK)/
 
 eco-frr-top: $(FRR_BUILD)/fpc_top/6_final.gds
 
-.PRECIOUS: $(FRR_BANK)/1_synth.v $(FRR_BANK)/5_1_eco_patch.odb $(FRR_BANK)/5_3_repair.odb $(FRR_BANK)/6_final.odb $(FRR_BANK)/6_final.gds \
+.PRECIOUS: $(FRR_BANK)/1_synth.v $(FRR_BANK)/5_1_eco_patch.odb $(FRR_BANK)/5_1_eco_guides.txt \
+  $(FRR_BANK)/5_route.odb $(FRR_BANK)/5_3_repair.odb $(FRR_BANK)/5_4_eco.odb \
+  $(FRR_BANK)/5_5_slew.odb $(FRR_BANK)/6_final.odb $(FRR_BANK)/6_final.gds \
   $(FRR_BANK)/views/written $(FRR_BUILD)/fpc_top/6_final.gds

@@ -32,15 +32,17 @@ FAIL  $name (exit $status, see $log)"
 }
 
 # BUILD
-# Partitions first, then their views from the final databases, then the top, which reads both.
-for target in bank-final front-final bank-views front-views top-final; do
+# Partitions first, then their views from the final databases, then the top, which reads both, then the fast-reroute
+# revision on the routed bank and the top's GDS with it.
+for target in bank-final front-final bank-views front-views top-final eco-frr-bank eco-frr-top; do
   step "make $target" make $target
 done
 
 # SIGN-OFF
-# The top's check of levels needs each partition's own run, so the partitions go first. Verdicts are printed as they
+# The top's check of levels needs each partition's own run, so the partitions go first, and the revised bank before
+# the revised top. Verdicts are printed as they
 # come and stay out of the exit status, which counts the builds and the project's own checks.
-for level in $LEVELS; do
+for level in $LEVELS fpc_bank_frr fpc_top_frr; do
   echo "=== signoff $level"
   signoff run signoff/$level.toml -j 4 --record --out build/signoff/$level 2>&1 | tee $out/signoff_$level.log
   verdict=$(grep '^SIGNOFF ' $out/signoff_$level.log | tail -1)

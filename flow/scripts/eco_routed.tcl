@@ -282,6 +282,17 @@ if {$eco_pass eq "swap"} {
 # each other get one repeater, together with the net's other loads near them, half way between the driver and their
 # centre and off the macros: a repeater that repair_design dropped over a memory was legalized 80 um away, onto a
 # critical path (run route-6). Their paths had over 100 ps of setup slack at SS.
+# Loads over the limit itself are read on the extracted wires, before the estimates take over.
+sta::with_output_to_variable report {
+  report_check_types -max_slew -violators
+}
+set over_limit [dict create]
+foreach line [split $report \n] {
+  if {[string match *VIOLATED* $line]} {
+    dict set over_limit [string map {\\ {}} [lindex $line 0]] 1
+  }
+}
+puts "Routed ECO: [dict size $over_limit] pins over the slew limit"
 est::set_parasitics_src placement
 if {[info exists eco_slew_repeater_cell]} {
   set channel [open $out_dir/5_4_eco_slew_pins.txt]
@@ -338,21 +349,29 @@ if {[info exists eco_slew_repeater_cell]} {
     set rest [expr {$along - $first}]
     return [list $x1 [expr {round($y0 + ($y1 > $y0 ? $rest : -$rest))}]]
   }
-  proc repeater_point {from to} {
+  # Points nearest the middle come first. For a load over the limit itself whose middle lies over the memories, the
+  # search goes on towards the driver, to within 2% of it: the repeater then drives the wire across the memory.
+  proc repeater_point {from to {driver_side 0}} {
     upvar macro_boxes macro_boxes core core macro_margin margin
-    for {set step 0} {$step <= 17} {incr step} {
-      foreach {t route} [list [expr {0.5 + 0.02 * $step}] line [expr {0.5 - 0.02 * $step}] line \
-          [expr {0.5 + 0.02 * $step}] xy [expr {0.5 - 0.02 * $step}] xy \
-          [expr {0.5 + 0.02 * $step}] yx [expr {0.5 - 0.02 * $step}] yx] {
+    for {set step 0} {$step <= ($driver_side ? 24 : 17)} {incr step} {
+      set points [list [expr {0.5 + 0.02 * $step}] line [expr {0.5 - 0.02 * $step}] line \
+        [expr {0.5 + 0.02 * $step}] xy [expr {0.5 - 0.02 * $step}] xy \
+        [expr {0.5 + 0.02 * $step}] yx [expr {0.5 - 0.02 * $step}] yx]
+      if {$step > 17} {
+        set points [list [expr {0.5 - 0.02 * $step}] line [expr {0.5 - 0.02 * $step}] xy [expr {0.5 - 0.02 * $step}] yx]
+      }
+      foreach {t route} $points {
         lassign [path_point $from $to $route $t] x y
         if {$x < [$core xMin] + $margin || $x > [$core xMax] - $margin || $y < [$core yMin] + $margin \
             || $y > [$core yMax] - $margin} {
           continue
         }
+        # Beside the driver the channel between two memories counts in full, since the driver already stands there.
+        set inset [expr {$step > 17 ? $margin : 0}]
         set free 1
         foreach box $macro_boxes {
           lassign $box x0 y0 x1 y1
-          if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          if {$x > $x0 + $inset && $x < $x1 - $inset && $y > $y0 + $inset && $y < $y1 - $inset} {
             set free 0
           }
         }
@@ -376,6 +395,7 @@ if {[info exists eco_slew_repeater_cell]} {
     dict lappend by_net [[$iterm getNet] getName] $iterm
   }
   set repeaters 0
+  set repeater_index 0
   dict for {net_name loads} $by_net {
     set net [$block findNet $net_name]
     set driver ""
@@ -427,13 +447,25 @@ if {[info exists eco_slew_repeater_cell]} {
           $net_name [expr {[distance $centre $source] / double($dbu)}]]
         continue
       }
-      set point [repeater_point $source $centre]
-      if {$point eq ""} {
-        error "eco_routed: no place off the macros for a repeater on $net_name"
+      set driver_side 0
+      foreach iterm $cluster {
+        if {[dict exists $over_limit [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]} {
+          set driver_side 1
+        }
       }
-      set name slew_repeater_$repeaters
+      set point [repeater_point $source $centre $driver_side]
+      if {$point eq ""} {
+        puts "Routed ECO: [llength $cluster] loads on $net_name have no place off the macros for a repeater and get none"
+        continue
+      }
+      # A revision routed after the base's own ECO finds that ECO's names taken.
+      while {[$block findInst slew_repeater_$repeater_index] ne "NULL" || [$block findNet slew_net_$repeater_index] ne "NULL"} {
+        incr repeater_index
+      }
+      set name slew_repeater_$repeater_index
       set repeater [odb::dbInst_create $block $repeater_master $name]
-      set repeated [odb::dbNet_create $block slew_net_$repeaters]
+      set repeated [odb::dbNet_create $block slew_net_$repeater_index]
+      incr repeater_index
       foreach iterm $cluster {
         $iterm disconnect
         $iterm connect $repeated
