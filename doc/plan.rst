@@ -603,6 +603,23 @@ The fast-reroute revision reports path changes in reserved bit 58, ``path_change
 
 The change adds a 44-bit stack compare per way in the compare stage and a select in the merge, inside the same-bucket loop. Macros, pins, power grid, clock tree, the front and the top stay frozen, and each bank may add or move up to 300 cells. The base revision must therefore leave at least 60 ps of setup slack at SS on the paths into the compare registers, placement room for 300 cells beside the merge logic, and clock leaves there that can take a few more flip-flops on the existing scan chains.
 
+The revision's layout is built on a copy of the routed base bank by scripts in ``eco/frr``, which ``make
+eco-frr-bank`` runs:
+
+- The patch adds the revision's gates from register outputs, since register names are the same in both netlists and
+  gate names are not. Its three flip-flops stand beside a register on the clock leaf that they join and enter the scan
+  chain ahead of it. Every other cell stays locked while the new ones are legalized.
+- The changed nets get the guides of a global route of every net with the base flow's settings. The incremental route
+  takes the base's wires as fixed and sends them round the crowded middle column at about 2.4 times their length. A
+  base net keeps its own guides where the full route makes it more than twice as long or longer by more than 30 um,
+  because such detours cost the key compare 200 ps.
+- The detailed router removes every wire and routes all nets from these guides, at seven threads. With the wires of
+  unchanged nets kept, it crowded the changed nets beside them and did not converge.
+- The base flow's routed ECO follows on the extraction (threshold swaps, slew repeaters, hold buffers), and one repeater
+  is moved down a channel for a slew miss at SS that the fast corner's session cannot see.
+
+Sign-off's frozen check holds placement, pins, outline and clock tree to the base; the wires are free.
+
 RTL freeze
 ----------
 

@@ -351,6 +351,16 @@ this table.
      - 75 entries
      - 1 (stopped)
      - not read
+   * - route-18
+     - 3ad01a0
+     - fpc_bank (fast-reroute revision)
+     - route-16's patch, mixed guides, every wire routed again, routed ECO, sign-off (PASS)
+     - +10.7
+     - 0
+     - +13.4 (FF +1.0)
+     - not read
+     - 0
+     - 3,182.5 (sign-off's figure)
 Records:
 
 - ``queue_depth.rst``: the choice of ``BANK_QUEUE_DEPTH``.
@@ -376,3 +386,5 @@ Records:
 - ``route_14.rst``: every level rebuilt from a clean checkout (route-14), the top's hold buffers behind the
   partitions' outputs, which pass flat timing (route-15), the fast-reroute revision as built gates (route-16), and that revision with every wire routed again
   (route-17).
+- ``route_18.rst``: the fast-reroute revision routed from mixed guides, its routed ECO and its SIGNOFF PASS, and the
+  top of the revision.

@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level behaviour is [
 
 ## Status
 
-Every level ends SIGNOFF PASS after a rebuild from a clean checkout: the bank and the front (run route-14) and the top (run route-15). Flat timing across the levels passes at SS and FF. The RTL is frozen (see the specification, section RTL freeze). Each level's full `signoff run` is recorded in [runs/route_14.rst](runs/route_14.rst) and in `runs/signoff.csv`. Open are the port skew across levels (one of the project's own checks) and the fast-reroute revision; every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
+Every level ends SIGNOFF PASS after a rebuild from a clean checkout: the bank and the front (run route-14) and the top (run route-15). The fast-reroute revision of the bank ends SIGNOFF PASS on route-14's routed bank (run route-18, commit 3ad01a0), while the top of the revision ends SIGNOFF FAIL on two items: the revised bank's abstract differs from the one that the top's layout was made with, and the front's own run judged an earlier GDS of the front. Flat timing across the levels passes at SS and FF. The RTL is frozen (see the specification, section RTL freeze). Each full `signoff run` is recorded in [runs/route_14.rst](runs/route_14.rst), [runs/route_18.rst](runs/route_18.rst) and `runs/signoff.csv`. Open are the port skew across levels (one of the project's own checks) and the top of the revision; every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
 Run route-14 rebuilt every level from synthesis with `make`, from a clean checkout of commit 76c5496: the bank and the top at eight threads, the front at six. The bank came out with route-7's figures and the front with route-5's. Run route-15 took the top's repaired database of route-14 through the ECO and final stages of commit d7a3ff7 at eight threads; it adds hold buffers behind the partitions' outputs, where flat timing read 7 ps less hold than the top's own run. The bench figures are from commit 71c9d4b, whose RTL is unchanged. The project's own checks ran on the databases of route-14 and route-15.
 
@@ -33,7 +33,7 @@ Run route-14 rebuilt every level from synthesis with `make`, from a clean checko
 | Coverage | 90% of lines and branches | 100% and 100% at every level | route-15 |
 | Size | about 117,000 placed cells, 33 macros | 125,484 cells over all levels in the final layouts (own check), 33 macros | route-15 |
 | Compare-stage slack for the fast-reroute revision | at least 60 ps | +76.4 ps at SS into the bank's compare registers (own check, `scripts/compare_slack.tcl`) | route-14 |
-| Cells added or moved by the fast-reroute revision | at most 300 a bank | 272 added, none moved, on the patched routed bank before its detailed route | route-16 |
+| Cells added or moved by the fast-reroute revision | at most 300 a bank | 294 added (272 by the patch, 22 by the routed ECO), none moved, 15 resized; the revision's bank signs off at +10.7 ps of setup at SS and +1.0 ps of hold at FF | route-18 |
 
 The flat check's verdict counts the paths inside and between the levels, and reports the paths from the top's ports apart. Their worst at SS is `scan_in[7]` into a scan input of the front (`key_data[264]`, -30.2 ps), a shift path that the flat check times at the functional period with the ports' budget; sign-off times it in the `shift` mode, where it passes.
 
@@ -44,11 +44,13 @@ Closed:
 - Flat timing across the levels (own check) passes at SS and FF. The top's ECO stage gives every top endpoint of a path that starts in a partition, with under 15 ps of hold at FF, a hold buffer beside its register, because flat timing read hold at the front's outputs 7 ps worse than the top's run on the front's view (route-14: -0.5 ps flat).
 - Scan shift through every chain, the four-state simulation, the SLVT share, utilization, channels and the bench figures (own checks, route-15).
 - The compare stage keeps +76.4 ps at SS on the rebuilt bank, against the 60 ps that the fast-reroute revision needs (own check).
+- The fast-reroute revision (run route-18): its gates are built on route-14's routed bank, its changed nets are routed from the guides of a full global route while 55 base nets keep their own, every net is routed again from its guides, and the base flow's routed ECO follows. `signoff run signoff/fpc_bank_frr.toml` ends SIGNOFF PASS with 294 cells added and none moved.
 
 Open:
 
 - The port skew across levels (own check, 30 ps): the banks' port registers stand 34.6, 55.8, 35.5 and 35.8 ps from the mean of both sides, the front's 24.8 ps (run route-15). The bank's own port registers spread over 68 ps, so this needs a change to the bank's tree, and the top's tree reaches bank 1's clock pin 34 to 51 ps later than the other banks'. Sign-off's port skew passes at every level.
-- The fast-reroute revision (run route-16): its gates are now built on the routed bank from register outputs, 272 cells with none moved, and sign-off's frozen and equiv checks pass on the patched database. Its new paths miss setup by up to 227 ps at the incremental global route, which sends the tapped nets round the crowded middle of the bank, and its detailed route did not stay incremental and was stopped. With every wire routed again (run route-17) the new paths meet setup at global route, but the bank's own paths then read about 200 ps short, as they do when the unpatched bank is rerouted alone, and that detailed route was stopped at one violation. The revision is not signed off, and the top's revision has not run.
+- The top of the fast-reroute revision (run route-18): its sign-off passes 27 checks, timing among them (+2.5 ps of setup at SS, +5.0 ps of hold at FF), and fails two. The revised bank's abstract has its obstructions end 18 nm short of the base's at the right edge, where the rerouted wires to two pins stop earlier, and the top's layout was made with the base's abstract. The front's own sign-off run is to be repeated on its current GDS. Both stand in [signoff/pending](signoff/pending).
+- The revision's scan chains were not simulated, and its mutants check notes one survivor (bit 15 of `u_operation.issue_stack` inverted) without a new test (run route-18).
 - Surviving mutants are listed in [runs/route_3.rst](runs/route_3.rst) with the reason each is not caught.
 
 ## Layout of the repository
@@ -78,9 +80,10 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make bench` | `signoff run --only lock,design,bench` at every level |
 | `make model` | both Murphi models (outside CI, about two minutes) |
 | `make bank-place`, `make bank-eco`, `make bank-final`, `make bank-views` | a level through placement, through the ECO on its routed database, to GDS, or its hand-off views (also `front-`, `top-`) |
-| `make signoff` | every level to GDS, `signoff run` at every level (recorded), then the project's own checks (hours, outside CI) |
+| `make signoff` | every level and the fast-reroute revision to GDS, `signoff run` of each (recorded), then the project's own checks (hours, outside CI) |
 | `make bump-sources` | the top's IR feed points at the bumps, written into `signoff/fpc_top.bumps.toml` |
 | `make eco-frr-src` | the fast-reroute revision's sources in `build/frr/src` |
-| `make eco-frr-bank` | the revision's gates added to a copy of the routed bank by `eco/frr/patch_netlist.tcl`, then its route, final database, GDS and views in `build/frr/fpc_bank` (does not yet complete) |
+| `make eco-frr-bank` | the revision's gates added to a copy of the routed bank by `eco/frr/patch_netlist.tcl`, then its guides, route, routed ECO, final database, GDS and views in `build/frr/fpc_bank` (about an hour, most of it the detailed route) |
+| `make eco-frr-top` | the top's GDS with the revised bank in `build/frr/fpc_top`; the top's database stays as it is |
 
 `build/` is meant to be a link to a cache folder. Every stage writes its checkpoint to `build/LEVEL/`, and each OpenROAD session uses eight threads unless `FLOW_THREADS` sets another count.
