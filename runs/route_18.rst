@@ -138,7 +138,7 @@ The top's revision keeps the base's database, and ``make eco-frr-top`` writes it
   rerouted wires stop short of that. The top's layout was made with the base's abstract. Pins, ports and outline are
   the same, as the revision's frozen check shows.
 - levels: the front's own sign-off run had judged an earlier GDS of the front, which the GDS writer has written again
-  since. The front's run was started again at the end of this run and was not recorded here.
+  since. The front's run was repeated after this run and ends SIGNOFF PASS on the current GDS (not recorded, since its database is unchanged); the top's revision was not run again.
 
 Both failures stand in ``signoff/pending``. The top's revision is not signed off.
 

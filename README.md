@@ -49,7 +49,7 @@ Closed:
 Open:
 
 - The port skew across levels (own check, 30 ps): the banks' port registers stand 34.6, 55.8, 35.5 and 35.8 ps from the mean of both sides, the front's 24.8 ps (run route-15). The bank's own port registers spread over 68 ps, so this needs a change to the bank's tree, and the top's tree reaches bank 1's clock pin 34 to 51 ps later than the other banks'. Sign-off's port skew passes at every level.
-- The top of the fast-reroute revision (run route-18): its sign-off passes 27 checks, timing among them (+2.5 ps of setup at SS, +5.0 ps of hold at FF), and fails two. The revised bank's abstract has its obstructions end 18 nm short of the base's at the right edge, where the rerouted wires to two pins stop earlier, and the top's layout was made with the base's abstract. The front's own sign-off run is to be repeated on its current GDS. Both stand in [signoff/pending](signoff/pending).
+- The top of the fast-reroute revision (run route-18): its sign-off passes 27 checks, timing among them (+2.5 ps of setup at SS, +5.0 ps of hold at FF), and fails two. The revised bank's abstract has its obstructions end 18 nm short of the base's at the right edge, where the rerouted wires to two pins stop earlier, and the top's layout was made with the base's abstract. The front's own sign-off run had judged an earlier GDS of the front; it was repeated afterwards and passes, and the top's revision has not been run again. Both stand in [signoff/pending](signoff/pending).
 - The revision's scan chains were not simulated, and its mutants check notes one survivor (bit 15 of `u_operation.issue_stack` inverted) without a new test (run route-18).
 - Surviving mutants are listed in [runs/route_3.rst](runs/route_3.rst) with the reason each is not caught.
 
