@@ -1,8 +1,8 @@
 #!/bin/sh
 levels=${*:-fpc_bank fpc_front fpc_top}
-stage=${SCAN_STAGE:-3_place}
-out=${SCAN_OUT:-build/scan}
+revision=${SCAN_REVISION:-base}
 limit_s=${SCAN_TIMEOUT_S:-1800}
+jobs=${SCAN_JOBS:-4}
 failures=0
 
 fail() {
@@ -15,9 +15,32 @@ finish() {
     echo "scan_shift_sim: FAIL ($failures failures)"
     exit 1
   fi
-  echo "scan_shift_sim: PASS ($levels)"
+  echo "scan_shift_sim: PASS ($names)"
   exit 0
 }
+
+# REVISION
+# The fast-reroute revision changes only the bank, and its top is the base top with the revised banks, so its
+# levels take the revised bank's netlist and the base's others, and are named as in its sign-off configurations.
+# The revision has no placed database, so its netlists come from the final ones.
+case $revision in
+  base)
+    suffix=""
+    stage=${SCAN_STAGE:-3_place}
+    out=${SCAN_OUT:-build/scan}
+    ;;
+  frr)
+    suffix=_frr
+    stage=${SCAN_STAGE:-6_final}
+    out=${SCAN_OUT:-build/scan_frr}
+    ;;
+  *)
+    fail "unknown revision $revision"
+    finish
+    ;;
+esac
+names=$(for level in $levels; do printf '%s ' $level$suffix; done)
+names=${names% }
 
 # TOOLS
 for tool in openroad yosys verilator python3 timeout; do
@@ -52,6 +75,7 @@ write_netlist() {
   fi
   [ -f $out/$name.written ] && return 0
   database=build/$name/$stage.odb
+  [ $revision = frr ] && [ $name = fpc_bank ] && database=build/frr/$name/$stage.odb
   [ -f $database ] || { fail "no $database"; return 1; }
   printf 'read_db %s\nwrite_verilog %s\n' $database $out/$name.v > $out/$name.write.tcl
   timeout 600 openroad -exit -no_init $out/$name.write.tcl > $out/$name.write.log 2>&1 && [ -s $out/$name.v ] ||
@@ -62,7 +86,10 @@ rm -f $out/*.written
 netlist_dir=${SCAN_NETLISTS:-$out}
 
 for level in $levels; do
-  echo "scan_shift_sim: $level from ${SCAN_NETLISTS:-build/$level/$stage.odb}"
+  shown=$level$suffix
+  source=build/$level/$stage.odb
+  [ $revision = frr ] && source="build/frr/fpc_bank/$stage.odb and the base's other levels"
+  echo "scan_shift_sim: $shown from ${SCAN_NETLISTS:-$source}"
   parts=$level
   [ $level = fpc_top ] && parts="fpc_top fpc_bank fpc_front"
   ready=1
@@ -76,16 +103,16 @@ for level in $levels; do
   python3 scripts/scan_chains.py $level $netlist_dir $out $out/cells.v $models > $out/$level.chains 2>&1
   status=$?
   stray=$(grep -v '^CHAIN \|^BROKEN \|^ERROR ' $out/$level.chains)
-  [ -z "$stray" ] || { echo "$stray"; fail "$level: unparsed tracer output"; continue; }
+  [ -z "$stray" ] || { echo "$stray"; fail "$shown: unparsed tracer output"; continue; }
   while read -r tag k message; do
     case $tag in
-      BROKEN) fail "$level chain $k: $message" ;;
-      ERROR) fail "$level: $k $message" ;;
+      BROKEN) fail "$shown chain $k: $message" ;;
+      ERROR) fail "$shown: $k $message" ;;
     esac
   done < $out/$level.chains
   traced=$(grep -c '^CHAIN ' $out/$level.chains)
   if [ $traced -eq 0 ] || [ ! -f $out/${level}_tb.sv ] || [ $status -eq 2 ]; then
-    fail "$level: no chain traced"
+    fail "$shown: no chain traced"
     continue
   fi
 
@@ -95,16 +122,16 @@ for level in $levels; do
     files="$files $netlist_dir/$part.v"
   done
   rm -rf $out/obj_$level
-  timeout $limit_s verilator --binary -j 4 --top-module scan_tb -Wno-fatal -Wno-lint -Wno-style \
+  timeout $limit_s verilator --binary -j $jobs --top-module scan_tb -Wno-fatal -Wno-lint -Wno-style \
     --Mdir $out/obj_$level -o shift $files $out/${level}_tb.sv > $out/$level.build.log 2>&1 ||
-    { fail "$level: verilator could not build the shift bench (see $out/$level.build.log)"; continue; }
+    { fail "$shown: verilator could not build the shift bench (see $out/$level.build.log)"; continue; }
   timeout $limit_s $out/obj_$level/shift > $out/$level.shift.log 2>&1
   status=$?
-  [ $status -eq 124 ] && { fail "$level: shift simulation timed out after $limit_s s"; continue; }
-  [ $status -eq 0 ] || { fail "$level: shift simulation exited with $status"; continue; }
+  [ $status -eq 124 ] && { fail "$shown: shift simulation timed out after $limit_s s"; continue; }
+  [ $status -eq 0 ] || { fail "$shown: shift simulation exited with $status"; continue; }
   stray=$(grep -v -e '^SHIFT chain ' -e '^SHIFT END$' -e '^- ' $out/$level.shift.log)
-  [ -z "$stray" ] || { echo "$stray"; fail "$level: unparsed lines in $out/$level.shift.log"; continue; }
-  grep -q '^SHIFT END$' $out/$level.shift.log || { fail "$level: the shift simulation did not finish"; continue; }
+  [ -z "$stray" ] || { echo "$stray"; fail "$shown: unparsed lines in $out/$level.shift.log"; continue; }
+  grep -q '^SHIFT END$' $out/$level.shift.log || { fail "$shown: the shift simulation did not finish"; continue; }
 
   # JUDGE
   grep '^CHAIN ' $out/$level.chains > $out/$level.traced
@@ -112,12 +139,12 @@ for level in $levels; do
     line=$(grep "^SHIFT chain $k length " $out/$level.shift.log)
     set -- $line
     if [ -z "$line" ]; then
-      fail "$level chain $k: not simulated"
+      fail "$shown chain $k: not simulated"
     elif [ "$5" != "$length" ] || [ "$9" -lt 100 ] || [ "${11}" -ne 0 ]; then
-      fail "$level chain $k: $length flip-flops, ${11} of $9 bits wrong at scan_out[$k]"
+      fail "$shown chain $k: $length flip-flops, ${11} of $9 bits wrong at scan_out[$k]"
     else
       polarity=$([ $inverted = 1 ] && echo inverted || echo true)
-      echo "PASS: $level chain $k: $length flip-flops, $9 bits out $polarity after exactly $length cycles"
+      echo "PASS: $shown chain $k: $length flip-flops, $9 bits out $polarity after exactly $length cycles"
     fi
   done < $out/$level.traced
 done

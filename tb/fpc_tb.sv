@@ -13,6 +13,8 @@ module fpc_tb;
   localparam real THROUGHPUT_BOUND = 0.99;
   localparam int IDLE_LATENCY = 20;
   localparam int UNPARSED_LATENCY = 12;
+  localparam int HELD_HEADERS_MIN = 73;
+  localparam int HELD_HEADERS_MAX = 78;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_WINDOW_SHIFT = 8'h01;
@@ -2197,12 +2199,46 @@ module fpc_tb;
   endtask
 
   // TEST: BACKPRESSURE
+  // Headers taken with res_ready held low, once hdr_ready has stayed low
+  task automatic wait_held(string pattern);
+    int low_run;
+    int waited;
+    low_run = 0;
+    waited = 0;
+    while (low_run < 200) begin
+      @(posedge clk_core);
+      low_run = hdr_ready ? 0 : low_run + 1;
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("%s: hdr_ready not held low with res_ready low", pattern));
+        break;
+      end
+    end
+    $display("backpressure: %0d headers held with %s", expect_queue.size(), pattern);
+    if (expect_queue.size() < HELD_HEADERS_MIN || expect_queue.size() > HELD_HEADERS_MAX) begin
+      fail($sformatf("%s: hdr_ready stayed low with %0d headers held, expected %0d to %0d",
+                     pattern, expect_queue.size(), HELD_HEADERS_MIN, HELD_HEADERS_MAX));
+    end
+  endtask
+
   task automatic test_backpressure();
     longint taken_before;
     int low_run;
+    int f;
 
     make_flows(300, 10);
     set_small_limits();
+
+    // Headers far apart leave the front empty when the top stops taking keys, which is where the fewest are held
+    ready_mode = 2;
+    for (int i = 0; i < HELD_HEADERS_MAX + 4; i++) begin
+      f = $urandom_range(0, flow_count - 1);
+      send(flow_item[f][i % 2], 24);
+    end
+    wait_held("headers 25 cycles apart");
+    ready_mode = 0;
+    drain();
+
     queue_random(3000, 2, 80);
 
     // results held until every tag is in use
@@ -2217,7 +2253,10 @@ module fpc_tb;
     if (low_run < 150) fail("hdr_ready not held low with res_ready low and every tag in use");
     $display("backpressure: %0d headers taken while results were held, %0d outstanding",
              headers_accepted - taken_before, expect_queue.size());
-    if (expect_queue.size() < TAGS) fail($sformatf("hdr_ready low with only %0d headers outstanding", expect_queue.size()));
+    if (expect_queue.size() < HELD_HEADERS_MIN || expect_queue.size() > HELD_HEADERS_MAX) begin
+      fail($sformatf("hdr_ready held low with %0d headers outstanding, expected %0d to %0d",
+                     expect_queue.size(), HELD_HEADERS_MIN, HELD_HEADERS_MAX));
+    end
 
     // random ready
     ready_mode = 1;

@@ -1,16 +1,16 @@
 diff --git a/tb/fpc_tb.sv b/tb/fpc_tb.sv
-index 23c4ab7..99e1858 100644
+index 9176c31..8f1c3a8 100644
 --- a/tb/fpc_tb.sv
 +++ b/tb/fpc_tb.sv
-@@ -13,6 +13,7 @@ module fpc_tb;
-   localparam real THROUGHPUT_BOUND = 0.99;
-   localparam int IDLE_LATENCY = 20;
+@@ -15,6 +15,7 @@ module fpc_tb;
    localparam int UNPARSED_LATENCY = 12;
+   localparam int HELD_HEADERS_MIN = 73;
+   localparam int HELD_HEADERS_MAX = 78;
 +  localparam int RES_PATH_CHANGED = RES_RESERVED_LSB;
  
    localparam logic [7:0] ADDR_ID = 8'h00;
    localparam logic [7:0] ADDR_WINDOW_SHIFT = 8'h01;
-@@ -102,6 +103,7 @@ module fpc_tb;
+@@ -104,6 +105,7 @@ module fpc_tb;
    int latency_max = 0;
    int latency_min = 1000000;
    int latency_probes = 0;
@@ -18,7 +18,7 @@ index 23c4ab7..99e1858 100644
    int verdict_count [4] = '{0, 0, 0, 0};
    int saturated_results = 0;
    logic [31:0] last_timestamp = '0;
-@@ -406,6 +408,7 @@ module fpc_tb;
+@@ -408,6 +410,7 @@ module fpc_tb;
      bit over_limit;
      bit over_other;
      bit learned;
@@ -26,7 +26,7 @@ index 23c4ab7..99e1858 100644
      bit restart;
      logic [STACK_BITS-1:0] opposite;
      logic [2:0] traffic_class;
-@@ -441,6 +444,7 @@ module fpc_tb;
+@@ -443,6 +446,7 @@ module fpc_tb;
        way = match[0] ? 0 : 1;
        later = difference[way] >= 15'd1 && difference[way] < 15'd16384;
        learned = table_stack[b][k][way][item.dir][43:40] == DEPTH_UNSEEN;
@@ -34,7 +34,7 @@ index 23c4ab7..99e1858 100644
        opposite = table_stack[b][k][way][!item.dir];
        if (later) begin
          table_start[b][k][way] = window;
-@@ -456,6 +460,7 @@ module fpc_tb;
+@@ -458,6 +462,7 @@ module fpc_tb;
        over_other = count > other_limit;
        word = result_word(VERDICT_MATCH, over_limit, count == 16'hffff, restart, item.parse.ipv6, learned,
                           item.dir, way[0], item.bank, traffic_class, opposite);
@@ -42,7 +42,7 @@ index 23c4ab7..99e1858 100644
      end else if (!live[0] || !live[1]) begin
        way = !live[0] ? 0 : 1;
        table_valid[b][k][way] = 1'b1;
-@@ -536,6 +541,7 @@ module fpc_tb;
+@@ -538,6 +543,7 @@ module fpc_tb;
      if (res_data[1:0] == VERDICT_FULL) count_full++;
      if (res_data[RES_OVER_LIMIT]) count_over++;
      if (res_data[RES_SATURATED]) saturated_results++;
@@ -50,7 +50,7 @@ index 23c4ab7..99e1858 100644
      latency = int'(cycle - entry.accept_cycle);
      if (entry.exact_latency > 0 && latency != entry.exact_latency) begin
        fail($sformatf("result of header %0d (%s) took %0d cycles, expected %0d", entry.serial, entry.name, latency, entry.exact_latency));
-@@ -1416,7 +1422,9 @@ module fpc_tb;
+@@ -1418,7 +1424,9 @@ module fpc_tb;
      string header_file;
      string result_file;
      header_file = "tests/cases/model_headers.hex";
@@ -61,7 +61,7 @@ index 23c4ab7..99e1858 100644
      file = $fopen(header_file, "r");
      if (file == 0) begin
        fail($sformatf("vectors: %s cannot be read", header_file));
-@@ -1463,6 +1471,7 @@ module fpc_tb;
+@@ -1465,6 +1473,7 @@ module fpc_tb;
      if (records == 0) fail("vectors: the header file holds no record");
      $display("vectors: %0d records", records);
      drain(40000);
@@ -69,7 +69,7 @@ index 23c4ab7..99e1858 100644
    endtask
  
    // TEST: BUCKET
-@@ -1486,6 +1495,80 @@ module fpc_tb;
+@@ -1488,6 +1497,80 @@ module fpc_tb;
      bucket_claims[{bucket, bank}] += count;
    endtask
  
@@ -150,7 +150,7 @@ index 23c4ab7..99e1858 100644
    task automatic near_keys_in_one_bucket();
      logic [KEY_BITS-1:0] key;
      logic [KEY_BITS-1:0] near [3];
-@@ -1655,6 +1738,8 @@ module fpc_tb;
+@@ -1657,6 +1740,8 @@ module fpc_tb;
      for (int i = 0; i < 4 * 3 * 300; i++) send(hot[i % 4][((i / 4) % 3 == 2) ? 1 : 0], (i == 0) ? 40 : 0);
      drain();
  
