@@ -36,82 +36,212 @@ proc missing_parasitics {file} {
   return $missing
 }
 
-proc group_figures {groups min_max} {
-  # Worst and total negative slack over the endpoints of the named path groups, and the worst over the endpoints that
-  # are not a scan flip-flop's SI pin. The kit's scan flip-flops check SI against the clock whatever SE holds, so the
-  # functional constraints time the scan links between the partitions at the core clock; they pass judgement with the
-  # rest, and the second figure only shows what the data paths read.
-  set worst ""
-  set worst_data ""
-  set total 0.0
-  foreach group $groups {
-    set ends [find_timing_paths -path_group [list $group] -path_delay $min_max -group_path_count 1000000 \
-      -endpoint_path_count 1 -sort_by_slack]
-    foreach end $ends {
-      set slack [sta::time_sta_ui [$end slack]]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
+proc sdc_commands {file} {
+  # Complete commands of an SDC file with their first line numbers, comments left out
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set commands {}
+  set command ""
+  set number 0
+  foreach line $lines {
+    incr number
+    if {$command eq ""} {
+      if {[regexp {^\s*(#.*)?$} $line]} {
+        continue
       }
-      set endpoint [get_full_name [[$end path] pin]]
-      if {![string match */SI $endpoint] && ($worst_data eq "" || $slack < $worst_data)} {
-        set worst_data $slack
-        set worst_data_endpoint $endpoint
-      }
-      if {$slack < 0.0} {
-        set total [expr {$total + $slack}]
-      }
+      set first $number
+    }
+    append command $line "\n"
+    if {[info complete $command]} {
+      lappend commands $first [regsub -all {\s+} [string trim $command] " "]
+      set command ""
     }
   }
-  if {$worst eq "" || $worst_data eq ""} {
-    error "no constrained $min_max path in [join $groups {, }]"
+  if {$command ne ""} {
+    error "$file ends inside a command that starts on line $first"
   }
-  return [list [format "%.1f" $worst] [format "%.1f" $total] [format "%.1f" $worst_data] $worst_data_endpoint]
+  return $commands
+}
+
+proc partition_constraints {file top_file} {
+  # Flat, a partition keeps only the derates of its own library cells; its clocks, budgets and drivers are the top's.
+  # An exception, case analysis on an inner pin or a global derate other than the top's would be lost, so each stops
+  # the check.
+  set exceptions {set_false_path set_multicycle_path set_max_delay set_min_delay set_disable_timing
+    create_generated_clock set_clock_groups set_clock_latency set_sense set_data_check}
+  set top_derates {}
+  foreach {number command} [sdc_commands $top_file] {
+    if {[lindex [split $command " "] 0] eq "set_timing_derate"} {
+      lappend top_derates $command
+    }
+  }
+  set applied {}
+  foreach {number command} [sdc_commands $file] {
+    if {[regexp "\\m([join $exceptions |])\\M" $command -> exception]} {
+      error "$file line $number: $exception inside a partition is not carried into flat timing"
+    }
+    foreach {case object} [regexp -all -inline {set_case_analysis \S+ (\S+)} $command] {
+      if {$object ne {[get_ports}} {
+        error "$file line $number: case analysis inside a partition is not carried into flat timing"
+      }
+    }
+    set name [lindex [split $command " "] 0]
+    if {$name ne "set_timing_derate"} {
+      continue
+    }
+    if {[string match {*\[get_lib_cells *} $command]} {
+      uplevel #0 $command
+      lappend applied "$file line $number: $command"
+    } elseif {$command ni $top_derates} {
+      error "$file line $number: '$command' differs from the derates of $top_file"
+    }
+  }
+  return $applied
+}
+
+proc unconditional_clock_gates {source target} {
+  # Copy of a Liberty file in which the output pin of every integrated clock gate loses its conditions
+  set input [open $source]
+  set output [open $target w]
+  set gate 0
+  set gate_output 0
+  set removed 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*cell\s*\(} $line]} {
+      set gate 0
+      set gate_output 0
+    } elseif {[regexp {^\s*clock_gating_integrated_cell\s*:} $line]} {
+      set gate 1
+    } elseif {[regexp {^\s*pin\s*\(} $line]} {
+      set gate_output 0
+    } elseif {$gate && [regexp {^\s*clock_gate_out_pin\s*:\s*true} $line]} {
+      set gate_output 1
+    } elseif {$gate_output && [regexp {^\s*(when|sdf_cond)\s*:} $line]} {
+      incr removed
+      continue
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  return $removed
+}
+
+proc worst_figures {min_max} {
+  # Worst slack over every path group, the top's ports included, with its path's ends and the total negative slack
+  set ends [find_timing_paths -path_delay $min_max -sort_by_slack -group_path_count 1]
+  if {[llength $ends] == 0} {
+    error "no constrained $min_max path"
+  }
+  set worst [lindex $ends 0]
+  set slack [sta::time_sta_ui [$worst slack]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $min_max]]
+  set start [get_full_name [get_property $worst startpoint]]
+  set end [get_full_name [get_property $worst endpoint]]
+  return [list [format "%.1f" $slack] [format "%.1f" $total] $start $end]
 }
 
 # MAIN
 # The partitions are linked from their own final netlists, each copy with its own parasitics. A check that cannot
 # run fails.
+set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "(no FLAT_MODE)"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "(no CORNER)"}]
+set revision [expr {[info exists ::env(FLAT_REVISION)] ? $::env(FLAT_REVISION) : "base"}]
+set label "revision=$revision mode=$mode corner=$corner"
 if {[catch {
   source flow/platform.tcl
+  if {$mode ni {func shift}} {
+    error "FLAT_MODE must be func or shift, not $mode"
+  }
   if {$corner ni {SS FF}} {
     error "CORNER must be SS or FF, not $corner"
   }
+  if {$revision ni {base frr}} {
+    error "FLAT_REVISION must be base or frr, not $revision"
+  }
   set stage [expr {[info exists ::env(FLAT_STAGE)] ? $::env(FLAT_STAGE) : "6_final"}]
-  set source_root [expr {[info exists ::env(FLAT_BUILD)] ? $::env(FLAT_BUILD) : $build_root}]
   set out_dir [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "$build_root/checks"}]
-  set report_file $out_dir/flat_$corner.rpt
+  set report_file $out_dir/flat_${revision}_${mode}_$corner.rpt
   sta::set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 
   # FILES
+  # The fast-reroute revision takes the revised bank, the revision's top and its constraints, which make writes as a
+  # patched copy of the committed ones.
   set top fpc_top
   set partitions {fpc_bank fpc_front}
-  set libraries [concat [corner_libs $corner] $macro_libs]
-  set absent {}
-  foreach file $libraries {
-    if {![file exists $file]} {
-      lappend absent $file
+  set committed_sdc constraints/$top.$mode.sdc
+  if {$revision eq "frr"} {
+    set folders [dict create fpc_top $build_root/frr/fpc_top fpc_bank $build_root/frr/fpc_bank \
+      fpc_front $build_root/fpc_front]
+    set top_sdc $build_root/frr/sdc/constraints/$top.$mode.sdc
+  } else {
+    set folders [dict create fpc_top $build_root/fpc_top fpc_bank $build_root/fpc_bank fpc_front $build_root/fpc_front]
+    set top_sdc $committed_sdc
+  }
+  foreach {level variable} {fpc_top FLAT_TOP fpc_bank FLAT_BANK fpc_front FLAT_FRONT} {
+    if {[info exists ::env($variable)]} {
+      dict set folders $level $::env($variable)
     }
   }
+  if {[info exists ::env(FLAT_SDC)]} {
+    set top_sdc $::env(FLAT_SDC)
+  }
+  set libraries [concat [corner_libs $corner] $macro_libs]
+  set files [concat $libraries $top_sdc $committed_sdc]
+  foreach level $partitions {
+    lappend files constraints/$level.$mode.sdc
+  }
   foreach level [concat $top $partitions] {
-    foreach kind {v spef} {
-      set file $source_root/$level/$stage.$kind
-      if {![file exists $file]} {
-        lappend absent $file
-      }
+    lappend files [dict get $folders $level]/$stage.v [dict get $folders $level]/$stage.spef
+  }
+  set absent {}
+  foreach file $files {
+    if {![file exists $file]} {
+      lappend absent $file
     }
   }
   if {[llength $absent] > 0} {
     error "missing [join $absent {, }]"
   }
 
-  # LIBRARIES AND NETLISTS
-  # No partition view is read, so each partition resolves to the module of its own netlist.
-  foreach file $libraries {
-    read_liberty $file
+  # MODE
+  # The revision's copy must hold the ports by case analysis exactly as the committed constraints of its mode do.
+  if {$revision eq "frr"} {
+    set port_cases {}
+    foreach file [list $committed_sdc $top_sdc] {
+      set cases {}
+      foreach {number command} [sdc_commands $file] {
+        lappend cases {*}[regexp -all -inline {set_case_analysis \S+ \[get_ports [^\]]*\]} $command]
+      }
+      lappend port_cases [lsort $cases]
+    }
+    if {[lindex $port_cases 0] ne [lindex $port_cases 1]} {
+      error "case analysis on the ports in $top_sdc differs from $committed_sdc"
+    }
   }
+
+  # LIBRARIES AND NETLISTS
+  # The kit gives its clock gates a rising CLK to GCLK arc only without a condition, and OpenSTA drops that arc once
+  # another arc's condition holds, as SE at 1 does in shift mode. The gates are read from copies of the kit's Liberty
+  # without those conditions, so that the registers behind them are timed.
+  set gate_conditions 0
+  foreach file $libraries {
+    if {[string match *_SEQ_* [file tail $file]]} {
+      close [file tempfile copy [file tail $file]]
+      incr gate_conditions [unconditional_clock_gates $file $copy]
+      read_liberty $copy
+      file delete $copy
+    } else {
+      read_liberty $file
+    }
+  }
+  if {$gate_conditions == 0} {
+    error "no clock gate conditions found in the kit's sequential Liberty"
+  }
+  # No partition view is read, so each partition resolves to the module of its own netlist.
   foreach level [concat $top $partitions] {
-    read_verilog $source_root/$level/$stage.v
+    read_verilog [dict get $folders $level]/$stage.v
   }
   link_design $top
 
@@ -150,18 +280,18 @@ if {[catch {
       error "$top holds no copy of $level"
     }
   }
-  puts "flat_timing: $corner, [sta::network_leaf_instance_count] leaf instances ($empty without timing: taps, fillers, decaps)"
+  puts "flat_timing: $label, [sta::network_leaf_instance_count] leaf instances ($empty without timing: taps, fillers, decaps)"
 
   # PARASITICS
   # Each copy's SPEF is joined to the top's at the partition pins. A loaded net that neither covers fails the check.
-  read_spef $source_root/$top/$stage.spef
+  read_spef [dict get $folders $top]/$stage.spef
   dict for {level names} $copies {
     foreach name $names {
-      read_spef -path $name $source_root/$level/$stage.spef
+      read_spef -path $name [dict get $folders $level]/$stage.spef
     }
   }
   file mkdir $out_dir
-  set annotation $out_dir/flat_${corner}_annotation.rpt
+  set annotation $out_dir/flat_${revision}_${mode}_${corner}_annotation.rpt
   report_parasitic_annotation -report_unannotated > $annotation
   set missing [missing_parasitics $annotation]
   if {[llength $missing] > 0} {
@@ -169,63 +299,68 @@ if {[catch {
   }
 
   # CONSTRAINTS
-  # The top's constraints time the bank SRAMs only through the bank's view, so the bank's own derate for their
-  # typical-only model is applied here.
   set ::clock_tree_built 1
-  read_sdc constraints/$top.func.sdc
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
-  set_propagated_clock [all_clocks]
-
-  # PORT PATHS
-  # The top's constraints count port budgets from the mean arrival at every register they see. Flat, that mean takes
-  # in every partition register, so paths to and from the top's ports are reported here and judged by the top's
-  # own sign-off run.
-  set port_groups {top_inputs top_outputs}
-  group_path -name top_inputs -from [all_inputs]
-  group_path -name top_outputs -to [all_outputs]
-  set inner_groups {}
-  foreach group [sta::path_group_names] {
-    if {$group ni [concat $port_groups unconstrained]} {
-      lappend inner_groups $group
-    }
+  read_sdc $top_sdc
+  set carried {}
+  foreach level $partitions {
+    set carried [concat $carried [partition_constraints constraints/$level.$mode.sdc $top_sdc]]
   }
+  set_propagated_clock [all_clocks]
 
   # REPORTS
   set handle [open $report_file w]
-  puts $handle "Flat timing of $top at $corner from $stage: [join [dict keys $copies] { and }] linked from their netlists"
-  dict for {level names} $copies {
-    puts $handle "$level: [join $names {, }]"
+  puts $handle "Flat timing of $top, $label, from $stage: [join [dict keys $copies] { and }] linked from their netlists"
+  foreach level [concat $top $partitions] {
+    set instances [expr {[dict exists $copies $level] ? [join [dict get $copies $level] {, }] : "top"}]
+    puts $handle "$level ($instances): [dict get $folders $level]/$stage.v and .spef"
+  }
+  puts $handle "Constraints: $top_sdc"
+  puts $handle "Clock gates: read from copies of the kit's Liberty without their $gate_conditions conditions"
+  foreach line $carried {
+    puts $handle "From $line"
   }
   close $handle
   report_parasitic_annotation >> $report_file
-  check_setup -verbose >> $report_file
+  sta::redirect_string_begin
+  check_setup -verbose
+  set constraint_report [sta::redirect_string_end]
+  set handle [open $report_file a]
+  puts -nonewline $handle $constraint_report
+  close $handle
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report_file
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report_file
+  report_checks -path_delay min_max -slack_max 0.0 -group_path_count 100000 -format summary -digits 1 >> $report_file
 
-  lassign [group_figures $inner_groups max] setup_wns setup_tns setup_wns_data setup_data_endpoint
-  lassign [group_figures $inner_groups min] hold_wns hold_tns hold_wns_data hold_data_endpoint
-  lassign [group_figures $port_groups max] port_setup_wns
-  lassign [group_figures $port_groups min] port_hold_wns
-  set summary "FLAT corner=$corner setup_wns=$setup_wns hold_wns=$hold_wns setup_tns=$setup_tns hold_tns=$hold_tns"
-  append summary " port_setup_wns=$port_setup_wns port_hold_wns=$port_hold_wns"
-  append summary " setup_wns_without_si=$setup_wns_data hold_wns_without_si=$hold_wns_data"
-  set handle [open $report_file a]
-  puts $handle "Worst setup endpoint other than an SI pin: $setup_data_endpoint ($setup_wns_data ps)"
-  puts $handle "Worst hold endpoint other than an SI pin: $hold_data_endpoint ($hold_wns_data ps)"
-  close $handle
+  # VERDICT
+  # Every path counts, the top's ports included. The kit's scan flip-flops check SI whatever SE holds, so func mode
+  # times the scan links at the core clock too. A finding of check_setup, such as an unconstrained endpoint, fails
+  # the check, since its paths go untimed.
+  set findings [regexp -all -inline -line {^Warning: .*$} $constraint_report]
+  lassign [worst_figures max] setup_wns setup_tns setup_start setup_end
+  lassign [worst_figures min] hold_wns hold_tns hold_start hold_end
+  set summary "FLAT $label setup_wns=$setup_wns hold_wns=$hold_wns setup_tns=$setup_tns hold_tns=$hold_tns"
+  append summary " setup_worst=$setup_start->$setup_end hold_worst=$hold_start->$hold_end"
+  append summary " constraint_findings=[llength $findings]"
   set handle [open $report_file a]
   puts $handle $summary
   close $handle
   puts $summary
 } message]} {
   puts "FAIL: flat timing could not run: $message"
-  puts "FLAT corner=$corner: FAIL"
+  puts "FLAT $label: FAIL"
   exit 2
 }
+set reasons {}
 if {$setup_wns < 0 || $hold_wns < 0} {
-  puts "FLAT corner=$corner: FAIL (negative slack, see $report_file)"
+  lappend reasons "negative slack"
+}
+foreach finding $findings {
+  regexp {^Warning: (?:There (?:is|are) )?(.*?)\.?$} $finding -> text
+  lappend reasons $text
+}
+if {[llength $reasons] > 0} {
+  puts "FLAT $label: FAIL ([join $reasons {; }], see $report_file)"
   exit 1
 }
-puts "FLAT corner=$corner: PASS ($report_file)"
+puts "FLAT $label: PASS ($report_file)"
 exit 0

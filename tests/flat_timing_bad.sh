@@ -1,25 +1,24 @@
 #!/bin/sh
-# Flat timing must fail when a partition's parasitics are missing, when a cell of a partition netlist has no Liberty
-# and when a loaded net has no parasitics. The top here is a small one of the test's own, so the partitions' final
-# netlists are enough.
 stage=${FLAT_STAGE:-6_final}
 source_root=${FLAT_SOURCE:-build}
-scratch=build/checks/flat_bad
+scratch=${FLAT_SCRATCH:-build/checks/flat_bad}
 rm -rf $scratch
 mkdir -p $scratch/fpc_top $scratch/fpc_bank $scratch/fpc_front
 failures=0
 
 for file in $source_root/fpc_bank/$stage.v $source_root/fpc_bank/$stage.spef $source_root/fpc_front/$stage.v \
-    $source_root/fpc_front/$stage.spef; do
+    $source_root/fpc_front/$stage.spef tests/cases/flat_timing_top.sdc; do
   [ -f $file ] || { echo "flat_timing_bad: FAIL (no $file)"; exit 1; }
 done
 source_dir=$(cd $source_root && pwd)
 
 # TOP
+# The top is a small one of the test's own, so the partitions' final netlists are enough.
 cat > $scratch/fpc_top/$stage.v <<VERILOG
-module fpc_top (clk_core);
+module fpc_top (clk_core, op_valid);
   input clk_core;
-  fpc_bank u_bank0 (.clk_core(clk_core));
+  input op_valid;
+  fpc_bank u_bank0 (.clk_core(clk_core), .op_valid(op_valid));
   fpc_front u_front (.clk_core(clk_core));
 endmodule
 VERILOG
@@ -27,20 +26,30 @@ VERILOG
 ln -s $source_dir/fpc_bank/$stage.v $scratch/fpc_bank/$stage.v
 ln -s $source_dir/fpc_front/$stage.spef $scratch/fpc_front/$stage.spef
 
+# A case runs the check in func mode at SS on the scratch files, with the variables given after the line that it
+# must print, and must fail.
 run() {
-  CORNER=SS FLAT_STAGE=$stage FLAT_BUILD=$scratch FLAT_OUT=$scratch sta -no_init -exit scripts/flat_timing.tcl > $scratch/$1.log 2>&1
+  name=$1
+  expected=$2
+  shift 2
+  env FLAT_MODE=func CORNER=SS FLAT_STAGE=$stage FLAT_TOP=$scratch/fpc_top FLAT_BANK=$scratch/fpc_bank \
+    FLAT_FRONT=$scratch/fpc_front FLAT_SDC=tests/cases/flat_timing_top.sdc FLAT_OUT=$scratch "$@" \
+    sta -no_init -exit scripts/flat_timing.tcl > $scratch/$name.log 2>&1
   status=$?
-  if [ $status -eq 0 ] || ! grep -q "$2" $scratch/$1.log; then
-    echo "flat_timing_bad: FAIL (exit $status, no line matching '$2' in $scratch/$1.log)"
+  if [ $status -eq 0 ] || ! grep -q "$expected" $scratch/$name.log; then
+    echo "flat_timing_bad: FAIL (exit $status, no line matching '$expected' in $scratch/$name.log)"
     failures=$((failures + 1))
   else
-    echo "flat_timing_bad: rejected as it must: $(grep -m 1 "$2" $scratch/$1.log | cut -c 1-200)"
+    echo "flat_timing_bad: rejected as it must: $(grep -m 1 "$expected" $scratch/$name.log | cut -c 1-200)"
   fi
 }
 
+# UNKNOWN MODE
+run mode "^FAIL: flat timing could not run: FLAT_MODE must be func or shift, not capture$" FLAT_MODE=capture
+
 # MISSING PARASITICS
 ln -s $source_dir/fpc_front/$stage.v $scratch/fpc_front/$stage.v
-run missing "^FAIL: flat timing could not run: missing $scratch/fpc_bank/$stage.spef$"
+run parasitics "^FAIL: flat timing could not run: missing $scratch/fpc_bank/$stage.spef$"
 
 # UNLINKED CELL
 # The first scan flip-flop of the front is given a cell name that no library holds.
@@ -52,7 +61,7 @@ grep -q 'SDFHx1_ASAP7_75t_Q' $scratch/fpc_front/$stage.v || { echo "flat_timing_
 run unlinked "^FAIL: flat timing could not run: unlinked instances: SDFHx1_ASAP7_75t_Q[LRS]* (1, such as u_front/"
 
 # NET WITHOUT PARASITICS
-# The top's clock net is annotated, and the bank's first inner net with two pins or more loses its parasitics.
+# The top's two nets are annotated, and the bank's first inner net with two pins or more loses its parasitics.
 rm $scratch/fpc_front/$stage.v $scratch/fpc_bank/$stage.spef
 ln -s $source_dir/fpc_front/$stage.v $scratch/fpc_front/$stage.v
 awk '/^\*(NAME_MAP|PORTS)/ { exit } { sub(/^\*DESIGN .*/, "*DESIGN \"fpc_top\"") } { print }' \
@@ -61,6 +70,7 @@ cat >> $scratch/fpc_top/$stage.spef <<SPEF
 
 *PORTS
 clk_core I
+op_valid I
 
 *D_NET clk_core 1.0
 *CONN
@@ -74,6 +84,16 @@ clk_core I
 2 clk_core:1 u_bank0:clk_core 0.01
 3 clk_core:1 u_front:clk_core 0.01
 *END
+
+*D_NET op_valid 0.001
+*CONN
+*P op_valid I
+*I u_bank0:op_valid I
+*CAP
+1 op_valid 0.001
+*RES
+1 op_valid u_bank0:op_valid 0.01
+*END
 SPEF
 awk '/^\*D_NET / { block = $0 "\n"; inside = 1; ports = 0; pins = 0; next }
   inside { block = block $0 "\n" }
@@ -84,6 +104,37 @@ awk '/^\*D_NET / { block = $0 "\n"; inside = 1; ports = 0; pins = 0; next }
   END { exit !dropped }' $source_dir/fpc_bank/$stage.spef > $scratch/fpc_bank/$stage.spef ||
   { echo "flat_timing_bad: FAIL (no bank net to drop)"; exit 1; }
 run unannotated "^FAIL: flat timing could not run: 1 loaded nets without parasitics, such as u_bank0/"
+
+# MISSING CONSTRAINTS
+# The revision's patched constraints are named but absent.
+rm $scratch/fpc_bank/$stage.spef
+ln -s $source_dir/fpc_bank/$stage.spef $scratch/fpc_bank/$stage.spef
+run constraints "^FAIL: flat timing could not run: missing $scratch/fpc_top.func.sdc$" FLAT_REVISION=frr \
+  FLAT_SDC=$scratch/fpc_top.func.sdc
+
+# SCAN MODE
+# The revision's copy of the shift constraints lets scan_en go low.
+copy=$scratch/fpc_top.shift.sdc
+sed 's/^set_case_analysis 1 \[get_ports scan_en\]$/set_case_analysis 0 [get_ports scan_en]/' constraints/fpc_top.shift.sdc > $copy
+grep -q '^set_case_analysis 0 \[get_ports scan_en\]$' $copy ||
+  { echo "flat_timing_bad: FAIL (no case analysis on scan_en to change)"; exit 1; }
+run scan "^FAIL: flat timing could not run: case analysis on the ports in $copy differs from constraints/fpc_top.shift.sdc$" \
+  FLAT_REVISION=frr FLAT_MODE=shift FLAT_SDC=$copy
+
+# PARTITION DERATE
+# The top's constraints lose their derates, so the bank's own no longer match them.
+grep -v '^set_timing_derate' tests/cases/flat_timing_top.sdc > $scratch/no_derates.sdc
+derate="'set_timing_derate -early 0.95 -cell_delay'"
+run derates "^FAIL: flat timing could not run: constraints/fpc_bank.func.sdc line [0-9]*: $derate differs from the derates of $scratch/no_derates.sdc$" \
+  FLAT_SDC=$scratch/no_derates.sdc
+
+# PORT PATH
+# The path from the top's port op_valid into the bank misses setup, and the verdict must count it.
+run port "^FLAT revision=base mode=func corner=SS: FAIL (negative slack"
+grep -q "^FLAT revision=base mode=func corner=SS setup_wns=-[0-9.]* .* setup_worst=op_valid->u_bank0/" $scratch/port.log || {
+  echo "flat_timing_bad: FAIL (the worst setup path of $scratch/port.log does not start at op_valid)"
+  failures=$((failures + 1))
+}
 
 if [ $failures -gt 0 ]; then
   echo "flat_timing_bad: FAIL ($failures)"
