@@ -551,11 +551,13 @@ Clock trees
 Each partition builds its own tree from its clock pin, and its timing views give the shortest and longest clock paths behind the pin. At the top the tree builder sees only the top's own registers, clock gates and the reorder memory, because it pads every register to the longest path of a partition that hangs on the same tree. After the tree:
 
 - Every ``clk_core`` leaf net whose registers arrive early gets a chain of buffers in front of its driver, up to the 90th percentile of the leaf nets' median arrivals. The tree builder leaves the branches behind different clock gates up to 70 ps apart.
-- Each partition's clock pin is fed from the net where the top's trees part, through a tap buffer there and repeaters every 60 um.
+- Each partition's clock pin is fed from the net where the top's trees part, through a tap buffer there, repeaters every 60 um and a strong driver beside the pin. The pin loads about 30 fF, and a small buffer driving it gave a 100 ps edge and 45 ps more delay on the routed wires than the estimate had (run route-15).
 - A trunk of buffers ahead of the top's trees delays all of the top's registers together, until their median arrival reaches the latest partition's tap arrival plus the middle of its tree.
-- A chain of buffers behind each other tap then brings that partition's tree middle to the same median.
+- A chain of buffers in front of each pin's driver then brings that partition's tree middle to the same median. A buffer is kept only if it brings the middle nearer, and the driver's size and threshold voltage take up what is left.
 
 Port registers at every level are then clocked near the mean arrival that the port budgets count from, and the top's delay sits on paths that its registers share.
+
+Sign-off holds the port registers of each level within 5% of the period of their mean arrival (41.65 ps). We apply the same bar across a partition's ports, to its own port registers and the top's registers that face them, around the mean of both sides. The bank's own port registers spread over 68 ps behind its pin, so its tree middle must stand within about 20 ps of the top registers' mean.
 
 Routed repair
 ~~~~~~~~~~~~~

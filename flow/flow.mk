@@ -11,6 +11,9 @@ YOSYS ?= yosys
 
 # THREADS
 # Yosys runs read_slang and every OpenROAD session on the thread count of flow/platform.tcl (8 unless FLOW_THREADS is set).
+# Results repeat exactly only at one count, so a level built at another count keeps it here. The front's signed-off
+# database was routed at six (run route-14).
+FLOW_THREADS_fpc_front := 6
 
 export FLOW_HOME
 export BUILD_ROOT := $(FLOW_BUILD)
@@ -22,7 +25,7 @@ define flow_run
 	@mkdir -p $(FLOW_LOG)
 	@echo "$* $(1)"
 	@start=$$(date +%s); \
-	LEVEL=$* $(2) > $(FLOW_LOG)/$(1).log 2>&1 || { tail -30 $(FLOW_LOG)/$(1).log; exit 1; }; \
+	LEVEL=$* $(if $(FLOW_THREADS_$*),FLOW_THREADS=$(FLOW_THREADS_$*)) $(2) > $(FLOW_LOG)/$(1).log 2>&1 || { tail -30 $(FLOW_LOG)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(FLOW_LOG)/$(1).time; cat $(FLOW_LOG)/$(1).time
 endef
 
@@ -61,11 +64,12 @@ $(FLOW_BUILD)/%/3_1_global_place.odb: $(FLOW_BUILD)/%/2_3_pdn.odb flow/scripts/g
 
 $(FLOW_BUILD)/fpc_bank/3_1_global_place.odb: flow/scripts/blockages_fpc_bank.tcl
 $(FLOW_BUILD)/fpc_bank/2_1_floorplan.odb: flow/scripts/constraints_fpc_bank.tcl
+$(FLOW_BUILD)/fpc_top/2_1_floorplan.odb: flow/scripts/constraints_fpc_top.tcl
 
 $(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/3_1_global_place.odb flow/scripts/place.tcl flow/scripts/report_place.tcl $(FLOW_COMMON)
 	$(call flow_run,3_place,$(OPENROAD) -exit -no_init flow/scripts/place.tcl)
 
-$(FLOW_BUILD)/fpc_top/4_1_cts.odb: flow/scripts/cts_pre_fpc_top.tcl flow/scripts/cts_fpc_top.tcl
+$(FLOW_BUILD)/fpc_top/4_1_cts.odb: flow/scripts/cts_pre_fpc_top.tcl flow/scripts/cts_fpc_top.tcl flow/scripts/partition_views.tcl
 $(FLOW_BUILD)/fpc_bank/4_1_cts.odb: flow/scripts/cts_pre_fpc_bank.tcl
 
 $(FLOW_BUILD)/%/4_1_cts.odb: $(FLOW_BUILD)/%/3_place.odb flow/scripts/cts.tcl $(FLOW_COMMON)
@@ -85,6 +89,16 @@ $(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/5_1_global_route.odb flow/scripts/d
 $(FLOW_BUILD)/%/5_3_repair.odb: $(FLOW_BUILD)/%/5_route.odb flow/scripts/repair_routed.tcl flow/scripts/route_changed.tcl $(FLOW_COMMON)
 	$(call flow_run,5_3_extract,REPAIR_PASS=extract $(OPENROAD) -exit -no_init flow/scripts/repair_routed.tcl)
 	$(call flow_run,5_3_repair,$(OPENROAD) -exit -no_init flow/scripts/repair_routed.tcl)
+
+# At the top the partitions' clock pins are brought back to their goal on the extracted wires, and the port registers
+# to the mean at FF, by threshold voltage.
+$(FLOW_BUILD)/fpc_top/5_3_repair.odb: $(FLOW_BUILD)/%/5_3_repair.odb: $(FLOW_BUILD)/%/5_route.odb flow/scripts/repair_routed.tcl \
+    flow/scripts/route_changed.tcl flow/scripts/clock_pins_%.tcl flow/scripts/clock_ports_%.tcl \
+    flow/scripts/partition_views.tcl $(FLOW_COMMON)
+	$(call flow_run,5_3_extract,REPAIR_PASS=extract $(OPENROAD) -exit -no_init flow/scripts/repair_routed.tcl)
+	$(call flow_run,5_3_repair,$(OPENROAD) -exit -no_init flow/scripts/repair_routed.tcl)
+	$(call flow_run,5_3_clock_pins,$(OPENROAD) -exit -no_init flow/scripts/clock_pins_fpc_top.tcl)
+	$(call flow_run,5_3_clock_ports,$(OPENROAD) -exit -no_init flow/scripts/clock_ports_fpc_top.tcl)
 
 # Threshold swaps for setup on the repaired database, then its last slew and hold fixes; a level without this ECO
 # passes its database through.

@@ -120,20 +120,7 @@ dict for {net pins} $leaves {
 set sorted [lsort -real $medians]
 puts [format "Leaf balancing: %d buffers, medians now %.1f to %.1f ps" $balance_count [lindex $sorted 0] [lindex $sorted end]]
 
-proc view_clock_paths {lib_file} {
-  set channel [open $lib_file]
-  set text [read $channel]
-  close $channel
-  set paths {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string cat "timing_type : " $kind {;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.eE+-]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      error "partition clocks: no $kind in $lib_file"
-    }
-    lappend paths $value
-  }
-  return $paths
-}
+source flow/scripts/partition_views.tcl
 
 proc pin_arrival {pin_name} {
   set arrival [get_property [get_pins $pin_name] arrival_max_rise]
@@ -207,6 +194,10 @@ foreach entry $::partition_clock_pins {
       -location [list [expr {$root_x + $fraction * ($pin_x - $root_x)}] [expr {$root_y + $fraction * ($pin_y - $root_y)}]] \
       -buffer_name ${name}_clock_repeater_$index -net_name ${name}_clock_repeater_net_$index
   }
+  # A strong driver at the pin itself. The partition's clock pin loads about 30 fF, and a delay buffer driving it
+  # directly gave a 100 ps edge and 45 ps more delay on the routed wires than the placement estimate (run route-15).
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$clock_root_buffer] 0] -load_pins [get_pins $name/$scan_core_clock] \
+    -location [list $pin_x $pin_y] -buffer_name ${name}_clock_driver -net_name ${name}_clock_driver_net
 }
 estimate_parasitics -placement
 
@@ -239,8 +230,8 @@ proc partition_need {} {
   foreach entry $::partition_clock_pins {
     set name [lindex $entry 0]
     set master [[[ord::get_db_block] findInst $name] getMaster]
-    lassign [view_clock_paths [lindex [partition_libs SS] [lsearch $partition_names [$master getName]]]] shortest longest
-    set need [expr {max($need, [pin_arrival $name/$::scan_core_clock] + ($shortest + $longest) / 2)}]
+    lassign [view_clock_paths [$master getName]] shortest longest
+    set need [expr {max($need, [pin_arrival $name/$::scan_core_clock] + $::partition_clock_derate * ($shortest + $longest) / 2)}]
   }
   return $need
 }
@@ -270,6 +261,8 @@ set target [top_median]
 puts [format "Partition clocks: median arrival of the top's flip-flops %.1f ps" $target]
 
 # DELAY CHAINS
+# The chain stands in front of the pin's driver, so that each of its buffers drives a short wire and adds its own
+# delay. A buffer stays only if it brings the tree middle nearer to the target than it was.
 set buffer [lindex [get_lib_cells */$partition_clock_buffer] 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -277,23 +270,51 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  lassign [view_clock_paths [lindex [partition_libs SS] [lsearch $partition_names [$master getName]]]] shortest longest
-  set middle [expr {($shortest + $longest) / 2}]
+  lassign [view_clock_paths [$master getName]] shortest longest
+  set middle [expr {$partition_clock_derate * ($shortest + $longest) / 2}]
   set clock_pin $name/$scan_core_clock
-  set box [[$inst findITerm $scan_core_clock] getBBox]
-  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  set driver [net_driver [[$inst findITerm $scan_core_clock] getNet]]
+  set driver_name [$driver getName]
+  set driver_input [get_pins $driver_name/A]
+  set location [list [ord::dbu_to_microns [lindex [$driver getLocation] 0]] \
+    [ord::dbu_to_microns [lindex [$driver getLocation] 1]]]
   set offset [expr {[dict exists $partition_clock_offset_ps $name] ? [dict get $partition_clock_offset_ps $name] : 0.0}]
+  set goal [expr {$target + $offset - $middle}]
   set before [pin_arrival $clock_pin]
   set added 0
-  while {[pin_arrival $clock_pin] + $middle < $target + $offset - $partition_clock_step_ps / 2 && $added < $partition_clock_max_buffers} {
-    insert_buffer -buffer_cell $buffer -load_pins [get_pins $clock_pin] -location $location \
+  while {[pin_arrival $clock_pin] < $goal && $added < $partition_clock_max_buffers} {
+    set error_before [expr {$goal - [pin_arrival $clock_pin]}]
+    set chain_net [[[$block findInst $driver_name] findITerm A] getNet]
+    insert_buffer -buffer_cell $buffer -load_pins $driver_input -location $location \
       -buffer_name ${name}_clock_delay_$added -net_name ${name}_clock_delay_net_$added
-    incr added
     estimate_parasitics -placement
+    if {[pin_arrival $clock_pin] - $goal > $error_before} {
+      # Overshot by more than it was short: the new buffer goes again.
+      set chain_driver [net_driver [[[$block findInst $driver_name] findITerm A] getNet]]
+      remove_buffers [$chain_driver getName]
+      estimate_parasitics -placement
+      break
+    }
+    incr added
   }
-  puts [format "Partition clocks: %s pin %.1f -> %.1f ps, tree middle %.1f ps, offset %.1f ps, %d buffers" \
-    $name $before [pin_arrival $clock_pin] $middle $offset $added]
+
+  # DRIVER SIZE
+  # What the chain leaves, up to half a buffer's delay, is taken up by the driver's size and threshold voltage.
+  set best_cell [[$driver getMaster] getName]
+  set best_error [expr {abs([pin_arrival $clock_pin] - $goal)}]
+  foreach cell $partition_clock_drivers {
+    replace_cell $driver_name $cell
+    estimate_parasitics -placement
+    set error [expr {abs([pin_arrival $clock_pin] - $goal)}]
+    if {$error < $best_error} {
+      set best_cell $cell
+      set best_error $error
+    }
+  }
+  replace_cell $driver_name $best_cell
+  estimate_parasitics -placement
+  puts [format "Partition clocks: %s pin %.1f -> %.1f ps (goal %.1f ps), tree middle %.1f ps, offset %.1f ps, %d buffers, driver %s" \
+    $name $before [pin_arrival $clock_pin] $goal $middle $offset $added $best_cell]
 }
 
 # MEMORY WRITE CLOCK

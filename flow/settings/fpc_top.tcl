@@ -89,14 +89,21 @@ set clock_balance_percentile 90
 # The top's registers wait behind a trunk of buffers ahead of the root for the partitions' trees.
 set clock_trunk_max_buffers 40
 set clock_repeater_um 60
-# Delay chains in front of the partition clock pins, one buffer at a time until the partition's tree middle meets
-# the top registers' mean arrival.
+# Delay chains in front of each partition clock pin's driver, one buffer at a time until the partition's tree middle meets
+# the top registers' median arrival.
 set partition_clock_buffer BUFx4_ASAP7_75t_L
 set partition_clock_step_ps 18
 set partition_clock_max_buffers 30
+# Sizes and threshold voltages of the pin's driver, from slow to fast, for the last few picoseconds.
+set partition_clock_drivers {BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
+# The top times a partition's arcs, and so its tree behind the pin, with the late derate of the constraints, so a
+# view's tree middle is compared with the top's derated arrivals at that derate.
+set partition_clock_derate 1.05
 # The front's header inputs needed 45 ps of hold at FF and its key outputs kept 36 ps, while setup on the headers
-# kept 63 ps at SS (run route-4), so its tree middle stands ahead of the top's registers.
-set partition_clock_offset_ps {u_front -30}
+# kept 63 ps at SS (run route-4), so its tree middle stands ahead of the top's registers. The 20 ps here keep it where
+# the 30 ps of route-15 put it before the derate was counted.
+set partition_clock_offset_ps {u_front -20}
 set memory_write_clock_pin wclk
 # The write data comes from the result buffers through the arbiter's eight gate levels, and at the routed top the write
 # clock still stood 58 ps ahead of the result buffers' clocks (setup -31.1 ps into wdata_in).
@@ -143,6 +150,8 @@ set repair_clock_pin_slew_ps 55
 set repair_clock_reach_um 20
 set repair_clock_shift_ps 40
 set repair_port_skew_margin_ps 6
+# The repair judges port registers at SS alone; a second pass holds them at FF by threshold voltage, to this margin.
+set clock_port_margin_ps 4
 set repair_clock_buffer BUFx12f_ASAP7_75t_L
 set repair_clock_delay_buffer BUFx12f_ASAP7_75t_L
 set repair_slew_margin_pct 20
@@ -155,8 +164,9 @@ set repair_displacement_um {40 20}
 set eco_routed 1
 set eco_setup_margin_ps 10
 set eco_hold_margin_ps 5
-# HB2xp67 adds about 60 ps at SS.
-set eco_hold_guard_ps 60
+# HB2xp67 adds about 60 ps at SS, and up to 99 ps where it drives a wire: one on res_ready's path to res_data[42]
+# took that path from +38.5 ps to -14.9 ps at SS (run route-19).
+set eco_hold_guard_ps 100
 # The header gap has rows now, so the routed ECO may put hold buffers on the header inputs there. With the port
 # buffers and the bank's final views, the header and timestamp inputs missed hold at FF by up to 10.2 ps.
 set eco_hold_untouched_nets {res_ready port_net_res_ready}
