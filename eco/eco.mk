@@ -55,7 +55,9 @@ define eco_run
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(FRR_BANK)/logs/$(1).time; cat $(FRR_BANK)/logs/$(1).time
 endef
 
-$(FRR_BANK)/1_synth.v: $(FRR_SOURCE_STAMP) flow/scripts/synth.tcl flow/settings/fpc_bank.tcl flow/platform.tcl $(FLOW_LIB_STAMP)
+# The revision's netlist follows the RTL and its patch alone; a change to the bench or the cases renews the copy only.
+$(FRR_BANK)/1_synth.v: eco/frr/rtl.patch $(FLOW_RTL_fpc_bank) flow/scripts/synth.tcl flow/settings/fpc_bank.tcl flow/platform.tcl \
+    $(FLOW_LIB_STAMP) | $(FRR_SOURCE_STAMP)
 	@mkdir -p $(FRR_BANK)
 	ln -sfn ../lib $(FRR_BUILD)/lib
 	$(call eco_run,1_synth,$(FRR_ENV) RTL_FILES="`ls $(FRR_SOURCE)/rtl/fpc_pkg.sv $(FRR_SOURCE)/rtl/fpc_bank*.sv \
@@ -103,20 +105,57 @@ $(FRR_BANK)/reports/6_final.png: $(FRR_BANK)/6_final.odb flow/scripts/image.tcl 
 
 eco-frr-bank: $(FRR_BANK)/6_final.gds $(FRR_BANK)/views/written $(FRR_BANK)/reports/6_final.png
 
+# FAST-REROUTE CONSTRAINTS
+# The top's constraints for the revision are a patch on a copy of its own, kept apart from the sources of the bank,
+# so that a change to them does not start the bank's revision again.
+FRR_SDC_ROOT := $(FRR_BUILD)/sdc
+FRR_SDC_STAMP := $(FRR_SDC_ROOT)/applied
+
+$(FRR_SDC_STAMP): eco/frr/constraints.patch constraints/fpc_top.func.sdc constraints/fpc_top.shift.sdc
+	rm -rf $(FRR_SDC_ROOT)
+	mkdir -p $(FRR_SDC_ROOT)
+	cp -r constraints $(FRR_SDC_ROOT)/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(FRR_SDC_ROOT) < eco/frr/constraints.patch || { \
+	  echo "eco-frr-top: eco/frr/constraints.patch does not apply cleanly to this tree"; \
+	  rm -rf $(FRR_SDC_ROOT); \
+	  exit 1; \
+	}
+	touch $@
+
 # FAST-REROUTE TOP
-# The top's database stays as it is; only its GDS changes, since it takes the revised bank's layout.
-$(FRR_BUILD)/fpc_top/6_final.gds: $(FLOW_BUILD)/fpc_top/6_final.odb $(FRR_BANK)/6_final.gds $(FRR_BANK)/views/written \
-    $(FLOW_BUILD)/fpc_front/6_final.gds flow/scripts/gds.py
-	@mkdir -p $(FRR_BUILD)/fpc_top
-	GDS_TECHNOLOGY=$(FLOW_PLATFORM)/KLayout/asap7.lyt GDS_ALLOW_EMPTY=fake \
+# The top keeps the base's layout. A scripted stage reads the base top's final layout again over the revised bank's
+# abstract, and the GDS takes the revised bank's layout. Its reports time bit 58 with the revision's constraints.
+FRR_TOP := $(FRR_BUILD)/fpc_top
+FRR_TOP_ENV := LEVEL=fpc_top BUILD_ROOT=$(FRR_BUILD)
+
+define eco_top_run
+	@mkdir -p $(FRR_TOP)/logs
+	@echo "frr top $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(FRR_TOP)/logs/$(1).log 2>&1 || { tail -30 $(FRR_TOP)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(FRR_TOP)/logs/$(1).time; cat $(FRR_TOP)/logs/$(1).time
+endef
+
+$(FRR_TOP)/6_final.odb: $(FLOW_BUILD)/fpc_top/6_final.odb $(FRR_BANK)/views/written $(FLOW_BUILD)/fpc_front/views/written \
+    $(FRR_SDC_STAMP) eco/frr/top.tcl eco/frr/top_report.tcl $(FLOW_COMMON)
+	@mkdir -p $(FRR_TOP)
+	ln -sfn ../lib $(FRR_BUILD)/lib
+	ln -sfn ../fpc_front $(FRR_BUILD)/fpc_front
+	$(call eco_top_run,6_final,$(FRR_TOP_ENV) ECO_BASE=$(FLOW_BUILD)/fpc_top $(OPENROAD) -exit -no_init eco/frr/top.tcl)
+	$(call eco_top_run,6_report_SS,$(FRR_TOP_ENV) CORNER=SS FRR_CONSTRAINTS=$(FRR_SDC_ROOT)/constraints/fpc_top.func.sdc \
+	  $(OPENROAD) -exit -no_init eco/frr/top_report.tcl)
+	$(call eco_top_run,6_report_FF,$(FRR_TOP_ENV) CORNER=FF FRR_CONSTRAINTS=$(FRR_SDC_ROOT)/constraints/fpc_top.func.sdc \
+	  $(OPENROAD) -exit -no_init eco/frr/top_report.tcl)
+
+$(FRR_TOP)/6_final.gds: $(FRR_TOP)/6_final.odb $(FRR_BANK)/6_final.gds $(FLOW_BUILD)/fpc_front/6_final.gds flow/scripts/gds.py
+	$(call eco_top_run,6_gds,GDS_TECHNOLOGY=$(FLOW_PLATFORM)/KLayout/asap7.lyt GDS_ALLOW_EMPTY=fake \
 	  GDS_LEFS="$(FLOW_LEFS) $(FRR_BANK)/views/fpc_bank.lef $(FLOW_BUILD)/fpc_front/views/fpc_front.lef" \
 	  GDS_SOURCES="$(FLOW_CELL_GDS) $(FRR_BANK)/6_final.gds $(FLOW_BUILD)/fpc_front/6_final.gds" \
-	  $(PYTHON_EXE) flow/scripts/gds.py $(FLOW_BUILD)/fpc_top/6_final.def $@ fpc_top > $(FRR_BUILD)/fpc_top/6_gds.log 2>&1 || \
-	  { tail -30 $(FRR_BUILD)/fpc_top/6_gds.log; exit 1; }
+	  $(PYTHON_EXE) flow/scripts/gds.py $(FRR_TOP)/6_final.def $@ fpc_top)
 
-eco-frr-top: $(FRR_BUILD)/fpc_top/6_final.gds
+eco-frr-top: $(FRR_TOP)/6_final.gds
 
 .PRECIOUS: $(FRR_BANK)/1_synth.v $(FRR_BANK)/5_1_eco_patch.odb $(FRR_BANK)/5_1_eco_guides.txt \
   $(FRR_BANK)/5_route.odb $(FRR_BANK)/5_3_repair.odb $(FRR_BANK)/5_4_eco.odb \
   $(FRR_BANK)/5_5_slew.odb $(FRR_BANK)/6_final.odb $(FRR_BANK)/6_final.gds \
-  $(FRR_BANK)/views/written $(FRR_BUILD)/fpc_top/6_final.gds
+  $(FRR_BANK)/views/written $(FRR_TOP)/6_final.odb $(FRR_TOP)/6_final.gds

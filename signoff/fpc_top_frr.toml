@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/fpc_top/1_synth.v"
-odb = "build/fpc_top/6_final.odb"
+odb = "build/frr/fpc_top/6_final.odb"
 gds = "build/frr/fpc_top/6_final.gds"
 
 [[macro]]
@@ -43,11 +43,11 @@ load_ff = 5
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fpc_top.func.sdc"]
+sdc = ["build/frr/sdc/constraints/fpc_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fpc_top.shift.sdc"]
+sdc = ["build/frr/sdc/constraints/fpc_top.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -90,5 +90,14 @@ names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "re
 reason = "register fields are at most 16 bits wide, so writes ignore bits 31 to 16"
 
 # ECO
-# The top is the base revision's own database file, and only the banks' views and layout are the revision's. There is
-# no [frozen] table, because sign-off's frozen check stops on a start that is the final layout itself (run route-18).
+# The top is the base's final layout read again over the revised bank's abstract, with the revision's constraints,
+# which leave result bit 58 live.
+[frozen]
+start = "build/fpc_top/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the top of the revision is the base top's layout, and only the banks inside it change"
+
+[[goal]]
+figure = "top_cells_changed"
+value = "cells_added + cells_moved + cells_removed + cells_resized"
+max = 0
