@@ -15,6 +15,7 @@ bench:
 include flow/flow.mk
 include model/model.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -1,0 +1,215 @@
+# One corner per session: with several corners loaded, the fast view would get the slow clock-to-output.
+source flow/platform.tcl
+source flow/settings/fpc_top.tcl
+source flow/scripts/handoff_ports.tcl
+set_thread_count [expr {[info exists ::env(HANDOFF_THREADS)] ? $::env(HANDOFF_THREADS) : 2}]
+set handoff_dir $::env(HANDOFF_DIR)
+set work_dir $::env(HANDOFF_WORK)
+set corner $::env(CORNER)
+
+source $platform_dir/liberty_suppressions.tcl
+set partition_views {}
+foreach name $partition_names {
+  lappend partition_views $handoff_dir/$name/${name}_$corner.lib
+}
+foreach lib [concat [corner_libs $corner] $macro_libs $partition_views] {
+  read_liberty $lib
+}
+read_db $::env(HANDOFF_DB)
+read_spef $handoff_dir/${top_module}_$corner.spef
+
+# CONSTRAINTS
+# The model is written from the functional constraints for the chip without their driving cells and port budgets.
+# With a driving cell on the clock ports, write_timing_model counts that cell's delay into every arc. The model's
+# session leaves its timing changed (clock-to-output read 29 ps short at reg_rdata[10] afterwards), so the derated
+# arcs below are taken in a session of their own.
+file mkdir $work_dir
+set channel [open $handoff_dir/$top_module.func.sdc r]
+set lines [split [read $channel] "\n"]
+close $channel
+if {[llength [lsearch -all -regexp $lines {^\s*set_driving_cell\s}]] == 0} {
+  error "handoff: no set_driving_cell in $handoff_dir/$top_module.func.sdc"
+}
+set view_sdc $work_dir/$top_module.func.view.sdc
+set channel [open $view_sdc w]
+puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_input_delay|set_output_delay)\s}] "\n"]
+close $channel
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+
+# MODEL
+set raw_model $work_dir/${top_module}_$corner.raw.lib
+if {$::env(LIBERTY_PASS) eq "model"} {
+  write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $raw_model
+  exit
+}
+set lib_file $handoff_dir/${top_module}_$corner.lib
+
+# DERATED ARCS
+# write_timing_model leaves out set_timing_derate, so its arcs lack the 5% OCV that sign-off applies inside the
+# block, and it takes an ideal edge at every input: at the routed top the inputs' setup and hold read about 20 ps
+# better than the top's own run. Each input's setup and hold arcs are therefore taken from this session's derated
+# timing, with the specification's driver on the port and its delay taken out, since the chip's session adds it again.
+# Each clock-to-output table is shifted to the derated arrival at the specification's load, to which the chip's
+# session adds the pin's own capacitance.
+set boundary_sdc $work_dir/$top_module.func.boundary.sdc
+set channel [open $boundary_sdc w]
+puts $channel [join [lsearch -all -inline -regexp $lines {^\s*(set_driving_cell|set_load)\s}] "\n"]
+close $channel
+read_sdc $boundary_sdc
+set loads [dict create]
+foreach line [lsearch -all -inline -regexp $lines {^\s*set_load\s}] {
+  if {![regexp {^set_load -pin_load (\S+) \[get_ports \{([^\}]+)\}\]$} $line -> load port]} {
+    error "handoff: unparsed line '$line'"
+  }
+  dict set loads $port $load
+}
+
+set_clock_uncertainty 0 [all_clocks]
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports [get_full_name [lindex [get_property $clock sources] 0]]
+}
+
+proc same_clock_ends {options} {
+  set found {}
+  foreach end [find_timing_paths {*}$options -group_path_count 1 -endpoint_path_count 1] {
+    if {[$end is_path_delay] || [$end target_clk] eq "NULL"} {
+      continue
+    }
+    set clock [get_name [$end target_clk]]
+    if {[get_name [sta::get_property $end startpoint_clock]] eq $clock} {
+      lappend found $clock $end
+    }
+  }
+  return $found
+}
+
+# The arcs count from the clock pin, behind the clock port's driver, whose delay the chip's session gives again.
+report_worst_slack -max -digits 1
+set clock_drivers [dict create]
+foreach clock [all_clocks] {
+  set port [lindex [get_property $clock sources] 0]
+  dict set clock_drivers [get_name $clock] [list [port_load_arrival $port min rise] [port_load_arrival $port max rise]]
+}
+
+# CLOCK-TO-OUTPUT
+set arcs [dict create]
+set outputs [all_outputs]
+set first 1
+foreach clock [all_clocks] {
+  set_output_delay 0 -clock $clock {*}[expr {$first ? {} : {-add_delay}}] $outputs
+  set first 0
+}
+foreach port $outputs {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    foreach {clock end} [same_clock_ends [list -${edge}_to $port -path_delay max]] {
+      dict set arcs [list $name $clock rising_edge $edge] \
+        [expr {[sta::time_sta_ui [$end data_arrival_time]] - [lindex [dict get $clock_drivers $clock] 1]}]
+    }
+  }
+}
+
+# SETUP AND HOLD
+set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
+set first 1
+foreach clock [all_clocks] {
+  set_input_delay 0 -clock $clock {*}[expr {$first ? {} : {-add_delay}}] $inputs
+  set first 0
+}
+foreach port $inputs {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    foreach check {max min} type {setup_rising hold_rising} {
+      foreach {clock end} [same_clock_ends [list -${edge}_from $port -path_delay $check]] {
+        set slack [sta::time_sta_ui [$end slack]]
+        set driver [port_load_arrival $port $check $edge]
+        lassign [dict get $clock_drivers $clock] clock_early clock_late
+        set value [expr {$check eq "max" ? [get_property [get_clocks $clock] period] - $slack - $driver + $clock_early \
+          : $driver - $slack - $clock_late}]
+        set key [list $name $clock $type $edge]
+        if {![dict exists $arcs $key] || $value > [dict get $arcs $key]} {
+          dict set arcs $key $value
+        }
+      }
+    }
+  }
+}
+
+# REWRITE
+# The model's value at a load, between the table's points or beyond its first two.
+proc table_value {indices values load} {
+  for {set i 1} {$i < [llength $indices] - 1 && [lindex $indices $i] < $load} {incr i} {}
+  set x0 [lindex $indices $i-1]
+  set x1 [lindex $indices $i]
+  set y0 [lindex $values $i-1]
+  set y1 [lindex $values $i]
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+set channel [open $raw_model r]
+set model_lines [split [read $channel] "\n"]
+close $channel
+set pin ""
+set related ""
+set type ""
+set table ""
+set indices {}
+set capacitance 0.0
+set replaced 0
+set shifted 0
+set kept 0
+set output {}
+foreach line $model_lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set related ""
+    set type ""
+    set capacitance 0.0
+  } elseif {[regexp {^\s*capacitance : ([0-9.eE+-]+);} $line -> capacitance]} {
+  } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(\w+)\((scalar|\w+)\) \{} $line -> table]} {
+    set indices {}
+  } elseif {[regexp {^\s*index_1\("([^"]*)"\);} $line -> index_text]} {
+    set indices [lmap value [split $index_text ,] {string trim $value}]
+  } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+    set edge [expr {$table in {rise_constraint cell_rise} ? "rise" : "fall"}]
+    set key [list $pin $related $type $edge]
+    if {$type in {setup_rising hold_rising} && $table in {rise_constraint fall_constraint}} {
+      if {[dict exists $arcs $key]} {
+        set line [format "%s%.5f%s" $head [dict get $arcs $key] $tail]
+        incr replaced
+      } else {
+        incr kept
+      }
+    } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall}} {
+      if {![dict exists $arcs $key] || ![dict exists $loads $pin] || [llength $indices] < 2} {
+        error "handoff: no derated arrival, load or index for the $edge delay of $pin"
+      }
+      set numbers [lmap value [split $values ,] {string trim $value}]
+      set load [expr {[dict get $loads $pin] + $capacitance}]
+      set shift [expr {[dict get $arcs $key] - [table_value $indices $numbers $load]}]
+      set line "$head[join [lmap value $numbers {format %.5f [expr {$value + $shift}]}] {,}]$tail"
+      incr shifted
+    }
+  }
+  lappend output $line
+}
+if {$replaced == 0 || $shifted == 0} {
+  error "handoff: $replaced constraint arcs replaced and $shifted delay tables shifted in $lib_file"
+}
+
+# SLEW LIMIT
+# Each input pin gets the cells' slew limit of 320 ps, which the written model leaves out, so that the chip's
+# wires reach the block as the block's own sign-off assumed.
+set text [join $output "\n"]
+set count [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : 320;" text]
+if {$count == 0} {
+  error "handoff: no input pin in $lib_file"
+}
+set channel [open $lib_file w]
+puts -nonewline $channel $text
+close $channel
+puts "handoff: $lib_file written with $replaced derated constraint arcs ($kept kept), $shifted shifted delay tables,\
+  $count input pins limited to 320 ps of slew"
