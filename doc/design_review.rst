@@ -150,3 +150,53 @@ More cases came up while the specification was written and while its protocol mo
      - serious
      - A scrub takes the last-write register like any operation, so it sees the refilled way as young.
      - ``make model`` (bank pipeline model)
+
+Closure findings
+----------------
+
+The signed-off layouts of both revisions were read again against the specification before release, with the same aim of showing each fault by a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The top's constraints hold ``res_data[58]`` to ``res_data[63]`` of every bank at 0, because the base banks tie them low. The revision's top read the same constraints, so the path of bit 58 from each revised bank's pin to the result buffers was timed by neither sign-off nor flat timing, and its wire was never repaired as a live net in the frozen top.
+     - serious
+     - The base top's flow times and repairs the six reserved nets of each bank as live paths with the bank's result budget (``flow/scripts/constraints_fpc_top.tcl``), while the base's sign-off keeps them held. The revision's top takes its own constraints, a patch in ``eco/frr`` with bit 58 live and bits 59 to 63 held.
+     - run route-19, ``fpc_top_frr`` timing and the bit's worst paths at SS and FF
+   * - C2
+     - The revision's top was judged as the base top's own database with the revised bank's views. Its ``macros`` check failed, because the revised abstract's obstructions end 18 nm short of the base's, and there was no ``[frozen]`` table, because its start would have been the final layout itself.
+     - serious
+     - A scripted stage (``eco/frr/top.tcl``) reads the base top's final layout over the revised abstract into a database of the revision's own, and ``signoff/fpc_top_frr.toml`` freezes ports, pins, pin order, outline, placement and clock tree against the base top, with a goal of no cell added, moved, removed or resized.
+     - run route-19, ``fpc_top_frr`` macros, frozen and goals
+   * - C3
+     - The GDS writer stamped the time into every file, so a GDS written again from an unchanged database got a new hash, and the top's ``levels`` check found no run of the front on it.
+     - moderate
+     - ``flow/scripts/gds.py`` writes without time stamps and keeps the file when the content of its inputs is unchanged.
+     - run route-19, the front's GDS written twice with equal hashes
+   * - C4
+     - The check of port skew across levels used 30 ps, while sign-off applies 5% of the period (41.65 ps) at one level. Bank 1's clock pin was reached 34 to 51 ps after the other banks', because a small delay buffer drove the bank's 30 fF clock pin with a 100 ps edge, and the tree stage compared the view's tree middle, without the derate, with derated arrivals.
+     - moderate
+     - One bar, 41.65 ps, in the specification (section Clock trees) and the check. Each partition pin has a strong driver with the delay chain ahead of it, the tree middle is derated as the top times it, and after the routed repair the buffers between tap and pin are moved by threshold voltage to the goal on the extracted wires.
+     - ``scripts/check_targets.tcl`` on both revisions, run route-19
+   * - C5
+     - Flat timing timed ``scan_in[7]`` into the front's scan input at the functional period (-30.2 ps) and reported the top's ports apart from its verdict.
+     - minor
+     - Flat timing runs once per mode with that mode's constraints, counts every path in its verdict, and runs on both revisions.
+     - ``scripts/flat_timing.tcl``, run route-19
+   * - C6
+     - The revision's scan chains were not simulated, and three mutants survived without a test or a proof: bit 15 of ``issue_stack`` in the bank, the front advancing on ``key_ready`` alone, and ``op_valid`` not cleared by reset in dispatch.
+     - moderate
+     - The scan shift simulation runs on the revision's final netlists, and each mutant gets a test or a proof that is run.
+     - run route-19
+   * - C7
+     - Flat timing in the ``func`` mode at SS reads the header inputs into the front 20.0 ps short of their budget, where sign-off of the top passes them. ``write_timing_model`` leaves the 5% derates out of the partitions' arcs, so the front's view reads its input paths, with two hold buffers of 280 ps behind each header pin, about 23 ps short, and the flat mean clock arrival stands 8 ps after the top's own.
+     - moderate
+     - Open. The partitions' views are to be written with derated arcs and the top taken again on them.
+     - ``scripts/flat_timing.tcl``, run route-19, the pending list

@@ -361,6 +361,17 @@ this table.
      - not read
      - 0
      - 3,182.5 (sign-off's figure)
+   * - route-19
+     - COMMIT
+     - fpc_top (both revisions)
+     - rebuilt from synthesis with live reserved nets and partition pin drivers, routed clock passes, sign-off of all five configurations (PASS)
+     - +7.0
+     - 0
+     - +13.2 (FF +4.6)
+     - not read
+     - 0
+     - 4,009.1 (sign-off's figure)
+
 Records:
 
 - ``queue_depth.rst``: the choice of ``BANK_QUEUE_DEPTH``.
@@ -388,3 +399,6 @@ Records:
   (route-17).
 - ``route_18.rst``: the fast-reroute revision routed from mixed guides, its routed ECO and its SIGNOFF PASS, and the
   top of the revision.
+- ``route_19.rst``: the top taken again with the reserved result nets live, balanced partition clock pins and port
+  registers held at FF, GDS without time stamps, the revision's top as its own database, and SIGNOFF PASS at all five
+  configurations.

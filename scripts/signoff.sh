@@ -2,24 +2,17 @@
 cd "$(dirname "$0")/.."
 
 LEVELS="fpc_bank fpc_front fpc_top"
+CONFIGURATIONS="fpc_bank fpc_front fpc_top fpc_bank_frr fpc_top_frr"
 out=build/checks
 mkdir -p $out
 passed=0
 failed=0
 summary=""
 
-step() {
+record() {
   local name=$1
-  shift
-  local log=$out/signoff_$(echo "$name" | tr -c 'A-Za-z0-9_\n' '_').log
-  echo "=== $name"
-  "$@" > $log 2>&1
-  local status=$?
-  # A step that fails without a result line shows the end of its log.
-  if ! grep -E '^(PASS|FAIL|NOTE|FLAT|CHECK TARGETS|scan_shift_sim|xprop|bench_figures|fpc_[a-z]+ [0-9a-zA-Z_]+$|[0-9a-zA-Z_]+ [0-9]+ s$)' $log &&
-      [ $status -ne 0 ]; then
-    tail -5 $log
-  fi
+  local status=$2
+  local log=$3
   if [ $status -eq 0 ]; then
     passed=$((passed + 1))
     summary="$summary
@@ -31,38 +24,115 @@ FAIL  $name (exit $status, see $log)"
   fi
 }
 
-# BUILD
-# Partitions first, then their views from the final databases, then the top, which reads both, then the fast-reroute
-# revision on the routed bank and the top's GDS with it.
-for target in bank-final front-final bank-views front-views top-final eco-frr-bank eco-frr-top; do
-  step "make $target" make $target
-done
+step() {
+  local name=$1
+  shift
+  local log=$out/signoff_$(echo "$name" | tr -c 'A-Za-z0-9_\n' '_').log
+  echo "=== $name"
+  "$@" > $log 2>&1
+  local status=$?
+  # A step that fails without a result line shows the end of its log.
+  if ! grep -E '^(PASS|FAIL|NOTE|FLAT|CHECK TARGETS|scan_shift_sim|xprop|bench_figures|prove|fpc_[a-z]+ [0-9a-zA-Z_]+$|[0-9a-zA-Z_]+ [0-9]+ s$)' $log &&
+      [ $status -ne 0 ]; then
+    tail -5 $log
+  fi
+  record "$name" $status $log
+}
 
-# SIGN-OFF
-# The top's check of levels needs each partition's own run, so the partitions go first, and the revised bank before
-# the revised top. Verdicts are printed as they
-# come and stay out of the exit status, which counts the builds and the project's own checks.
-for level in $LEVELS fpc_bank_frr fpc_top_frr; do
-  echo "=== signoff $level"
-  signoff run signoff/$level.toml -j 4 --record --out build/signoff/$level 2>&1 | tee $out/signoff_$level.log
-  verdict=$(grep '^SIGNOFF ' $out/signoff_$level.log | tail -1)
+# Builds run in the background in pairs, each with its own log, and are waited for by name.
+declare -A build_pids
+build() {
+  local name=$1
+  shift
+  local log=$out/signoff_make_$(echo "$name" | tr -c 'A-Za-z0-9_\n' '_').log
+  echo "=== make $name started $(date -u +%H:%M)"
+  "$@" > $log 2>&1 &
+  build_pids[$name]=$!
+}
+wait_build() {
+  local name=$1
+  local log=$out/signoff_make_$(echo "$name" | tr -c 'A-Za-z0-9_\n' '_').log
+  wait ${build_pids[$name]}
+  local status=$?
+  echo "=== make $name ended $(date -u +%H:%M), exit $status"
+  [ $status -ne 0 ] && tail -5 $log
+  record "make $name" $status $log
+  return $status
+}
+
+declare -A signoff_pids
+signoff_start() {
+  local level=$1
+  local jobs=$2
+  echo "=== signoff $level started $(date -u +%H:%M)"
+  signoff run signoff/$level.toml -j $jobs --record --out build/signoff/$level > $out/signoff_$level.log 2>&1 &
+  signoff_pids[$level]=$!
+}
+signoff_wait() {
+  local level=$1
+  wait ${signoff_pids[$level]}
+  local verdict=$(grep '^SIGNOFF ' $out/signoff_$level.log | tail -1)
+  echo "=== signoff $level ended $(date -u +%H:%M): ${verdict:-no verdict}"
   summary="$summary
       signoff $level: ${verdict:-no verdict}"
-done
+}
+
+# BUILD AND SIGN-OFF
+# The bank (eight threads) and the front (six) build side by side. The top needs both partitions' views, and the
+# fast-reroute revision needs the routed bank, so those two follow side by side. Each level's sign-off starts as soon
+# as its layout is written; the top's check of levels needs the partitions' own runs, so the tops go last.
+# The kit's Liberty is unpacked once, ahead of the builds that share it.
+step "make liberty" make build/lib/.unpacked
+build bank make bank-final bank-views
+build front make front-final front-views
+wait_build front && signoff_start fpc_front 2
+wait_build bank && signoff_start fpc_bank 2
+build top make top-final
+build frr_bank make eco-frr-bank
+wait_build top
+signoff_wait fpc_front
+signoff_wait fpc_bank
+signoff_start fpc_top 6
+wait_build frr_bank && signoff_start fpc_bank_frr 4
+signoff_wait fpc_bank_frr
+step "make eco-frr-top" make eco-frr-top
+signoff_wait fpc_top
+signoff_start fpc_top_frr 8
+signoff_wait fpc_top_frr
 
 # OWN CHECKS
-mkdir -p $out/netlists
+mkdir -p $out/netlists $out/netlists_frr
 for level in $LEVELS; do
   ln -sf ../../$level/6_final.v $out/netlists/$level.v
 done
+ln -sf ../../frr/fpc_bank/6_final.v $out/netlists_frr/fpc_bank.v
+ln -sf ../../fpc_front/6_final.v $out/netlists_frr/fpc_front.v
+ln -sf ../../frr/fpc_top/6_final.v $out/netlists_frr/fpc_top.v
 step "scan shift simulation" env SCAN_NETLISTS=$out/netlists SCAN_OUT=$out/scan sh scripts/scan_shift_sim.sh
+step "scan shift simulation, revision" env SCAN_REVISION=frr SCAN_NETLISTS=$out/netlists_frr SCAN_OUT=$out/scan_frr \
+  sh scripts/scan_shift_sim.sh fpc_bank fpc_top
+step "mutant proofs" sh scripts/prove_mutants.sh rtl $out/prove
+step "mutant proofs, revision" sh scripts/prove_mutants.sh build/frr/src/rtl $out/prove_frr
+step "bank reset proof" sh scripts/prove_bank_reset.sh rtl $out/prove_bank_reset
+step "bank reset proof, revision" sh scripts/prove_bank_reset.sh build/frr/src/rtl $out/prove_bank_reset_frr
 step "four-state simulation" sh scripts/xprop_sim.sh rtl $out/xprop
 for level in $LEVELS; do
   step "targets $level" env LEVEL=$level CHECK_DB=build/$level/6_final.odb openroad -exit -no_init scripts/check_targets.tcl
 done
+step "targets fpc_bank, revision" env LEVEL=fpc_bank BUILD_ROOT=build/frr CHECK_DB=build/frr/fpc_bank/6_final.odb \
+  openroad -exit -no_init scripts/check_targets.tcl
+step "targets fpc_front, revision" env LEVEL=fpc_front BUILD_ROOT=build/frr CHECK_DB=build/frr/fpc_front/6_final.odb \
+  openroad -exit -no_init scripts/check_targets.tcl
+step "targets fpc_top, revision" env LEVEL=fpc_top BUILD_ROOT=build/frr CHECK_DB=build/frr/fpc_top/6_final.odb \
+  CHECK_SDC=build/frr/sdc/constraints/fpc_top.func.sdc openroad -exit -no_init scripts/check_targets.tcl
 step "compare-stage slack" env CHECK_DB=build/fpc_bank/6_final.odb openroad -exit -no_init scripts/compare_slack.tcl
-for corner in SS FF; do
-  step "flat timing $corner" env CORNER=$corner sta -no_init -exit scripts/flat_timing.tcl
+for revision in base frr; do
+  for mode in func shift; do
+    for corner in SS FF; do
+      step "flat timing $revision $mode $corner" env FLAT_REVISION=$revision FLAT_MODE=$mode CORNER=$corner \
+        sta -no_init -exit scripts/flat_timing.tcl
+    done
+  done
 done
 step "bench figures" sh scripts/bench_figures.sh $(for level in $LEVELS; do echo build/signoff/$level; done)
 
