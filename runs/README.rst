@@ -362,7 +362,7 @@ this table.
      - 0
      - 3,182.5 (sign-off's figure)
    * - route-19
-     - COMMIT
+     - 15b96d9
      - fpc_top (both revisions)
      - rebuilt from synthesis with live reserved nets and partition pin drivers, routed clock passes, sign-off of all five configurations (PASS)
      - +7.0

@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level behaviour is [
 
 ## Status
 
-Both revisions end SIGNOFF PASS at every configuration in run route-19 (commit COMMIT): `fpc_bank` and `fpc_front` on route-14's databases, `fpc_top` on route-19's rebuilt top, `fpc_bank_frr` on route-18's revised bank, and `fpc_top_frr` on the revision's own top database, which is the base top's layout read over the revised bank's abstract. Of the project's own checks, flat timing fails in the `func` mode at SS at both revisions, and every other check passes. The design is therefore not signed off yet, and the miss stands in [signoff/pending](signoff/pending). The RTL is frozen (see the specification, section RTL freeze). Route-19 is not a rebuild from a clean checkout: the partitions and the revised bank are route-14's and route-18's databases, with their GDS written again, and the top was rebuilt with `make top-final` at eight threads.
+Both revisions end SIGNOFF PASS at every configuration in run route-19 (commit 15b96d9): `fpc_bank` and `fpc_front` on route-14's databases, `fpc_top` on route-19's rebuilt top, `fpc_bank_frr` on route-18's revised bank, and `fpc_top_frr` on the revision's own top database, which is the base top's layout read over the revised bank's abstract. Of the project's own checks, flat timing fails in the `func` mode at SS at both revisions, and every other check passes. The design is therefore not signed off yet, and the miss stands in [signoff/pending](signoff/pending). The RTL is frozen (see the specification, section RTL freeze). Route-19 is not a rebuild from a clean checkout: the partitions and the revised bank are route-14's and route-18's databases, with their GDS written again, and the top was rebuilt with `make top-final` at eight threads.
 
 Run route-19 rebuilt the top with the reserved result nets of the banks timed and repaired as live nets, strong drivers at the partitions' clock pins with their delay chains balanced against the derated tree middle of each view, and threshold-voltage passes on the routed wires for the partition pins at SS and the port registers at FF. Its record is [runs/route_19.rst](runs/route_19.rst). The bench figures are from commit 71c9d4b, whose RTL is unchanged, and the bench of commit db4da77 passes at every level in route-19's sign-off runs.
 
