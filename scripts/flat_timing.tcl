@@ -142,6 +142,38 @@ proc worst_figures {min_max} {
   return [list [format "%.1f" $slack] [format "%.1f" $total] $start $end]
 }
 
+proc boundary_windows {copies path} {
+  # Worst setup and hold slack through each partition copy's inputs and from its outputs, to show how much of each
+  # side of the copy's boundary is left. A partition's clock can move only both sides at once, so where its inputs
+  # miss setup while its outputs keep little, no clock placement at the top mends the inputs.
+  set handle [open $path w]
+  puts $handle "Boundary windows: worst slack in ps through each partition copy's inputs and outputs"
+  dict for {level names} $copies {
+    foreach name $names {
+      foreach direction {input output} {
+        set pins [get_pins -hierarchical $name/* -filter "direction == $direction"]
+        if {[llength $pins] == 0} {
+          close $handle
+          error "no $direction pin of $name"
+        }
+        set line [format "%-8s %-7s %5d pins" $name ${direction}s [llength $pins]]
+        foreach check {max min} {
+          set ends [find_timing_paths -through $pins -path_delay $check -sort_by_slack -group_path_count 1]
+          if {[llength $ends] == 0} {
+            append line [format "  %s: no path" [expr {$check eq "max" ? "setup" : "hold"}]]
+            continue
+          }
+          set worst [lindex $ends 0]
+          append line [format "  %s %.1f to %s" [expr {$check eq "max" ? "setup" : "hold"}] \
+            [sta::time_sta_ui [$worst slack]] [get_full_name [get_property $worst endpoint]]]
+        }
+        puts $handle $line
+      }
+    }
+  }
+  close $handle
+}
+
 # MAIN
 # The partitions are linked from their own final netlists, each copy with its own parasitics. A check that cannot
 # run fails.
@@ -163,7 +195,9 @@ if {[catch {
   set stage [expr {[info exists ::env(FLAT_STAGE)] ? $::env(FLAT_STAGE) : "6_final"}]
   set out_dir [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "$build_root/checks"}]
   set report_file $out_dir/flat_${revision}_${mode}_$corner.rpt
-  sta::set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
+  # At one thread OpenSTA stopped with a segmentation fault in the reports on the routed databases of run route-19,
+  # and ran through at two, so the check takes at least two.
+  sta::set_thread_count [expr {max(2, [info exists ::env(THREADS)] ? $::env(THREADS) : 2)}]
 
   # FILES
   # The fast-reroute revision takes the revised bank, the revision's top and its constraints, which make writes as a
@@ -345,6 +379,7 @@ if {[catch {
   puts $handle $summary
   close $handle
   puts $summary
+  boundary_windows $copies $out_dir/flat_${revision}_${mode}_${corner}_boundary.rpt
 } message]} {
   puts "FAIL: flat timing could not run: $message"
   puts "FLAT $label: FAIL"
