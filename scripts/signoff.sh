@@ -65,7 +65,7 @@ signoff_start() {
   local level=$1
   local jobs=$2
   echo "=== signoff $level started $(date -u +%H:%M)"
-  signoff run signoff/$level.toml -j $jobs --release --record --out build/signoff/$level > $out/signoff_$level.log 2>&1 &
+  signoff run signoff/$level.toml -j $jobs --release --out build/signoff/$level > $out/signoff_$level.log 2>&1 &
   signoff_pids[$level]=$!
 }
 signoff_wait() {
@@ -78,7 +78,8 @@ signoff_wait() {
 }
 
 # BUILD AND SIGN-OFF
-# Sign-off runs with the release bars, under which an open item fails.
+# Sign-off runs with the release bars, under which an open item fails and every figure is compared with the record in
+# runs/signoff.csv, which a release run cannot write: the record is written by a run of its own (signoff run --record).
 # The bank (eight threads) and the front (six) build side by side. The top needs both partitions' views, and the
 # fast-reroute revision needs the routed bank, so those two follow side by side. Each level's sign-off starts as soon
 # as its layout is written; the top's check of levels needs the partitions' own runs, so the tops go last.

@@ -79,7 +79,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Yo
 | `make bench` | `signoff run --only lock,design,bench` at every level |
 | `make model` | both Murphi models (outside CI, about two minutes) |
 | `make bank-place`, `make bank-eco`, `make bank-final`, `make bank-views` | a level through placement, through the ECO on its routed database, to GDS, or its hand-off views (also `front-`, `top-`) |
-| `make signoff` | every level and the fast-reroute revision to GDS, `signoff run --release` of each of the five configurations (recorded; an open item fails), then the project's own checks (hours, outside CI) |
+| `make signoff` | every level and the fast-reroute revision to GDS, `signoff run --release` of each of the five configurations (an open item fails, and each figure is compared with the record in `runs/signoff.csv`), then the project's own checks (hours, outside CI) |
 | `make bump-sources` | the top's IR feed points at the bumps, written into `signoff/fpc_top.bumps.toml` |
 | `make eco-frr-src` | the fast-reroute revision's sources in `build/frr/src` |
 | `make eco-frr-bank` | the revision's gates added to a copy of the routed bank by `eco/frr/patch_netlist.tcl`, then its guides, route, routed ECO, final database, GDS and views in `build/frr/fpc_bank` (about an hour, most of it the detailed route) |
