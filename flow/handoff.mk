@@ -34,9 +34,10 @@ HANDOFF_FRONT ?= $(FLOW_BUILD)/fpc_front
 # SPEF, which a folder of links lays out as each level's build folder, and from the revision's constraints.
 HANDOFF_FLAT_MODES ?= func shift
 HANDOFF_FLAT_CORNERS ?= SS FF
-HANDOFF_FLAT = THREADS=$(HANDOFF_THREADS) CORNER=$(1) FLAT_MODE=$(2) FLAT_REVISION=$(3) FLAT_OUT=$(4) \
+# Exit 1 is the check's verdict of a miss, which the step keeps (see FLAT TIMING below); any other failure stops it.
+HANDOFF_FLAT = { THREADS=$(HANDOFF_THREADS) CORNER=$(1) FLAT_MODE=$(2) FLAT_REVISION=$(3) FLAT_OUT=$(4) \
   FLAT_TOP=$(5)/fpc_top FLAT_BANK=$(5)/fpc_bank FLAT_FRONT=$(5)/fpc_front FLAT_SDC=$(6) FLAT_STAGE=6_final \
-  sta -no_init -exit scripts/flat_timing.tcl
+  sta -no_init -exit scripts/flat_timing.tcl; [ $$? -le 1 ]; }
 
 # Each step logs to build/handoff_work/REVISION/STEP.log and keeps its run time beside it.
 define handoff_run
@@ -136,7 +137,10 @@ $(HANDOFF_WORK)/$(1)/readback_%.done: $(HANDOFF_WORK)/$(1)/timing_func_%.done \
 	  $(OPENROAD) -exit -no_init flow/scripts/handoff_readback_model.tcl)
 	touch $$@
 
-# Flat timing across the levels of this revision, in each mode.
+# FLAT TIMING
+# Flat timing across the levels of this revision, in each mode. Its verdict goes into reports/flat beside its report:
+# a miss is a finding for the chip team and stays in the pending list of sign-off, so it does not hold back the views,
+# while a run that stops (any exit other than 0 for a pass and 1 for a miss) or gives no verdict fails.
 $(HANDOFF_WORK)/$(1)/flat_%.done: $(HANDOFF_WORK)/$(1)/fpc_bank.copied $(HANDOFF_WORK)/$(1)/fpc_front.copied \
     $(HANDOFF_WORK)/$(1)/top.done $(HANDOFF_WORK)/$(1)/timing_func_SS.done scripts/flat_timing.tcl
 	@mkdir -p $(HANDOFF)/$(1)/reports/flat
@@ -149,6 +153,7 @@ $(HANDOFF_WORK)/$(1)/flat_%.done: $(HANDOFF_WORK)/$(1)/fpc_bank.copied $(HANDOFF
 	$$(call handoff_run,$(1),flat_$$*,$$(call HANDOFF_FLAT,$$(lastword $$(subst _, ,$$*)),$$(firstword \
 	  $$(subst _, ,$$*)),$(1),$(HANDOFF)/$(1)/reports/flat,$(HANDOFF_WORK)/$(1)/flat_source,$$(HANDOFF_SDC_$$(firstword \
 	  $$(subst _, ,$$*))_$(1))))
+	grep -E '^FLAT .*: (PASS|FAIL)' $(HANDOFF_WORK)/$(1)/flat_$$*.log > $(HANDOFF)/$(1)/reports/flat/verdict_$$*.txt
 	touch $$@
 
 # MANIFEST
@@ -179,5 +184,6 @@ handoff-bad: $(HANDOFF_WORK)/base/readback_SS.done
 	sh tests/handoff_readback_bad.sh base SS
 	sh tests/handoff_ir_bad.sh
 	sh tests/handoff_revisions_bad.sh $(HANDOFF)/base SS
+	sh tests/handoff_flat_bad.sh
 
 .PHONY: handoff handoff-base handoff-frr handoff-bad
