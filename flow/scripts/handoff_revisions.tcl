@@ -31,14 +31,50 @@ proc arcs {path} {
   return [lsort $found]
 }
 
-# An abstract from its macro on: outline, pins, supply pins and obstructions.
+# An abstract from its macro on: outline, pins, supply pins and obstructions. LEF gives the order of PIN statements no
+# meaning, and the revision's top, read from the base's DEF, lists its supply pins first, so the pins are taken in the
+# order of their names; everything else, each pin's own text included, stays as written.
 proc abstract {path} {
   set text [read_file $path]
   set start [string first "MACRO " $text]
   if {$start < 0} {
     error "no macro in $path"
   }
-  return [string range $text $start end]
+  set head {}
+  set pins [dict create]
+  set tail {}
+  set pin ""
+  foreach line [split [string range $text $start end] "\n"] {
+    if {$pin eq "" && [regexp {^  PIN (\S+)\s*$} $line -> pin]} {
+      if {[dict exists $pins $pin]} {
+        error "pin $pin twice in $path"
+      }
+      if {[llength $tail] > 0} {
+        error "pin $pin after the obstructions in $path"
+      }
+      dict set pins $pin [list $line]
+    } elseif {$pin ne ""} {
+      dict lappend pins $pin $line
+      if {$line eq "  END $pin"} {
+        set pin ""
+      }
+    } elseif {[dict size $pins] == 0} {
+      lappend head $line
+    } else {
+      lappend tail $line
+    }
+  }
+  if {$pin ne ""} {
+    error "pin $pin without its END in $path"
+  }
+  if {[dict size $pins] == 0} {
+    error "no pin in $path"
+  }
+  set sorted {}
+  foreach name [lsort [dict keys $pins]] {
+    lappend sorted {*}[dict get $pins $name]
+  }
+  return [join [concat $head $sorted $tail] "\n"]
 }
 
 set lines {}
