@@ -30,6 +30,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$swapped != [llength $bank_instances]} {
   error "Revision top: $swapped bank instances took the revised abstract, not [llength $bank_instances]"
 }
+# The base's abstract leaves the database, so that the bank's master is found by its name in the revised abstract
+# alone: with both kept, sign-off's macros check compared the base's obstructions with the revised LEF.
+foreach lib [[ord::get_db] getLibs] {
+  if {$lib ne $revised_lib && [$lib findMaster fpc_bank] ne "NULL"} {
+    if {[llength [$lib getMasters]] != 1} {
+      error "Revision top: [$lib getName] holds more than the base bank's master"
+    }
+    odb::dbLib_destroy $lib
+  }
+}
+if {[[[ord::get_db] findMaster fpc_bank] getLib] ne $revised_lib} {
+  error "Revision top: the bank's master is not the revised abstract's"
+}
 
 # SAME LAYOUT
 # Every instance keeps its master, place and orientation, the banks aside, and every net keeps its wires.
