@@ -173,7 +173,7 @@ The signed-off layouts of both revisions were read again against the specificati
    * - C2
      - The revision's top was judged as the base top's own database with the revised bank's views. Its ``macros`` check failed, because the revised abstract's obstructions end 18 nm short of the base's, and there was no ``[frozen]`` table, because its start would have been the final layout itself.
      - serious
-     - A scripted stage (``eco/frr/top.tcl``) reads the base top's final layout over the revised abstract into a database of the revision's own, and ``signoff/fpc_top_frr.toml`` freezes ports, pins, pin order, outline, placement and clock tree against the base top, with a goal of no cell added, moved, removed or resized.
+     - A scripted stage (``eco/frr/top.tcl``) takes the base top's final database and swaps the revised abstract into the four bank instances in place, as a database of the revision's own (read from the base's DEF, as first built in route-19, its extraction came out coarser; see run release-1.0), and ``signoff/fpc_top_frr.toml`` freezes ports, pins, pin order, outline, placement and clock tree against the base top, with a goal of no cell added, moved, removed or resized.
      - run route-19, ``fpc_top_frr`` macros, frozen and goals
    * - C3
      - The GDS writer stamped the time into every file, so a GDS written again from an unchanged database got a new hash, and the top's ``levels`` check found no run of the front on it.
@@ -198,5 +198,5 @@ The signed-off layouts of both revisions were read again against the specificati
    * - C7
      - Flat timing in the ``func`` mode at SS reads the header inputs into the front 20.0 ps short of their budget, where sign-off of the top passes them. ``write_timing_model`` leaves the 5% derates out of the partitions' arcs, so the front's view reads its input paths, with two hold buffers of 280 ps behind each header pin, about 23 ps short, and the flat mean clock arrival stands 8 ps after the top's own.
      - moderate
-     - Open. The partitions' views are to be written with derated arcs and the top taken again on them.
-     - ``scripts/flat_timing.tcl``, run route-19, the pending list
+     - Open. The boundary report of flat timing shows that no clock placement at the top mends it: the front's inputs miss setup at SS by 20.0 ps while its outputs keep +6.9 ps of setup at SS and its header inputs +6.3 ps of hold at FF, so a front clock later by the 20 ps that its inputs need would take its outputs to about -13 ps of setup and its header inputs below zero hold. Views with derated arcs would move the miss into the top's own sign-off and are not the fix. Each header input carries two ``HB4xp67`` hold buffers from the front's own hold repair, about 105 ps at FF and 295 ps at SS. A front whose hold repair was limited to the low-threshold hold buffers, whose delay grows less from FF to SS, took 6,841 hold buffers in place of 3,589, and its global route ended congested, so it was stopped. Paths from the top's registers into banks 2 and 3 also miss, by up to 5.2 ps in the base and 14.0 ps in the revision.
+     - ``scripts/flat_timing.tcl`` and its boundary report, run release-1.0, the pending list

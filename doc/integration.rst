@@ -3,7 +3,7 @@ didgeridoo-fpc integration notes
 
 The didgeridoo-fpc block classifies the packets of one 400GbE link at one header per cycle of a 1.20 GHz core clock. The chip places one block per link, beside the MAC that feeds it, and takes its results toward the capture writer. These notes give what the chip team needs at the boundary. The ports, transfers, result word and registers are specified in the didgeridoo-fpc interface, and the floorplan, clocking and budgets in the didgeridoo-fpc specification.
 
-We deliver the block in two revisions, base and fast-reroute, and the chip uses one of them. Both have the same outline, pins, power pins, clock pins and port budgets, so the chip's floorplan, routing and constraints do not depend on the choice.
+The block is delivered in two revisions, base and fast-reroute, and the chip uses one of them. Both have the same outline, pins, power pins, clock pins and port budgets, so the chip's floorplan, routing and constraints do not depend on the choice.
 
 Outline and pins
 ----------------
@@ -63,45 +63,45 @@ The block builds its own clock tree from each clock pin. The port budgets below 
    * - base
      - ``clk_core``
      - SS
-     - (run release-1.0)
-     - (run release-1.0)
+     - 497.7, 573.7
+     - 219.4, 230.0
    * - base
      - ``clk_core``
      - FF
-     - (run release-1.0)
-     - (run release-1.0)
+     - 319.6, 366.4
+     - 284.3, 149.7
    * - base
      - ``clk_reg``
      - SS
-     - (run release-1.0)
-     - (run release-1.0)
+     - 212.2, 246.4
+     - 190.0, 225.5
    * - base
      - ``clk_reg``
      - FF
-     - (run release-1.0)
-     - (run release-1.0)
+     - 127.6, 146.5
+     - 119.5, 142.1
    * - fast-reroute
      - ``clk_core``
      - SS
-     - (run release-1.0)
-     - (run release-1.0)
+     - 479.5, 561.5
+     - 207.7, 221.2
    * - fast-reroute
      - ``clk_core``
      - FF
-     - (run release-1.0)
-     - (run release-1.0)
+     - 285.5, 330.1
+     - 270.2, 136.8
    * - fast-reroute
      - ``clk_reg``
      - SS
-     - (run release-1.0)
-     - (run release-1.0)
+     - 208.7, 242.1
+     - 186.7, 221.9
    * - fast-reroute
      - ``clk_reg``
      - FF
-     - (run release-1.0)
-     - (run release-1.0)
+     - 123.5, 141.6
+     - 115.4, 137.7
 
-Each reading of the views reports these figures in ``reports/readback_SS.rpt`` and ``reports/readback_FF.rpt`` of its revision.
+Each reading of the views reports these figures in ``reports/readback_SS.rpt`` and ``reports/readback_FF.rpt`` of its revision. The figures are from run release-1.0. The reference register is not the same in both revisions: the base names ``u_reorder.unparsed[25]`` and ``request_address[7]``, the fast-reroute revision ``head_key[20]`` and ``request_address[1]``, because the revised banks' views move the mean, and the middle of the ``clk_core`` reference at SS stands 15 ps earlier in the fast-reroute revision (520.5 against 535.7 ps). The chip's tree must therefore be balanced for the revision that it takes, or, to serve both, between the two. The models' minimum insertion of ``clk_core`` at FF (and at TT, 349.3 against 177.6 ps) stands above their maximum, as ``write_timing_model`` wrote it; the cause has not been found, which is a further reason not to balance against these figures.
 
 ``rst_core_n`` and ``rst_reg_n`` are active low, may be asserted asynchronously and alone at any time, and are synchronized inside. The chip needs no order between them.
 
@@ -198,41 +198,41 @@ The block has nine scan chains. Chains 0 to 7 are on ``clk_core`` and run from `
    * - 0
      - ``clk_core``
      - 3,297, inverted
-     - (run release-1.0)
+     - 3,297, inverted
    * - 1
      - ``clk_core``
      - 3,302, not inverted
-     - (run release-1.0)
+     - 3,302, not inverted
    * - 2
      - ``clk_core``
      - 3,297, inverted
-     - (run release-1.0)
+     - 3,297, inverted
    * - 3
      - ``clk_core``
      - 3,303, inverted
-     - (run release-1.0)
+     - 3,303, inverted
    * - 4
      - ``clk_core``
      - 3,297, inverted
-     - (run release-1.0)
+     - 3,301, inverted
    * - 5
      - ``clk_core``
      - 3,302, not inverted
-     - (run release-1.0)
+     - 3,310, not inverted
    * - 6
      - ``clk_core``
      - 3,297, inverted
-     - (run release-1.0)
+     - 3,297, inverted
    * - 7
      - ``clk_core``
      - 3,303, inverted
-     - (run release-1.0)
+     - 3,303, inverted
    * - 8
      - ``clk_reg``
      - 61, inverted
-     - (run release-1.0)
+     - 61, inverted
 
-The base figures come from the scan shift simulation of the final netlists of run route-15. The fast-reroute revision adds flip-flops inside the banks to chains 0 to 7, so its lengths differ. Its chains have not been simulated yet.
+The figures come from the scan shift simulation of each revision's final netlists in run release-1.0. The fast-reroute revision adds three flip-flops to each bank, one on the bank's chain 4 and two on its chain 5, so chains 4 and 5 of the block are 4 and 8 flip-flops longer.
 
 Power
 -----
@@ -255,28 +255,28 @@ Our analysis feeds the top at the bump sites, not over all its straps. It takes 
    * - top, base
      - 1.2%
      - 1.07%
-     - 0.85%
-     - route-15
+     - 0.87%
+     - release-1.0
    * - top, fast-reroute
      - 1.2%
-     - (run release-1.0)
-     - (run release-1.0)
-     - (run release-1.0)
+     - 1.07%
+     - 0.87%
+     - release-1.0
    * - bank, base
      - 0.8%
      - 0.50%
      - 0.74%
-     - route-14
+     - release-1.0
    * - bank, fast-reroute
      - 0.8%
      - 0.46%
      - 0.71%
-     - route-18
+     - release-1.0
    * - front
      - 0.8%
      - 0.60%
      - 0.54%
-     - route-14
+     - release-1.0
 
 The worst instance of each rail is named in ``reports/ir.rpt`` of each revision.
 
@@ -317,7 +317,8 @@ The fast-reroute folder takes the revised bank's views and the fast-reroute top,
 - The timing models are written one corner to a session. The tool leaves out the 5% OCV and takes an ideal edge at every pin, so each setup and hold arc of an input and each clock-to-output table is taken again from the derated timing of the top, in a session of its own, with a ``BUFx2_ASAP7_75t_R`` on each input and 5 fF on each output. The models carry the OCV already, and the chip must not derate the block's cell again. Each input pin has the cells' slew limit of 320 ps.
 - A model has one clock-to-output arc for each output, the late one, so hold at the block's outputs must be checked with the netlist and the SPEF. The resets' bound of one core period without clock latency cannot be held by a model either.
 - A model sees the wire behind each input pin as a lumped load on the chip's driver. The core chains' ``scan_in`` pins have long wires to their buffers (21 fF at ``scan_in[0]``), where the model reads setup up to 22 ps better than the netlist does. These ports carry no data in the functional mode, and their shift timing comes from the netlist with the shift constraints.
-- The partitions' timing models are written by the same tool without that correction, so they too leave out the OCV inside each partition. The top's own sign-off reads them, and flat timing across the levels covers the difference.
+- The partitions' timing models are written by the same tool without that correction, so they too leave out the OCV inside each partition. The top's own sign-off reads them, and flat timing across the levels covers the difference. In release 1.0 flat timing misses setup in the functional mode at SS by 20.0 ps in the base and 15.3 ps in the fast-reroute revision, at the header inputs into the front (``reports/flat/verdict_func_SS.txt``); the other modes and corners pass. Of the 42 failing paths in the base, 38 start at the header ports, where an input delay of at most 310 ps, in place of the 330 ps budget, makes up the miss, since it adds to these paths one for one; the other four lie inside the block, from top registers into banks 2 and 3 (-3.7 to -5.2 ps).
+- The timing models list ``VDD`` and ``VSS`` as input pins without timing arcs, as the tool writes them, not as supply pin groups; a chip flow that needs supply pins in Liberty takes them from the abstract.
 - The SRAM macros have a typical view only, so their timing in these views is derated by 10% and is an estimate.
 
 Each ``make handoff`` reads the views again in fresh sessions: the netlist, SPEF and constraints with the partitions' models, and the abstract with the top's model in a block of its own. Every port must time as in the top's own report, the netlist within 0.1 ps and the model within 5 ps, and every pin must lie on its edge and layer. The model is not held to hold at the outputs, nor at all at the resets and the scan ports, for the reasons above, and the report lists their differences. The result is in ``reports/readback_SS.rpt`` and ``reports/readback_FF.rpt``. The two revisions' abstracts and timing arcs are compared in ``revisions.rpt`` beside the revisions' folders.

@@ -371,6 +371,56 @@ this table.
      - not read
      - 0
      - 4,009.1 (sign-off's figure)
+   * - release-1.0
+     - f9b252c
+     - fpc_bank
+     - clean clone to GDS, release sign-off (PASS)
+     - +9.8
+     - 0
+     - +18.3 (FF +2.1)
+     - not read
+     - 0
+     - 3,136.2 (sign-off's figure)
+   * - release-1.0
+     - f9b252c
+     - fpc_front
+     - clean clone to GDS, release sign-off (PASS)
+     - +4.7
+     - 0
+     - +23.9 (FF +4.3)
+     - not read
+     - 0
+     - 3,562.0 (sign-off's figure)
+   * - release-1.0
+     - f9b252c
+     - fpc_top
+     - clean clone to GDS, release sign-off (PASS), hand-off views
+     - +7.0
+     - 0
+     - +13.2 (FF +4.6)
+     - not read
+     - 0
+     - 4,009.1 (sign-off's figure)
+   * - release-1.0
+     - f9b252c
+     - fpc_bank (fast-reroute revision)
+     - clean clone to GDS, release sign-off (PASS)
+     - +10.7
+     - 0
+     - +13.4 (FF +1.0)
+     - not read
+     - 0
+     - 3,182.5 (sign-off's figure)
+   * - release-1.0
+     - f9b252c
+     - fpc_top (fast-reroute revision)
+     - its own database from the base top, release sign-off (PASS), hand-off views
+     - +7.0
+     - 0
+     - +13.2 (FF +4.6)
+     - not read
+     - 0
+     - 4,009.1 (sign-off's figure)
 
 Records:
 
@@ -402,3 +452,6 @@ Records:
 - ``route_19.rst``: the top taken again with the reserved result nets live, balanced partition clock pins and port
   registers held at FF, GDS without time stamps, the revision's top as its own database, and SIGNOFF PASS at all five
   configurations.
+- ``release_1_0.rst``: release 1.0, every level and the fast-reroute revision from a clean clone, sign-off with the
+  release bars at all five configurations, both revisions' hand-off views, and the flat timing miss with its boundary
+  report and the attempt on the front's hold buffers.
