@@ -200,3 +200,8 @@ The signed-off layouts of both revisions were read again against the specificati
      - moderate
      - Open. The boundary report of flat timing shows that no clock placement at the top mends it: the front's inputs miss setup at SS by 20.0 ps while its outputs keep +6.9 ps of setup at SS and its header inputs +6.3 ps of hold at FF, so a front clock later by the 20 ps that its inputs need would take its outputs to about -13 ps of setup and its header inputs below zero hold. Views with derated arcs would move the miss into the top's own sign-off and are not the fix. Each header input carries two ``HB4xp67`` hold buffers from the front's own hold repair, about 105 ps at FF and 295 ps at SS. A front whose hold repair was limited to the low-threshold hold buffers, whose delay grows less from FF to SS, took 6,841 hold buffers in place of 3,589, and its global route ended congested, so it was stopped. Paths from the top's registers into banks 2 and 3 also miss, by up to 5.2 ps in the base and 14.0 ps in the revision.
      - ``scripts/flat_timing.tcl`` and its boundary report, run release-1.0, the pending list
+   * - C8
+     - The revision's top was read from the base top's DEF. Its extraction gave 151,343 resistors where the base's database gives 233,892, with the same total capacitance, so the revision's SPEF, hand-off timing and models differed from the base's (``inside the top`` setup +46.1 against +16.1 ps at SS, clock-to-output of ``res_valid`` 36 ps apart) for the same layout.
+     - moderate
+     - ``eco/frr/top.tcl`` takes the base top's database and swaps the revised bank's abstract into the four bank instances in place, and the base's abstract leaves the database. Its SPEF and netlist equal the base top's.
+     - run release-1.0, ``fpc_top_frr`` sign-off and the revision's hand-off

@@ -42,7 +42,7 @@ Revisions
 
 The base revision leaves the six reserved result bits (63:58) at 0. In the fast-reroute revision, bit 58 (``path_changed``) is set on a MATCH whose stored label stack for the arriving direction has been learned and differs from the arriving stack. It reports that the flow's MPLS path has changed, and the entry is updated as in the base revision. Bits 63:59 stay 0 in both revisions. The rule is given in the didgeridoo-fpc interface, section Result word. Software that reads bit 58 must know the revision, since the base revision returns 0 there for every result.
 
-The revisions differ only inside the four banks, by up to 300 cells each. The front, the top level's cells and wires, the macros, the power grid and the clock tree are the same. The top's timing views of both revisions have the same pins and the same timing arcs, because every result bit leaves from a flip-flop of the top, and the arcs' values agree as well, because no path from or to a port of the block reaches a bank. Inside the block, the banks' ``res_data[58]`` pins carry the new bit in the fast-reroute revision and are held at 0 by the constraints of the base revision, so the paths from the banks into the result stage are timed for each revision in its own reports.
+The revisions differ only inside the four banks, by up to 300 cells each. The front, the top level's cells and wires, the macros, the power grid and the clock tree are the same. The top's timing views of both revisions have the same pins and the same timing arcs, because every result bit leaves from a flip-flop of the top, and the arcs' values agree as well, because no path from or to a port of the block reaches a bank: in run release-1.0 the 2,133 setup, hold and clock-to-output arcs of each corner's models are equal to the last digit, and only the clock insertion figures differ. Inside the block, the banks' ``res_data[58]`` pins carry the new bit in the fast-reroute revision and are held at 0 by the constraints of the base revision, so the paths from the banks into the result stage are timed for each revision in its own reports.
 
 Clocks and resets
 -----------------
@@ -83,25 +83,25 @@ The block builds its own clock tree from each clock pin. The port budgets below 
    * - fast-reroute
      - ``clk_core``
      - SS
-     - 479.5, 561.5
-     - 207.7, 221.2
+     - 497.7, 573.7
+     - 218.3, 228.1
    * - fast-reroute
      - ``clk_core``
      - FF
-     - 285.5, 330.1
-     - 270.2, 136.8
+     - 319.6, 366.4
+     - 135.7, 149.0
    * - fast-reroute
      - ``clk_reg``
      - SS
-     - 208.7, 242.1
-     - 186.7, 221.9
+     - 212.2, 246.4
+     - 190.0, 225.5
    * - fast-reroute
      - ``clk_reg``
      - FF
-     - 123.5, 141.6
-     - 115.4, 137.7
+     - 127.6, 146.5
+     - 119.5, 142.1
 
-Each reading of the views reports these figures in ``reports/readback_SS.rpt`` and ``reports/readback_FF.rpt`` of its revision. The figures are from run release-1.0. The reference register is not the same in both revisions: the base names ``u_reorder.unparsed[25]`` and ``request_address[7]``, the fast-reroute revision ``head_key[20]`` and ``request_address[1]``, because the revised banks' views move the mean, and the middle of the ``clk_core`` reference at SS stands 15 ps earlier in the fast-reroute revision (520.5 against 535.7 ps). The chip's tree must therefore be balanced for the revision that it takes, or, to serve both, between the two. The models' minimum insertion of ``clk_core`` at FF (and at TT, 349.3 against 177.6 ps) stands above their maximum, as ``write_timing_model`` wrote it; the cause has not been found, which is a further reason not to balance against these figures.
+Each reading of the views reports these figures in ``reports/readback_SS.rpt`` and ``reports/readback_FF.rpt`` of its revision. The figures are from run release-1.0. Both revisions name the same reference registers, ``u_reorder.unparsed[25]`` and ``request_address[7]``, at the same arrivals. In the base revision's models the minimum insertion of ``clk_core`` at FF (and at TT, 349.3 against 177.6 ps) stands above the maximum, as ``write_timing_model`` wrote it, while the fast-reroute revision's read 135.7 and 149.0 ps at FF; the cause has not been found, which is a further reason not to balance against these figures.
 
 ``rst_core_n`` and ``rst_reg_n`` are active low, may be asserted asynchronously and alone at any time, and are synchronized inside. The chip needs no order between them.
 

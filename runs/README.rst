@@ -412,9 +412,9 @@ this table.
      - 0
      - 3,182.5 (sign-off's figure)
    * - release-1.0
-     - f9b252c
+     - 49ccf23
      - fpc_top (fast-reroute revision)
-     - its own database from the base top, release sign-off (PASS), hand-off views
+     - the base top's database with the revised bank's abstract swapped in, release sign-off (PASS), hand-off views
      - +7.0
      - 0
      - +13.2 (FF +4.6)

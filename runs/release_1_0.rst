@@ -154,8 +154,11 @@ The verdict lines::
     === signoff fpc_top ended 01:02: SIGNOFF PASS fpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     === signoff fpc_bank_frr ended 01:01: SIGNOFF PASS fpc_bank_frr: 30 passed; not applicable: antenna, rebuilt, levels, faults
     === signoff fpc_top_frr ended 01:35: SIGNOFF PASS fpc_top_frr: 31 passed; not applicable: antenna, rebuilt, faults
+    (49ccf23, 03:27)   SIGNOFF PASS fpc_top_frr: 31 passed; not applicable: antenna, rebuilt, faults
 
-(The script reports a run's end when it waits for it: the top's own run ended about 00:32.) The frozen tables pass,
+(The script reports a run's end when it waits for it: the top's own run ended about 00:32.) The first line of
+``fpc_top_frr`` judged the revision's top read from the DEF; the table gives the second, on the top of commit
+49ccf23, whose figures are the same. The frozen tables pass,
 the revised bank's with 294 cells against its goal of 300 and the revision's top with no cell changed::
 
     fpc_bank_frr goals: die_area_um2 13730 (at most 13730), eco_cells 294 (at most 300)
@@ -273,3 +276,37 @@ From the base's reports::
 The models' minimum clock insertion of ``clk_core`` stands above their maximum at TT and FF (FF: 284.3 against
 149.7 ps), as ``write_timing_model`` wrote it; the cause was not found, and the integration notes warn against using
 those figures. The models also list VDD and VSS as input pins without arcs.
+
+The revision's folder, from commit 49ccf23, reads the same at every port of the block::
+
+    Timing of fpc_top, mode func, corner SS: header inputs 7.0 / 37.8, result outputs 72.3 / 105.6,
+      into u_front 7.0 / 58.7, inside the top 16.1 / 16.5 (setup / hold, ps), as in the base
+    Read-back of fpc_top at SS and FF: 1236 ports compared, 0 disagreements; abstract 0 problems
+    Liberty model fpc_top_SS.lib: input:setup +4.627 reg_wdata[9], output:setup +0.001 reg_rdata[7]
+    fpc_top (sign-off run fpc_top_frr, verdict PASS, ir check pass)
+      drop/VDD: pass, 1.0713 % (at most 1.2), 7.5 mV at u_reorder.u_memory.u_macro (321.478, 34.272)
+      drop/VSS: pass, 0.87214 % (at most 1.2), 6.11 mV at clkbuf_3_7__f_clk_core_regs (312.876, 108.54)
+    FLAT revision=frr mode=func corner=SS: FAIL (negative slack, ...); func FF, shift SS and shift FF: PASS
+
+and ``build/handoff/revisions.rpt``::
+
+    fpc_top.lef: same outline, pins, supply pins and obstructions
+    fpc_top_SS.lib: 3387 pins and arcs, 0 only in the base, 0 only in the fast-reroute revision, 0 of them apart from res_data[58]
+    HANDOFF REVISIONS: PASS
+
+Beyond that check, the 2,133 setup, hold and clock-to-output arcs of each corner's models are equal in both
+revisions to the last digit; only the clock insertion figures differ (``clk_core`` at SS: 219.4 / 230.0 ps in the
+base, 218.3 / 228.1 ps in the revision). Before the revision's top was taken from the database (commit 488f8b6), its
+hand-off had read ``inside the top`` at +46.1 ps, 24 ps more setup at ``res_valid``, and other reference registers.
+``make handoff-bad`` (commit bfd1ca5) passed: the read-back, IR, revision and flat-step checks each fail on their bad
+input.
+
+Not run or not met
+------------------
+
+- Flat timing in ``func`` at SS fails at both revisions and stands in the pending list.
+- The run was interrupted and continued at later commits, as the table above gives; the release commit was not run
+  again as one ``make signoff`` and ``make handoff`` from an empty ``build/``.
+- The revision's own checks of its top ran at 488f8b6, whose netlist and SPEF equal 49ccf23's; its port skew across
+  levels was taken again at 49ccf23 (38.6, 36.7, 38.7 and 37.7 ps at the banks, 22.0 ps at the front).
+- The front with low-threshold hold buffers ran outside this run, in a copy of the flow, and is not committed.
