@@ -53,9 +53,8 @@ How the run went
        the same total capacitance); reading the base's DEF with the base's own abstracts gave the same smaller file.
        ``eco/frr/top.tcl`` now reads the base's database and swaps the revised bank's abstract into the four bank
        instances in place. ``make eco-frr-top`` then wrote a SPEF equal to the base top's, line for line after the
-       date, and a netlist equal to the base top's; its DEF and GDS are the same as before. ``signoff run --release``
-       of ``fpc_top_frr``, ``make handoff-frr``, ``make -j 2 handoff`` and the revision's own checks of the top (scan
-       shift, targets and flat timing) ran at this commit.
+       date, and a netlist equal to the base top's; its DEF and GDS are the same as before. The revision's own checks of
+       the top (scan shift, targets and flat timing) ran at this commit, and its sign-off (next row).
    * - 03:04
      - 49ccf23
      - Sign-off of that top failed ``macros`` alone (``fail lef/fpc_bank: 12 differences from the LEF that the layout
@@ -93,6 +92,9 @@ those of route-19 (``4d3548d12c26352b...``), and the revised bank's those of rou
 revised bank's detailed route took the same counts of violations pass by pass as route-18 (17,058, 6,483, 6,386,
 1,894, ...). The layout picture of route-19 (``images/top_route19.png``) is therefore also this run's, byte for
 byte.
+
+.. image:: images/top_route19.png
+   :alt: The top of run release-1.0 after detailed routing, the same layout as route-19's
 
 Sign-off
 --------
