@@ -622,7 +622,7 @@ eco-frr-bank`` runs:
 
 Sign-off's frozen check holds placement, pins, outline and clock tree to the base; the wires are free.
 
-As built, the revision is the same in each of the four banks, since the bank is one partition placed four times. Each bank gains 294 cells, 272 from the patch and 22 from the routed ECO (repeaters and hold buffers), moves none of its base cells and resizes 15 by threshold swaps; the top adds, moves, removes and resizes none. The revised bank signs off with +10.7 ps of setup at SS, +13.4 ps of hold at SS and +1.0 ps at FF, and a static drop of 0.71% on its worse rail, against +9.8 ps, +18.3 ps, +2.1 ps and 0.74% in the base bank. The revision's top keeps +7.0 ps of setup and +13.2 and +4.6 ps of hold, as the base top does, and result bit 58 keeps at least +267.1 ps of setup and +232.4 ps of hold at SS. The revision's top is the base top's database with the revised bank's abstract swapped into the four bank instances in place, so its wires and their extraction are the base's. These figures are from run release-1.0.
+As built, the revision is the same in each of the four banks, since the bank is one partition placed four times. Each bank gains 294 cells, 272 from the patch and 22 from the routed ECO (repeaters and hold buffers), moves none of its base cells and resizes 15 by threshold swaps; the top adds, moves, removes and resizes none. The revised bank signs off with +10.7 ps of setup at SS, +13.4 ps of hold at SS and +1.0 ps at FF, and a static drop of 0.71% on its worse rail, against +9.8 ps, +18.3 ps, +2.1 ps and 0.74% in the base bank. The revision's top keeps +7.0 ps of setup, +13.2 and +4.6 ps of hold and a static drop of 1.07% on VDD, as the base top does, and both end SIGNOFF PASS under the release bars. Result bit 58 keeps at least +267.1 ps of setup and +232.4 ps of hold at SS. The revision's top is the base top's database with the revised bank's abstract swapped into the four bank instances in place, so its wires and their extraction are the base's. These figures are from run release-1.0.
 
 RTL freeze
 ----------
