@@ -106,6 +106,29 @@ $(FLOW_BUILD)/%/5_4_eco.odb: $(FLOW_BUILD)/%/5_3_repair.odb flow/scripts/eco_rou
 	$(call flow_run,5_4_eco_swap,ECO_PASS=swap $(OPENROAD) -exit -no_init flow/scripts/eco_routed.tcl)
 	$(call flow_run,5_4_eco,$(OPENROAD) -exit -no_init flow/scripts/eco_routed.tcl)
 
+# Threshold swaps for flat timing at the front and the top: faster hold buffers on the front's header inputs, and a
+# margin on the paths into the partitions at the top.
+$(FLOW_BUILD)/fpc_front/5_5_swap.odb: $(FLOW_BUILD)/%/5_5_swap.odb: $(FLOW_BUILD)/%/5_4_eco.odb flow/scripts/swap_routed.tcl \
+    flow/settings/%.tcl $(FLOW_COMMON)
+	$(call flow_run,5_5_swap_list,SWAP_PASS=list SWAP_SOURCE=5_4_eco $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
+	$(call flow_run,5_5_swap_hold,SWAP_PASS=hold SWAP_SOURCE=5_4_eco $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
+	$(call flow_run,5_5_swap_verify_FF,SWAP_PASS=verify SWAP_CORNER=FF SWAP_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
+	$(call flow_run,5_5_swap_verify_SS,SWAP_PASS=verify SWAP_CORNER=SS SWAP_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
+	$(call flow_run,5_5_swap_report,SWAP_PASS=report SWAP_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
+
+$(FLOW_BUILD)/fpc_top/5_5_swap.odb: $(FLOW_BUILD)/%/5_5_swap.odb: $(FLOW_BUILD)/%/5_4_eco.odb flow/scripts/swap_routed.tcl \
+    flow/settings/%.tcl $(FLOW_COMMON)
+	$(call flow_run,5_5_swap_setup,SWAP_PASS=setup SWAP_SOURCE=5_4_eco $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
+	$(call flow_run,5_5_swap_verify_FF,SWAP_PASS=verify SWAP_CORNER=FF SWAP_SOURCE=5_4_eco $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
+	$(call flow_run,5_5_swap_verify_SS,SWAP_PASS=verify SWAP_CORNER=SS SWAP_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
+	$(call flow_run,5_5_swap_report,SWAP_PASS=report SWAP_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
+
+$(FLOW_BUILD)/fpc_front/6_final.odb $(FLOW_BUILD)/fpc_top/6_final.odb: $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_5_swap.odb \
+    flow/scripts/final.tcl flow/scripts/final_report.tcl $(FLOW_COMMON)
+	$(call flow_run,6_final,FINAL_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/final.tcl)
+	$(call flow_run,6_report_SS,CORNER=SS $(OPENROAD) -exit -no_init flow/scripts/final_report.tcl)
+	$(call flow_run,6_report_FF,CORNER=FF $(OPENROAD) -exit -no_init flow/scripts/final_report.tcl)
+
 $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_4_eco.odb flow/scripts/final.tcl flow/scripts/final_report.tcl $(FLOW_COMMON)
 	$(call flow_run,6_final,$(OPENROAD) -exit -no_init flow/scripts/final.tcl)
 	$(call flow_run,6_report_SS,CORNER=SS $(OPENROAD) -exit -no_init flow/scripts/final_report.tcl)
@@ -162,18 +185,20 @@ $(1)-global-route: $(FLOW_BUILD)/fpc_$(1)/5_1_global_route.odb
 $(1)-route: $(FLOW_BUILD)/fpc_$(1)/5_route.odb
 $(1)-repair: $(FLOW_BUILD)/fpc_$(1)/5_3_repair.odb
 $(1)-eco: $(FLOW_BUILD)/fpc_$(1)/5_4_eco.odb
+$(1)-swap: $(FLOW_BUILD)/fpc_$(1)/5_5_swap.odb
 $(1)-final: $(FLOW_BUILD)/fpc_$(1)/6_final.odb $(FLOW_BUILD)/fpc_$(1)/6_final.gds $(FLOW_BUILD)/fpc_$(1)/reports/6_final.png
 $(1)-views: $(FLOW_BUILD)/fpc_$(1)/views/written
 $(1)-check: flow-check-$(1)
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-global-place $(1)-place $(1)-cts $(1)-global-route $(1)-route \
-  $(1)-repair $(1)-eco $(1)-final $(1)-views $(1)-check
+  $(1)-repair $(1)-eco $(1)-swap $(1)-final $(1)-views $(1)-check
 endef
 $(foreach level,bank front top,$(eval $(call flow_level_targets,$(level))))
 
 .PHONY: flow-check-bad
 .PRECIOUS: $(FLOW_BUILD)/%/1_synth.v $(FLOW_BUILD)/%/2_1_floorplan.odb $(FLOW_BUILD)/%/2_2_scan.odb \
   $(FLOW_BUILD)/%/2_3_pdn.odb $(FLOW_BUILD)/%/3_1_global_place.odb $(FLOW_BUILD)/%/3_place.odb $(FLOW_BUILD)/%/4_1_cts.odb $(FLOW_BUILD)/%/4_cts.odb \
-  $(FLOW_BUILD)/%/5_1_global_route.odb $(FLOW_BUILD)/%/5_route.odb $(FLOW_BUILD)/%/5_3_repair.odb $(FLOW_BUILD)/%/5_4_eco.odb $(FLOW_BUILD)/%/6_final.odb \
+  $(FLOW_BUILD)/%/5_1_global_route.odb $(FLOW_BUILD)/%/5_route.odb $(FLOW_BUILD)/%/5_3_repair.odb $(FLOW_BUILD)/%/5_4_eco.odb \
+  $(FLOW_BUILD)/%/5_5_swap.odb $(FLOW_BUILD)/%/6_final.odb \
   $(FLOW_BUILD)/%/6_final.gds $(FLOW_BUILD)/%/views/written
 
 # BUMP FEED POINTS

@@ -40,7 +40,7 @@ fpc_front,excepted_endpoints,0
 fpc_front,exceptions,2
 fpc_front,hold_slack_ns,0.004345
 fpc_front,period_ns,0.833
-fpc_front,power_mw,22.5129
+fpc_front,power_mw,22.5139
 fpc_front,setup_slack_ns,0.004681
 fpc_front,synth_cells,17400
 fpc_front,timed_endpoints,21278

@@ -83,3 +83,11 @@ set repair_hold_margin_ps 5
 set repair_hold_buffer_percent 10
 # The header band under the top edge is full, so new cells may move up to 40 um.
 set repair_displacement_um {40 20}
+
+# THRESHOLD SWAPS
+# Hold repair at placement left up to 80 ps of hold at FF on header inputs, through two HB4xp67 that take 300 ps at
+# SS. Flat timing reads these paths 34 ps worse than the front alone (run release-1.0), from the top's longer clock
+# latency under the derates, so their hold buffers take a faster threshold until each path keeps 60 ps at SS here.
+set swap_hold_inputs {hdr_valid hdr_data[*] hdr_length[*] hdr_dir hdr_timestamp[*]}
+set swap_input_margin_ps 60
+set swap_hold_margin_ps 15

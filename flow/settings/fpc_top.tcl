@@ -184,3 +184,11 @@ set eco_slew_limit_ps 320
 set eco_slew_margin_pct 10
 # Its global route takes no capacity margin, so that the repeaters' nets are not sent round the partitions.
 set eco_routing_adjustment 0.0
+
+# THRESHOLD SWAPS
+# Paths into the partitions read 30 to 70 ps better on the partitions' views than in flat timing. The views' check
+# arcs carry no derate, the revised bank takes op_valid 12 ps later to its clock gate, and an INVx1 that drives the
+# long wire to a bank's op_valid pin slows the bank's input buffer. With 55 ps of margin over the SDC's 25 ps of setup
+# uncertainty, op_valid[2] into bank 2 still missed by 2.1 ps in the revision's flat timing, so the margin is 75 ps.
+set swap_partition_uncertainty_ps 100
+set swap_hold_margin_ps 5
