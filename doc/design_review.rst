@@ -196,10 +196,10 @@ The signed-off layouts of both revisions were read again against the specificati
      - The scan shift simulation runs on the revision's final netlists, and each mutant gets a test or a proof that is run.
      - run route-19
    * - C7
-     - Flat timing in the ``func`` mode at SS reads the header inputs into the front 20.0 ps short of their budget, where sign-off of the top passes them. ``write_timing_model`` leaves the 5% derates out of the partitions' arcs, so the front's view reads its input paths, with two hold buffers of 280 ps behind each header pin, about 23 ps short, and the flat mean clock arrival stands 8 ps after the top's own.
+     - Flat timing in the ``func`` mode at SS reads the header inputs into the front 20.0 ps short of their budget, where sign-off of the top passes them. ``write_timing_model`` leaves the 5% derates out of the partitions' arcs, so the front's view reads its input paths, with two hold buffers of 280 ps behind each header pin, about 23 ps short, and the flat mean clock arrival stands 8 ps after the top's own. Paths from the top's registers into banks 2 and 3 also miss, by up to 5.2 ps in the base and 14.0 ps in the revision.
      - moderate
-     - Open. The boundary report of flat timing shows that no clock placement at the top mends it: the front's inputs miss setup at SS by 20.0 ps while its outputs keep +6.9 ps of setup at SS and its header inputs +6.3 ps of hold at FF, so a front clock later by the 20 ps that its inputs need would take its outputs to about -13 ps of setup and its header inputs below zero hold. Views with derated arcs would move the miss into the top's own sign-off and are not the fix. Each header input carries two ``HB4xp67`` hold buffers from the front's own hold repair, about 105 ps at FF and 295 ps at SS. A front whose hold repair was limited to the low-threshold hold buffers, whose delay grows less from FF to SS, took 6,841 hold buffers in place of 3,589, and its global route ended congested, so it was stopped. Paths from the top's registers into banks 2 and 3 also miss, by up to 5.2 ps in the base and 14.0 ps in the revision.
-     - ``scripts/flat_timing.tcl`` and its boundary report, run release-1.0, the pending list
+     - No clock placement at the top mends it, since the front's outputs keep only +6.9 ps of setup at SS and its header inputs +6.3 ps of hold at FF, and a front whose hold repair took only low-threshold buffers congested the router (run release-1.0). A threshold-swap stage after the routed ECO gives the hold buffers on the front's 63 header-input paths under 60 ps at SS the low threshold (126 buffers, hold at FF kept at 15 ps), and holds the top's paths into the partitions to 75 ps of extra setup margin by swaps (151 cells, hold buffers included), each swap kept only while hold holds at FF and at SS in sessions of one corner. No wire moves.
+     - ``scripts/flat_timing.tcl``, run route-20: +4.8 ps in ``func`` at SS at both revisions, every mode and corner passing
    * - C8
      - The revision's top was read from the base top's DEF. Its extraction gave 151,343 resistors where the base's database gives 233,892, with the same total capacitance, so the revision's SPEF, hand-off timing and models differed from the base's (``inside the top`` setup +46.1 against +16.1 ps at SS, clock-to-output of ``res_valid`` 36 ps apart) for the same layout.
      - moderate

@@ -566,6 +566,8 @@ A repair round runs on the routed database of each level before fill, as an ECO 
 
 A second ECO round follows on the repaired database with its extraction. Setup is mended by threshold swaps alone, which keep the outline and pins of every cell, so the swapped cells keep their wires and the extracted values stay valid. The driver of a net over the slew limit is swapped to SLVT in the same way, and a hold buffer on a path that still misses setup takes a faster threshold while hold at FF through it keeps its margin. Hold is then repaired in a session of the fast corner alone, because with both corners loaded the registers behind a clock gate get the slow corner's latency up to the gate at FF too, and hold misses of 10 ps at the top's inputs did not show. That session leaves alone the nets of every path within the setup margin at SS, which the swap session lists. At the top, flat timing read hold from the front's outputs about 7 ps worse than the top's own run on the front's view, so every top endpoint of a path that starts in a partition and has less than 15 ps of hold at FF gets a hold buffer beside its register. In the bank and at the top, loads still within 10% of the slew limit on long nets get a repeater half way from their driver, off the memories and partitions, and the ECO's global route takes no capacity margin, since with the stock 25% it sent a repeater's input net round the memories. Only the nets of the new cells are routed again. The partitions' timing views give each input pin the cells' slew limit of 320 ps, which the written models leave out, so that the top's repair and sign-off hold its wires into a partition to it. The bank and the front keep the reading order of these stages that they signed off with, the constraints before the extraction, so that they rebuild to those databases. Where the detailed router stops on a pin that lost its access point beside a new cell (DRT-1231), that pin's net loses its wires too and the route is run again.
 
+A last stage at the front and the top swaps thresholds for flat timing. The partitions' timing views carry no derate on their check arcs, so the top reads paths across a partition's pins 30 to 70 ps better than flat timing does. At the front, the hold buffers on header-input paths with less than 60 ps of setup at SS take the low threshold while hold at FF through each keeps 15 ps. At the top, the paths into the partitions are held to a setup uncertainty of 100 ps at the partitions' clock pins, 75 ps over the constraints', by threshold swaps, hold buffers included. Each swap is checked in a session of the fast corner and in one of the slow corner, and kept only while the cell's outputs keep 5 ps of hold (15 ps at the front) or what they had without it. The swaps keep every wire, and the stage stops if a net has lost its wires.
+
 Sizes
 ~~~~~
 
@@ -622,7 +624,7 @@ eco-frr-bank`` runs:
 
 Sign-off's frozen check holds placement, pins, outline and clock tree to the base; the wires are free.
 
-As built, the revision is the same in each of the four banks, since the bank is one partition placed four times. Each bank gains 294 cells, 272 from the patch and 22 from the routed ECO (repeaters and hold buffers), moves none of its base cells and resizes 15 by threshold swaps; the top adds, moves, removes and resizes none. The revised bank signs off with +10.7 ps of setup at SS, +13.4 ps of hold at SS and +1.0 ps at FF, and a static drop of 0.71% on its worse rail, against +9.8 ps, +18.3 ps, +2.1 ps and 0.74% in the base bank. The revision's top keeps +7.0 ps of setup, +13.2 and +4.6 ps of hold and a static drop of 1.07% on VDD, as the base top does, and both end SIGNOFF PASS under the release bars. Result bit 58 keeps at least +267.1 ps of setup and +232.4 ps of hold at SS. The revision's top is the base top's database with the revised bank's abstract swapped into the four bank instances in place, so its wires and their extraction are the base's. These figures are from run release-1.0.
+As built, the revision is the same in each of the four banks, since the bank is one partition placed four times. Each bank gains 294 cells, 272 from the patch and 22 from the routed ECO (repeaters and hold buffers), moves none of its base cells and resizes 15 by threshold swaps; the top adds, moves, removes and resizes none. The revised bank signs off with +10.7 ps of setup at SS, +13.4 ps of hold at SS and +1.0 ps at FF, and a static drop of 0.71% on its worse rail, against +9.8 ps, +18.3 ps, +2.1 ps and 0.74% in the base bank. The revision's top keeps +11.9 ps of setup, +11.3 and +4.5 ps of hold and a static drop of 1.07% on VDD, as the base top does, and both end SIGNOFF PASS under the release bars. Result bit 58 keeps at least +265.0 ps of setup and +229.9 ps of hold at SS. The revision's top is the base top's database with the revised bank's abstract swapped into the four bank instances in place, so its wires and their extraction are the base's. The banks' figures are from run release-1.0, the tops' from run route-20, whose base top was rebuilt with the threshold-swap stage.
 
 RTL freeze
 ----------

@@ -421,6 +421,26 @@ this table.
      - not read
      - 0
      - 4,009.1 (sign-off's figure)
+   * - route-20
+     - cfbc928
+     - fpc_front
+     - release-1.0's routed database, threshold swaps of 126 header-input hold buffers, sign-off (PASS)
+     - +4.7
+     - 0
+     - +23.9 (FF +4.3)
+     - not read
+     - 0
+     - 3,562.0 (sign-off's figure)
+   * - route-20
+     - cfbc928
+     - fpc_top (both revisions)
+     - rebuilt from the floorplan on the front's new views, threshold swaps of 151 cells into the partitions, sign-off of both revisions (PASS), hand-off views
+     - +11.9
+     - 0
+     - +11.3 (FF +4.5)
+     - not read
+     - 0
+     - 4,002.6 (sign-off's figure)
 
 Records:
 
@@ -455,3 +475,6 @@ Records:
 - ``release_1_0.rst``: release 1.0, every level and the fast-reroute revision from a clean clone, sign-off with the
   release bars at all five configurations, both revisions' hand-off views, and the flat timing miss with its boundary
   report and the attempt on the front's hold buffers.
+- ``route_20.rst``: the threshold-swap stage at the front and the top that closes flat timing, its two traps (wires
+  lost to the repair's undone moves, hold judged with both corners loaded), and sign-off of the changed
+  configurations.

@@ -87,7 +87,8 @@ set repair_displacement_um {40 20}
 # THRESHOLD SWAPS
 # Hold repair at placement left up to 80 ps of hold at FF on header inputs, through two HB4xp67 that take 300 ps at
 # SS. Flat timing reads these paths 34 ps worse than the front alone (run release-1.0), from the top's longer clock
-# latency under the derates, so their hold buffers take a faster threshold until each path keeps 60 ps at SS here.
+# latency under the derates, so the hold buffers on paths with less than 60 ps at SS here take the next faster
+# threshold, while hold at FF keeps 15 ps.
 set swap_hold_inputs {hdr_valid hdr_data[*] hdr_length[*] hdr_dir hdr_timestamp[*]}
 set swap_input_margin_ps 60
 set swap_hold_margin_ps 15
