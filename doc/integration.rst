@@ -42,7 +42,7 @@ Revisions
 
 The base revision leaves the six reserved result bits (63:58) at 0. In the fast-reroute revision, bit 58 (``path_changed``) is set on a MATCH whose stored label stack for the arriving direction has been learned and differs from the arriving stack. It reports that the flow's MPLS path has changed, and the entry is updated as in the base revision. Bits 63:59 stay 0 in both revisions. The rule is given in the didgeridoo-fpc interface, section Result word. Software that reads bit 58 must know the revision, since the base revision returns 0 there for every result.
 
-The revisions differ only inside the four banks, by up to 300 cells each. The front, the top level's cells and wires, the macros, the power grid and the clock tree are the same. The top's timing views of both revisions have the same pins and the same timing arcs, because every result bit leaves from a flip-flop of the top, and the arcs' values agree as well, because no path from or to a port of the block reaches a bank: in run release-1.0 the 2,133 setup, hold and clock-to-output arcs of each corner's models are equal to the last digit, and only the clock insertion figures differ. Inside the block, the banks' ``res_data[58]`` pins carry the new bit in the fast-reroute revision and are held at 0 by the constraints of the base revision, so the paths from the banks into the result stage are timed for each revision in its own reports.
+The revisions differ only inside the four banks, by up to 300 cells each. The front, the top level's cells and wires, the macros, the power grid and the clock tree are the same. The top's timing views of both revisions have the same pins and the same timing arcs, because every result bit leaves from a flip-flop of the top, and the arcs' values agree as well, because no path from or to a port of the block reaches a bank: in run route-20 the 2,134 setup, hold and clock-to-output arcs of each corner's models are equal to the last digit, and only the clock insertion figures differ. Inside the block, the banks' ``res_data[58]`` pins carry the new bit in the fast-reroute revision and are held at 0 by the constraints of the base revision, so the paths from the banks into the result stage are timed for each revision in its own reports.
 
 Clocks and resets
 -----------------
@@ -63,45 +63,45 @@ The block builds its own clock tree from each clock pin. The port budgets below 
    * - base
      - ``clk_core``
      - SS
-     - 497.7, 573.7
-     - 219.4, 230.0
+     - 492.8, 577.1
+     - 219.0, 229.5
    * - base
      - ``clk_core``
      - FF
-     - 319.6, 366.4
-     - 284.3, 149.7
+     - 300.3, 347.2
+     - 284.8, 150.2
    * - base
      - ``clk_reg``
      - SS
-     - 212.2, 246.4
-     - 190.0, 225.5
+     - 216.4, 251.1
+     - 193.2, 234.8
    * - base
      - ``clk_reg``
      - FF
-     - 127.6, 146.5
-     - 119.5, 142.1
+     - 131.1, 150.4
+     - 122.1, 149.2
    * - fast-reroute
      - ``clk_core``
      - SS
-     - 497.7, 573.7
-     - 218.3, 228.1
+     - 492.8, 577.1
+     - 218.0, 227.4
    * - fast-reroute
      - ``clk_core``
      - FF
-     - 319.6, 366.4
-     - 135.7, 149.0
+     - 300.3, 347.2
+     - 135.2, 149.5
    * - fast-reroute
      - ``clk_reg``
      - SS
-     - 212.2, 246.4
-     - 190.0, 225.5
+     - 216.4, 251.1
+     - 193.2, 234.8
    * - fast-reroute
      - ``clk_reg``
      - FF
-     - 127.6, 146.5
-     - 119.5, 142.1
+     - 131.1, 150.4
+     - 122.1, 149.2
 
-Each reading of the views reports these figures in ``reports/readback_SS.rpt`` and ``reports/readback_FF.rpt`` of its revision. The figures are from run release-1.0. Both revisions name the same reference registers, ``u_reorder.unparsed[25]`` and ``request_address[7]``, at the same arrivals. In the base revision's models the minimum insertion of ``clk_core`` at FF (and at TT, 349.3 against 177.6 ps) stands above the maximum, as ``write_timing_model`` wrote it, while the fast-reroute revision's read 135.7 and 149.0 ps at FF; the cause has not been found, which is a further reason not to balance against these figures.
+Each reading of the views reports these figures in ``reports/readback_SS.rpt`` and ``reports/readback_FF.rpt`` of its revision. The figures are from run route-20. Both revisions name the same reference registers, ``u_skid.entry0[223]`` and ``request_address[6]``, at the same arrivals. In the base revision's models the minimum insertion of ``clk_core`` at FF (and at TT, 349.5 against 178.1 ps) stands above the maximum, as ``write_timing_model`` wrote it, while the fast-reroute revision's read 135.2 and 149.5 ps at FF; the cause has not been found, which is a further reason not to balance against these figures.
 
 ``rst_core_n`` and ``rst_reg_n`` are active low, may be asserted asynchronously and alone at any time, and are synchronized inside. The chip needs no order between them.
 
@@ -232,7 +232,7 @@ The block has nine scan chains. Chains 0 to 7 are on ``clk_core`` and run from `
      - 61, inverted
      - 61, inverted
 
-The figures come from the scan shift simulation of each revision's final netlists in run release-1.0. The fast-reroute revision adds three flip-flops to each bank, one on the bank's chain 4 and two on its chain 5, so chains 4 and 5 of the block are 4 and 8 flip-flops longer.
+The figures come from the scan shift simulation of each revision's final netlists in run route-20. The fast-reroute revision adds three flip-flops to each bank, one on the bank's chain 4 and two on its chain 5, so chains 4 and 5 of the block are 4 and 8 flip-flops longer.
 
 Power
 -----
@@ -256,12 +256,12 @@ Our analysis feeds the top at the bump sites, not over all its straps. It takes 
      - 1.2%
      - 1.07%
      - 0.87%
-     - release-1.0
+     - route-20
    * - top, fast-reroute
      - 1.2%
      - 1.07%
      - 0.87%
-     - release-1.0
+     - route-20
    * - bank, base
      - 0.8%
      - 0.50%
@@ -276,7 +276,7 @@ Our analysis feeds the top at the bump sites, not over all its straps. It takes 
      - 0.8%
      - 0.60%
      - 0.54%
-     - release-1.0
+     - route-20
 
 The worst instance of each rail is named in ``reports/ir.rpt`` of each revision.
 
@@ -316,8 +316,8 @@ The fast-reroute folder takes the revised bank's views and the fast-reroute top,
 - The kit's extraction rules have one corner, so the three SPEF files of a level hold the same values.
 - The timing models are written one corner to a session. The tool leaves out the 5% OCV and takes an ideal edge at every pin, so each setup and hold arc of an input and each clock-to-output table is taken again from the derated timing of the top, in a session of its own, with a ``BUFx2_ASAP7_75t_R`` on each input and 5 fF on each output. The models carry the OCV already, and the chip must not derate the block's cell again. Each input pin has the cells' slew limit of 320 ps.
 - A model has one clock-to-output arc for each output, the late one, so hold at the block's outputs must be checked with the netlist and the SPEF. The resets' bound of one core period without clock latency cannot be held by a model either.
-- A model sees the wire behind each input pin as a lumped load on the chip's driver. The core chains' ``scan_in`` pins have long wires to their buffers (21 fF at ``scan_in[0]``), where the model reads setup up to 22 ps better than the netlist does. These ports carry no data in the functional mode, and their shift timing comes from the netlist with the shift constraints.
-- The partitions' timing models are written by the same tool without that correction, so they too leave out the OCV inside each partition. The top's own sign-off reads them, and flat timing across the levels covers the difference. In release 1.0 flat timing misses setup in the functional mode at SS by 20.0 ps in the base and 15.3 ps in the fast-reroute revision, at the header inputs into the front (``reports/flat/verdict_func_SS.txt``); the other modes and corners pass. Of the 42 failing paths in the base, 38 start at the header ports, where an input delay of at most 310 ps, in place of the 330 ps budget, makes up the miss, since it adds to these paths one for one; the other four lie inside the block, from top registers into banks 2 and 3 (-3.7 to -5.2 ps).
+- A model sees the wire behind each input pin as a lumped load on the chip's driver. The core chains' ``scan_in`` pins have long wires to their buffers (21 fF at ``scan_in[0]``), where the model and the netlist disagree by up to 14 ps of setup and 10.4 ps of hold (run route-20). These ports carry no data in the functional mode, and their shift timing comes from the netlist with the shift constraints.
+- The partitions' timing models are written by the same tool without that correction, so they too leave out the OCV inside each partition, and the top reads paths across a partition's pins 30 to 70 ps better than flat timing does. The top's flow holds its paths into the partitions to 75 ps of extra setup margin, and flat timing across the levels covers the rest. In run route-20 it passes in both modes at SS and FF in both revisions, with +4.8 ps of setup in the functional mode at SS, inside the front (``reports/flat/verdict_func_SS.txt``).
 - The timing models list ``VDD`` and ``VSS`` as input pins without timing arcs, as the tool writes them, not as supply pin groups; a chip flow that needs supply pins in Liberty takes them from the abstract.
 - The SRAM macros have a typical view only, so their timing in these views is derated by 10% and is an estimate.
 

@@ -169,7 +169,24 @@ top. Bit 58 keeps +265.0 ps of setup and +229.9 ps of hold at SS, and +523.0 ps 
 The project's own checks on these databases pass: scan shift through every chain of both revisions, the mutant and
 reset proofs, the four-state simulation, port skew across levels (base 34.3 to 36.1 ps, revision 37.3 to 39.1 ps,
 front 22.7 ps), the SLVT share (3.1%, revision 3.3%), utilization, channels, the compare stage (+76.4 ps), flat timing
-and the bench figures. ``make handoff`` wrote both revisions' views again from these databases.
+and the bench figures.
+
+Hand-off
+--------
+
+``make handoff`` wrote both revisions' views again from these databases (``build/handoff/base`` and
+``build/handoff/frr``). Each read back in fresh sessions::
+
+    1236 ports compared, 0 disagreements
+    Clock arrivals at the budgets' reference registers (ps)
+      u_skid.entry0[223]$_DFF_P_/CLK           early    492.8  late    577.1
+      request_address[6]$_DFF_P_/CLK           early    216.4  late    251.1
+    HANDOFF REVISIONS: PASS
+
+The 2,134 setup, hold and clock-to-output arcs of each corner's models are equal in both revisions, and only the
+clock insertion figures differ. The hand-off's own flat timing passes every mode and corner at both revisions. The
+base models' minimum insertion of ``clk_core`` at FF still stands above the maximum (284.8 against 150.2 ps), as
+before, with the cause not found.
 
 Not run
 -------
