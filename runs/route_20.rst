@@ -129,7 +129,8 @@ Sign-off
 --------
 
 Each changed configuration was run with ``--record`` and then again with ``--release``, the partitions' runs before
-the tops'. The banks' databases and GDS are release-1.0's, and their release-1.0 runs stand.
+the tops'. The release runs also pass the record check, which compares their figures with those just recorded in
+``runs/signoff.csv``. The banks' databases and GDS are release-1.0's, and their release-1.0 runs stand.
 
 .. list-table::
    :header-rows: 1
@@ -142,21 +143,21 @@ the tops'. The banks' databases and GDS are release-1.0's, and their release-1.0
      - IR (%)
      - Power (mW)
    * - fpc_front
-     - PASS, 27 passed
+     - PASS, 27 passed (release bars: 28)
      - +4.7
      - +23.9 / +4.3
      - 18.2
      - 0.60
      - 22.5
    * - fpc_top
-     - PASS, 29 passed
+     - PASS, 29 passed (release bars: 30)
      - +11.9 (route-19: +7.0)
      - +11.3 / +4.5 (+13.2 / +4.6)
      - 37.7 (38.5)
      - 1.07
      - 405.2
    * - fpc_top_frr
-     - PASS, 30 passed
+     - PASS, 30 passed (release bars: 31)
      - +11.9
      - +11.3 / +4.5
      - 37.7
