@@ -105,6 +105,8 @@ $(HANDOFF_WORK)/$(1)/liberty_%.done: $(HANDOFF_WORK)/$(1)/timing_func_SS.done fl
     $(HANDOFF_SCRIPTS)
 	$$(call handoff_run,$(1),liberty_model_$$*,$$(HANDOFF_ENV_$(1)) CORNER=$$* LIBERTY_PASS=model \
 	  $(OPENROAD) -exit -no_init flow/scripts/handoff_liberty.tcl)
+	$$(call handoff_run,$(1),liberty_insertion_$$*,$$(HANDOFF_ENV_$(1)) CORNER=$$* LIBERTY_PASS=insertion \
+	  $(OPENROAD) -exit -no_init flow/scripts/handoff_liberty.tcl)
 	$$(call handoff_run,$(1),liberty_$$*,$$(HANDOFF_ENV_$(1)) CORNER=$$* LIBERTY_PASS=derate \
 	  $(OPENROAD) -exit -no_init flow/scripts/handoff_liberty.tcl)
 	touch $$@

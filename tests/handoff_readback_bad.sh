@@ -1,7 +1,9 @@
 #!/bin/sh
 # The read-back of the hand-off views must fail on a slower port buffer in the netlist, a missing SPEF, a pin moved
-# off its edge in the abstract and a Liberty model whose setup arcs carry 25 ps more, as a driving cell on the clock
-# port would give them. Each case reads a copy of a built hand-off in which one file is replaced.
+# off its edge in the abstract, a Liberty model whose setup arcs carry 25 ps more, as a driving cell on the clock
+# port would give them, and a model whose clock insertion at clk_core has its maximum below its minimum, as
+# write_timing_model wrote it in run route-20. Each case reads a copy of a built hand-off in which one file is
+# replaced.
 revision=${1:-base}
 corner=${2:-SS}
 source_dir=build/handoff/$revision
@@ -78,7 +80,7 @@ fi
 
 # PIN OFF ITS EDGE
 # The first rectangle of reg_req moves 1 um into the block.
-for case_name in pin model; do
+for case_name in pin model insertion; do
   prepare $case_name
   cp $scratch/good/work/* $scratch/$case_name/work/
   cp $scratch/good/handoff/reports/readback_$corner.rpt $scratch/$case_name/handoff/reports/
@@ -103,6 +105,21 @@ awk '/timing_type : setup_rising;/ { setup = 1 }
   END { exit !shifted }' $source_dir/fpc_top_$corner.lib > $scratch/model/handoff/fpc_top_$corner.lib ||
   { echo "handoff_readback_bad: FAIL (no setup arc in $source_dir/fpc_top_$corner.lib)"; exit 1; }
 model model "^READBACK model corner=$corner: FAIL"
+
+# INSERTION BELOW ITS MINIMUM
+# The maximum clock-tree path of clk_core gets half the minimum's value.
+rm $scratch/insertion/handoff/fpc_top_$corner.lib
+awk '/^ *pin\("/ { clock = ($0 ~ /pin\("clk_core"\)/) }
+  clock && /timing_type : min_clock_tree_path;/ { type = "min" }
+  clock && /timing_type : max_clock_tree_path;/ { type = "max" }
+  clock && type == "min" && /values\("/ && minimum == "" { match($0, /"[^"]*"/); minimum = substr($0, RSTART + 1, RLENGTH - 2) }
+  clock && type == "max" && /values\("/ && minimum != "" { sub(/"[^"]*"/, "\"" minimum / 2 "\""); changed++ }
+  { print }
+  END { exit !changed }' $source_dir/fpc_top_$corner.lib > $scratch/insertion/handoff/fpc_top_$corner.lib ||
+  { echo "handoff_readback_bad: FAIL (no clock-tree path at clk_core in $source_dir/fpc_top_$corner.lib)"; exit 1; }
+model insertion "^READBACK model corner=$corner: FAIL"
+grep -q "^  insertion of clk_core (rise) has its minimum" $scratch/insertion/handoff/reports/readback_$corner.rpt ||
+  { echo "handoff_readback_bad: FAIL (clk_core's insertion is not named in the insertion case's report)"; failures=$((failures + 1)); }
 
 if [ $failures -gt 0 ]; then
   echo "handoff_readback_bad: FAIL ($failures)"

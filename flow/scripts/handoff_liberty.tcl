@@ -43,6 +43,77 @@ if {$::env(LIBERTY_PASS) eq "model"} {
   write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $raw_model
   exit
 }
+
+if {$::env(LIBERTY_PASS) eq "insertion"} {
+  # CLOCK INSERTION
+  # write_timing_model picks the earliest and the latest sink of each clock by their latency with the partitions'
+  # own clock-tree paths added, but writes the latency without them. Where a partition's pin is the latest sink, the
+  # maximum then holds only the top's tree up to that pin: the base's models of run route-20 read 284.8 ps for the
+  # minimum and 150.2 ps for the maximum of clk_core at FF. Each clock's figures are therefore taken in a session of
+  # their own from OpenSTA's latency report with the internal latency included and without the derates, which the
+  # model leaves out as well, and written over the model's.
+  unset_timing_derate
+  set insertion [dict create]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    sta::redirect_string_begin
+    report_clock_latency -include_internal_latency -clock $clock -digits 5
+    set report [sta::redirect_string_end]
+    set edge ""
+    foreach line [split $report "\n"] {
+      if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+        set edge [expr {$from eq $to ? $from : ""}]
+      } elseif {$edge ne "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late]} {
+        dict set insertion [list $port min_clock_tree_path $edge] $early
+        dict set insertion [list $port max_clock_tree_path $edge] $late
+        set edge ""
+      }
+    }
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      foreach edge {rise fall} {
+        if {![dict exists $insertion [list $port $type $edge]]} {
+          error "handoff: no $edge latency of clock $name in its report:\n$report"
+        }
+      }
+    }
+    puts [format "handoff: insertion of %s at %s: rise %.1f to %.1f ps, fall %.1f to %.1f ps" $name $corner \
+      [dict get $insertion [list $port min_clock_tree_path rise]] [dict get $insertion [list $port max_clock_tree_path rise]] \
+      [dict get $insertion [list $port min_clock_tree_path fall]] [dict get $insertion [list $port max_clock_tree_path fall]]]
+  }
+  set channel [open $raw_model r]
+  set model_lines [split [read $channel] "\n"]
+  close $channel
+  set pin ""
+  set type ""
+  set table ""
+  set written {}
+  set output {}
+  foreach line $model_lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set type ""
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {^\s*(\w+)\((scalar|\w+)\) \{} $line -> table]} {
+    } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail] &&
+        $type in {min_clock_tree_path max_clock_tree_path}} {
+      set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+      set key [list $pin $type $edge]
+      if {$table ni {cell_rise cell_fall} || ![dict exists $insertion $key] || [lsearch -exact $written $key] >= 0} {
+        error "handoff: unexpected clock-tree table $table of $type at $pin in $raw_model"
+      }
+      set line [format "%s%.5f%s" $head [dict get $insertion $key] $tail]
+      lappend written $key
+    }
+    lappend output $line
+  }
+  if {[llength $written] != [dict size $insertion]} {
+    error "handoff: [llength $written] of [dict size $insertion] clock-tree figures written in $raw_model"
+  }
+  set channel [open $raw_model w]
+  puts -nonewline $channel [join $output "\n"]
+  close $channel
+  exit
+}
 set lib_file $handoff_dir/${top_module}_$corner.lib
 
 # DERATED ARCS

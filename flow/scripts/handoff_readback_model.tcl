@@ -167,12 +167,22 @@ if {[catch {
     set pin_text [string range $text $start [expr {$stop < 0 ? "end" : $stop}]]
     set figures {}
     foreach type {min_clock_tree_path max_clock_tree_path} {
-      if {$start < 0 || ![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[^\"\]+)\"\\)" $pin_text -> rise]} {
+      if {$start < 0 || ![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[^\"\]+)\"\\)\[^(\]*cell_fall\\(scalar\\) .\\s*values\\(\"(\[^\"\]+)\"\\)" $pin_text -> rise fall]} {
         error "no $type at $port in $model"
       }
-      lappend figures $rise
+      lappend figures $rise $fall
     }
-    puts $channel [format "  %-10s min %8.1f  max %8.1f" $port {*}$figures]
+    lassign $figures min_rise min_fall max_rise max_fall
+    puts $channel [format "  %-10s min %8.1f  max %8.1f  (fall: min %8.1f  max %8.1f)" $port $min_rise $max_rise \
+      $min_fall $max_fall]
+    # The earliest sink cannot come after the latest: the models of run route-20 had that at clk_core.
+    foreach edge {rise fall} {
+      if {[set min_$edge] > [set max_$edge]} {
+        set message "insertion of $port ($edge) has its minimum [set min_$edge] above its maximum [set max_$edge]"
+        lappend problems $message
+        puts $channel "  $message"
+      }
+    }
   }
   puts $channel ""
   puts $channel "Liberty model [file tail $model] with the abstract against the top's own report, within $tolerance_ps ps"
