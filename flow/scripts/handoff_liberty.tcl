@@ -30,7 +30,8 @@ close $channel
 if {[llength [lsearch -all -regexp $lines {^\s*set_driving_cell\s}]] == 0} {
   error "handoff: no set_driving_cell in $handoff_dir/$top_module.func.sdc"
 }
-set view_sdc $work_dir/$top_module.func.view.sdc
+# Each corner writes constraint files of its own, since make runs the corners side by side.
+set view_sdc $work_dir/$top_module.func.view_$corner.sdc
 set channel [open $view_sdc w]
 puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_input_delay|set_output_delay)\s}] "\n"]
 close $channel
@@ -123,7 +124,7 @@ set lib_file $handoff_dir/${top_module}_$corner.lib
 # timing, with the specification's driver on the port and its delay taken out, since the chip's session adds it again.
 # Each clock-to-output table is shifted to the derated arrival at the specification's load, to which the chip's
 # session adds the pin's own capacitance.
-set boundary_sdc $work_dir/$top_module.func.boundary.sdc
+set boundary_sdc $work_dir/$top_module.func.boundary_$corner.sdc
 set channel [open $boundary_sdc w]
 puts $channel [join [lsearch -all -inline -regexp $lines {^\s*(set_driving_cell|set_load)\s}] "\n"]
 close $channel
