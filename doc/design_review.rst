@@ -205,3 +205,8 @@ The signed-off layouts of both revisions were read again against the specificati
      - moderate
      - ``eco/frr/top.tcl`` takes the base top's database and swaps the revised bank's abstract into the four bank instances in place, and the base's abstract leaves the database. Its SPEF and netlist equal the base top's.
      - run release-1.0, ``fpc_top_frr`` sign-off and the revision's hand-off
+   * - C9
+     - The top's Liberty views give ``clk_core`` a minimum insertion above its maximum in the base at TT and FF (284.8 against 150.2 ps at FF), and at SS both figures hold only the top's tree to a bank's pin (219.0 and 229.5 ps, where the block's registers are reached from 460.7 ps). ``write_timing_model`` picks the earliest and latest sinks with the partitions' own clock-tree paths counted, but writes their arrival without them.
+     - moderate
+     - A Liberty session per corner writes each clock's earliest and latest latency from OpenSTA's report with the internal latency included, without derates, over the model's figures; the model is otherwise unchanged. The read-back fails where a minimum stands above its maximum.
+     - run handoff-1 (``clk_core`` 460.7 to 606.3 ps at SS, 284.8 to 398.2 ps at FF in the base), ``tests/handoff_readback_bad.sh``

@@ -42,14 +42,14 @@ Revisions
 
 The base revision leaves the six reserved result bits (63:58) at 0. In the fast-reroute revision, bit 58 (``path_changed``) is set on a MATCH whose stored label stack for the arriving direction has been learned and differs from the arriving stack. It reports that the flow's MPLS path has changed, and the entry is updated as in the base revision. Bits 63:59 stay 0 in both revisions. The rule is given in the didgeridoo-fpc interface, section Result word. Software that reads bit 58 must know the revision, since the base revision returns 0 there for every result.
 
-The revisions differ only inside the four banks, by up to 300 cells each. The front, the top level's cells and wires, the macros, the power grid and the clock tree are the same. The top's timing views of both revisions have the same pins and the same timing arcs, because every result bit leaves from a flip-flop of the top, and the arcs' values agree as well, because no path from or to a port of the block reaches a bank: in run route-20 the 2,134 setup, hold and clock-to-output arcs of each corner's models are equal to the last digit, and only the clock insertion figures differ. Inside the block, the banks' ``res_data[58]`` pins carry the new bit in the fast-reroute revision and are held at 0 by the constraints of the base revision, so the paths from the banks into the result stage are timed for each revision in its own reports.
+The revisions differ only inside the four banks, by up to 300 cells each. The front, the top level's cells and wires, the macros, the power grid and the clock tree are the same. The top's timing views of both revisions have the same pins and the same timing arcs, because every result bit leaves from a flip-flop of the top, and the arcs' values agree as well, because no path from or to a port of the block reaches a bank: in run handoff-1 the 2,134 setup, hold and clock-to-output arcs of each corner's models are equal to the last digit, and only the clock insertion figures and the model's area (56,121.7 um2 in the base, 56,306.5 um2 in the revision, which counts the revised banks' larger cells) differ. Inside the block, the banks' ``res_data[58]`` pins carry the new bit in the fast-reroute revision and are held at 0 by the constraints of the base revision, so the paths from the banks into the result stage are timed for each revision in its own reports.
 
 Clocks and resets
 -----------------
 
 ``clk_core`` (1.20 GHz) is the chip's core clock, the same one that the MAC uses to stamp ``hdr_timestamp``, which counts its cycles. ``clk_reg`` (250 MHz) is the register bus clock and is asynchronous to ``clk_core``. Both arrive at the boundary as they are, and the block neither divides nor gates them at its pins. No port runs on a divided clock.
 
-The block builds its own clock tree from each clock pin. The port budgets below count from the mean clock arrival at our port registers, and the constraints name the port register nearest that mean as the reference of every budget. The chip's tree must be balanced against that register's arrival, the middle of its early and late figures below. The Liberty views also give an insertion delay at each clock pin, which is much shorter than the arrival at the port registers and must not be used for the balance. All figures count from the clock pin.
+The block builds its own clock tree from each clock pin. The port budgets below count from the mean clock arrival at our port registers, and the constraints name the port register nearest that mean as the reference of every budget. The chip's tree must be balanced against that register's arrival, the middle of its early and late figures below, which are derated as sign-off derates them. The Liberty views also give an insertion delay at each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``): the earliest and the latest arrival at any register or memory of the block, the partitions' own trees included, without derates. They bound the port registers' arrivals, but they are not the budgets' reference. All figures count from the clock pin, and the insertion figures below are those of the rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -64,12 +64,12 @@ The block builds its own clock tree from each clock pin. The port budgets below 
      - ``clk_core``
      - SS
      - 492.8, 577.1
-     - 219.0, 229.5
+     - 460.7, 606.3
    * - base
      - ``clk_core``
      - FF
      - 300.3, 347.2
-     - 284.8, 150.2
+     - 284.8, 398.2
    * - base
      - ``clk_reg``
      - SS
@@ -84,12 +84,12 @@ The block builds its own clock tree from each clock pin. The port budgets below 
      - ``clk_core``
      - SS
      - 492.8, 577.1
-     - 218.0, 227.4
+     - 442.8, 609.4
    * - fast-reroute
      - ``clk_core``
      - FF
      - 300.3, 347.2
-     - 135.2, 149.5
+     - 281.1, 382.2
    * - fast-reroute
      - ``clk_reg``
      - SS
@@ -101,7 +101,7 @@ The block builds its own clock tree from each clock pin. The port budgets below 
      - 131.1, 150.4
      - 122.1, 149.2
 
-Each reading of the views reports these figures in ``reports/readback_SS.rpt`` and ``reports/readback_FF.rpt`` of its revision. The figures are from run route-20. Both revisions name the same reference registers, ``u_skid.entry0[223]`` and ``request_address[6]``, at the same arrivals. In the base revision's models the minimum insertion of ``clk_core`` at FF (and at TT, 349.5 against 178.1 ps) stands above the maximum, as ``write_timing_model`` wrote it, while the fast-reroute revision's read 135.2 and 149.5 ps at FF; the cause has not been found, which is a further reason not to balance against these figures.
+Each reading of the views reports these figures in ``reports/readback_SS.rpt`` and ``reports/readback_FF.rpt`` of its revision, and fails where a minimum stands above its maximum. The figures are from run handoff-1, on the databases of release 1.1. Both revisions name the same reference registers, ``u_skid.entry0[223]`` and ``request_address[6]``, at the same arrivals. The insertion of ``clk_core`` differs between the revisions because the revised bank's own tree reaches its earliest register 14 ps sooner at FF. ``write_timing_model`` as installed picks the earliest and latest sinks with the partitions' own trees counted but writes their arrivals without them, so views written before commit e4905d7, those of releases 1.0 and 1.1 among them, give for ``clk_core`` only the top's tree to a partition pin (284.8 ps minimum against 150.2 ps maximum at FF in the base). Take the views of a later commit.
 
 ``rst_core_n`` and ``rst_reg_n`` are active low, may be asserted asynchronously and alone at any time, and are synchronized inside. The chip needs no order between them.
 
@@ -232,7 +232,7 @@ The block has nine scan chains. Chains 0 to 7 are on ``clk_core`` and run from `
      - 61, inverted
      - 61, inverted
 
-The figures come from the scan shift simulation of each revision's final netlists in run route-20. The fast-reroute revision adds three flip-flops to each bank, one on the bank's chain 4 and two on its chain 5, so chains 4 and 5 of the block are 4 and 8 flip-flops longer.
+The figures come from the scan shift simulation of each revision's final netlists in run release-1.1. The fast-reroute revision adds three flip-flops to each bank, one on the bank's chain 4 and two on its chain 5, so chains 4 and 5 of the block are 4 and 8 flip-flops longer.
 
 Power
 -----
@@ -255,28 +255,28 @@ Our analysis feeds the top at the bump sites, not over all its straps. It takes 
    * - top, base
      - 1.2%
      - 1.07%
-     - 0.87%
-     - route-20
+     - 0.875%
+     - release-1.1
    * - top, fast-reroute
      - 1.2%
      - 1.07%
-     - 0.87%
-     - route-20
+     - 0.875%
+     - release-1.1
    * - bank, base
      - 0.8%
      - 0.50%
      - 0.74%
-     - release-1.0
+     - release-1.1
    * - bank, fast-reroute
      - 0.8%
      - 0.46%
      - 0.71%
-     - release-1.0
+     - release-1.1
    * - front
      - 0.8%
      - 0.60%
      - 0.54%
-     - route-20
+     - release-1.1
 
 The worst instance of each rail is named in ``reports/ir.rpt`` of each revision.
 

@@ -624,7 +624,7 @@ eco-frr-bank`` runs:
 
 Sign-off's frozen check holds placement, pins, outline and clock tree to the base; the wires are free.
 
-As built, the revision is the same in each of the four banks, since the bank is one partition placed four times. Each bank gains 294 cells, 272 from the patch and 22 from the routed ECO (repeaters and hold buffers), moves none of its base cells and resizes 15 by threshold swaps; the top adds, moves, removes and resizes none. The revised bank signs off with +10.7 ps of setup at SS, +13.4 ps of hold at SS and +1.0 ps at FF, and a static drop of 0.71% on its worse rail, against +9.8 ps, +18.3 ps, +2.1 ps and 0.74% in the base bank. The revision's top keeps +11.9 ps of setup, +11.3 and +4.5 ps of hold and a static drop of 1.07% on VDD, as the base top does, and both end SIGNOFF PASS under the release bars. Result bit 58 keeps at least +265.0 ps of setup and +229.9 ps of hold at SS. The revision's top is the base top's database with the revised bank's abstract swapped into the four bank instances in place, so its wires and their extraction are the base's. The banks' figures are from run release-1.0, the tops' from run route-20, whose base top was rebuilt with the threshold-swap stage.
+As built, the revision is the same in each of the four banks, since the bank is one partition placed four times. Each bank gains 294 cells, 272 from the patch and 22 from the routed ECO (repeaters and hold buffers), moves none of its base cells and resizes 15 by threshold swaps; the top adds, moves, removes and resizes none. The revised bank signs off with +10.7 ps of setup at SS, +13.4 ps of hold at SS and +1.0 ps at FF, and a static drop of 0.71% on its worse rail, against +9.8 ps, +18.3 ps, +2.1 ps and 0.74% in the base bank. The revision's top keeps +11.9 ps of setup, +11.3 and +4.5 ps of hold and a static drop of 1.07% on VDD, as the base top does, and both end SIGNOFF PASS under the release bars. Result bit 58 keeps at least +265.0 ps of setup and +229.9 ps of hold at SS. The revision's top is the base top's database with the revised bank's abstract swapped into the four bank instances in place, so its wires and their extraction are the base's. The figures are from run release-1.1, the clean build and sign-off of release 1.1, whose layouts equal those of runs release-1.0 (banks) and route-20 (front and tops, the base top rebuilt with the threshold-swap stage).
 
 RTL freeze
 ----------

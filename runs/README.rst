@@ -441,6 +441,56 @@ this table.
      - not read
      - 0
      - 4,002.6 (sign-off's figure)
+   * - release-1.1
+     - b5a9f54
+     - fpc_bank
+     - clean clone of release 1.1 to GDS in one ``make signoff``, release sign-off (PASS), the same layout as release-1.0
+     - +9.8
+     - 0
+     - +18.3 (FF +2.1)
+     - not read
+     - 0
+     - 3,136.2 (sign-off's figure)
+   * - release-1.1
+     - b5a9f54
+     - fpc_front
+     - the same run, release sign-off (PASS), the same layout as route-20
+     - +4.7
+     - 0
+     - +23.9 (FF +4.3)
+     - not read
+     - 0
+     - 3,562.0 (sign-off's figure)
+   * - release-1.1
+     - b5a9f54
+     - fpc_top
+     - the same run, release sign-off (PASS), hand-off views, the same layout as route-20
+     - +11.9
+     - 0
+     - +11.3 (FF +4.5)
+     - not read
+     - 0
+     - 4,002.6 (sign-off's figure)
+   * - release-1.1
+     - b5a9f54
+     - fpc_bank (fast-reroute revision)
+     - the same run, release sign-off (PASS), the same layout as release-1.0
+     - +10.7
+     - 0
+     - +13.4 (FF +1.0)
+     - not read
+     - 0
+     - 3,182.5 (sign-off's figure)
+   * - release-1.1
+     - b5a9f54
+     - fpc_top (fast-reroute revision)
+     - the same run, release sign-off (PASS), hand-off views, the same layout as route-20
+     - +11.9
+     - 0
+     - +11.3 (FF +4.5)
+     - not read
+     - 0
+     - 4,002.6 (sign-off's figure)
 
 Records:
 
@@ -478,3 +528,8 @@ Records:
 - ``route_20.rst``: the threshold-swap stage at the front and the top that closes flat timing, its two traps (wires
   lost to the repair's undone moves, hold judged with both corners loaded), and sign-off of the changed
   configurations.
+- ``release_1_1.rst``: release 1.1, one uninterrupted ``make signoff`` and ``make handoff`` of the release commit from
+  a clean clone, SIGNOFF PASS at all five configurations under the release bars, every project check passing, and
+  layouts equal to those of route-20 and release-1.0.
+- ``handoff_1.rst``: the top's Liberty views written again on release 1.1's databases with the clock insertion that
+  ``write_timing_model`` gave wrongly corrected, and the read-back that now fails on it.
