@@ -16,6 +16,9 @@ The run::
     make signoff exit 0 2026-12-25T12:50:57Z     (real 257m34.8s)
     make handoff exit 0 2026-12-25T13:37:53Z     (real 46m56.6s)
 
+CI (``.ci/run``, the README's ``make ci``) passed on the release commit when it landed, in 546 s, within its aim of
+20 minutes.
+
 Builds and sign-off
 -------------------
 
