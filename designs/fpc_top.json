@@ -81,7 +81,8 @@
       "+test=backpressure",
       "+test=workload",
       "+test=reverse",
-      "+test=latency"
+      "+test=latency",
+      "+test=held_quiet"
     ]
   },
   "spec": "doc/plan.rst",

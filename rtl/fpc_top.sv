@@ -43,7 +43,6 @@ module fpc_top
 
   // HEADER SIDE
   logic                             front_hdr_ready;
-  logic                             header_transfer;
   logic                             key_valid;
   logic                             key_ready;
   logic                             key_parsed;
@@ -167,7 +166,6 @@ module fpc_top
 
   // HEADER PORT
   assign hdr_ready = front_hdr_ready & core_reset_n;
-  assign header_transfer = hdr_valid & hdr_ready;
 
   fpc_front u_front (
     .clk_core      (clk_core),
@@ -276,9 +274,11 @@ module fpc_top
 
   // TIME
   // The counter is split in halves like the result counters, with a flag
-  // that the low half is all ones. It holds while the header port is closed
-  // or a header waits at dispatch, so a long result stall cannot age entries
-  // that waiting headers refer to.
+  // that the low half is all ones. It loads each header's timestamp when the
+  // header is dispatched, so it never runs ahead of a header that has been
+  // taken and not yet issued. Between dispatches it counts, and it holds
+  // while the header port is closed or a header waits at dispatch, so a long
+  // result stall cannot age entries that waiting headers refer to.
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       dispatch_waiting <= 1'b0;
@@ -292,10 +292,10 @@ module fpc_top
       now_low <= '0;
       now_high <= '0;
       now_low_full <= 1'b0;
-    end else if (header_transfer) begin
-      now_low <= hdr_timestamp[15:0];
-      now_high <= hdr_timestamp[31:16];
-      now_low_full <= hdr_timestamp[15:0] == 16'hffff;
+    end else if (head_take) begin
+      now_low <= head_timestamp[15:0];
+      now_high <= head_timestamp[31:16];
+      now_low_full <= head_timestamp[15:0] == 16'hffff;
     end else if (hdr_ready & ~dispatch_waiting) begin
       now_low <= now_low + 1'b1;
       now_high <= now_high + 16'(now_low_full);

@@ -101,6 +101,8 @@ module fpc_tb;
   longint results_taken = 0;
   bit result_waiting = 1'b0;
   logic [RESULT_BITS-1:0] waiting_word = '0;
+  bit result_log_on = 1'b0;
+  logic [RESULT_BITS-1:0] result_log [$];
   int latency_max = 0;
   int latency_min = 1000000;
   int latency_probes = 0;
@@ -527,6 +529,7 @@ module fpc_tb;
     end
     entry = expect_queue.pop_front();
     results_taken++;
+    if (result_log_on) result_log.push_back(res_data);
     if ((res_data ^ entry.word) & entry.mask) begin
       fail($sformatf("result of header %0d (%s, transferred at cycle %0d): expected %016h (%s), seen %016h (%s)",
                      entry.serial, entry.name, entry.accept_cycle, entry.word, describe_result(entry.word),
@@ -2394,6 +2397,115 @@ module fpc_tb;
     if (latency_max > LATENCY_BOUND) fail($sformatf("idle latency %0d cycles exceeds %0d", latency_max, LATENCY_BOUND));
   endtask
 
+  // TEST: HELD_QUIET
+  localparam int QUIET_FLOWS = 80;
+  localparam int QUIET_HELD = 70;
+  localparam int QUIET_CLASS = 2;
+  localparam int QUIET_CYCLES = 416000;        // 13,000 windows of 32 cycles, past the scrub's 12,288
+  localparam int QUIET_SCRUB_CYCLES = 70000;   // one scrub pass takes at most 65,536 cycles
+
+  // Cycles are counted while hdr_ready is low, because the held headers must never fill the block
+  task automatic wait_open(int count, inout int closed);
+    repeat (count) begin
+      @(posedge clk_core);
+      if (!hdr_ready) closed++;
+    end
+  endtask
+
+  task automatic test_held_quiet();
+    spec_t s;
+    item_t first [QUIET_FLOWS];
+    item_t second [QUIET_FLOWS];
+    item_t late;
+    longint start;
+    int closed;
+    int held_from;
+    logic [RESULT_BITS-1:0] word;
+
+    // Timestamps equal the core cycle, with 32-cycle windows and the longest idle setting
+    time_offset = 32'h0;
+    reg_write(ADDR_WINDOW_SHIFT, 32'd0);
+    reg_write(ADDR_IDLE_WINDOWS, 32'd8191);
+
+    // one bucket per flow
+    for (int f = 0; f < QUIET_FLOWS; f++) begin
+      s = unique_class_flow(QUIET_CLASS);
+      first[f] = flow_item_of(s, 1'b0, 1'b1, $sformatf("quiet flow %0d", f));
+      s = reverse_spec(s, 20000 + 16 * f, QUIET_CLASS);
+      second[f] = flow_item_of(s, 1'b1, 1'b1, $sformatf("quiet flow %0d reverse", f));
+    end
+    s = unique_class_flow(QUIET_CLASS + 3);
+    late = flow_item_of(s, 1'b0, 1'b1, "late header");
+
+    // first packets
+    foreach (first[f]) send(first[f], 0, int'(VERDICT_NEW));
+    drain();
+
+    // second packets against a held result port
+    ready_mode = 2;
+    wait_cycles(2);
+    result_log.delete();
+    result_log_on = 1'b1;
+    closed = 0;
+    start = cycle;
+    for (int f = 0; f < QUIET_HELD; f++) send(second[f], 0, int'(VERDICT_MATCH));
+    while (send_queue.size() > 0 || offer_active) begin
+      wait_open(1, closed);
+      if (cycle - start > 1000) begin
+        fail("held_quiet: the held headers were not taken");
+        break;
+      end
+    end
+
+    // The limit write marks the headers still waiting at dispatch, since dispatch samples the limit
+    start = cycle;
+    wait_open(200, closed);
+    reg_write(ADDR_LIMIT0 + 8'(QUIET_CLASS), 32'h0);
+    wait_open(QUIET_CYCLES - int'(cycle - start), closed);
+
+    // late header on the quiet link
+    send(late, 0, int'(VERDICT_NEW));
+    start = cycle;
+    while (offer_active || send_queue.size() > 0) begin
+      wait_open(1, closed);
+      if (cycle - start > 10) begin
+        fail("held_quiet: the late header was not taken");
+        break;
+      end
+    end
+    wait_open(QUIET_SCRUB_CYCLES, closed);
+    if (closed != 0) fail($sformatf("held_quiet: hdr_ready was low for %0d cycles with %0d headers held", closed, QUIET_HELD + 1));
+
+    ready_mode = 0;
+    drain();
+    result_log_on = 1'b0;
+
+    // Held headers match the entries of their first packets, and those dispatched after the limit write form a suffix
+    if (result_log.size() != QUIET_HELD + 1) begin
+      fail($sformatf("held_quiet: %0d results after the stall, expected %0d", result_log.size(), QUIET_HELD + 1));
+      return;
+    end
+    held_from = -1;
+    for (int f = 0; f < QUIET_HELD; f++) begin
+      word = result_log[f];
+      if (word[RES_OVER_LIMIT] && held_from < 0) held_from = f;
+      if (!word[RES_OVER_LIMIT] && held_from >= 0) begin
+        fail($sformatf("held_quiet: header %0d used the old limit after header %0d used the new one", f + 1, held_from + 1));
+      end
+      if (word[RES_VERDICT_MSB:RES_VERDICT_LSB] != VERDICT_MATCH || !word[RES_DIR_LEARNED] || word[RES_WAY] ||
+          word[RES_OPP_MSB:RES_OPP_LSB] !== first[f].parse.stack) begin
+        fail($sformatf("held_quiet: held header %0d of %0d%s got %s, expected MATCH in way 0 with opposite %011h",
+                       f + 1, QUIET_HELD, (held_from >= 0) ? " (waited at dispatch)" : "", describe_result(word),
+                       first[f].parse.stack));
+      end
+    end
+    if (held_from < 0) begin
+      fail("held_quiet: no header waited at dispatch through the quiet link");
+    end else begin
+      $display("held_quiet: %0d headers dispatched before the quiet link, %0d waited at dispatch", held_from, QUIET_HELD - held_from);
+    end
+  endtask
+
   // RUN
   initial begin
     int seed;
@@ -2412,7 +2524,7 @@ module fpc_tb;
     end
 
     case (test_name)
-      "window": watchdog_us = 600.0;
+      "window", "held_quiet": watchdog_us = 600.0;
       "reset_core", "reset_reg", "regs": watchdog_us = 300.0;
       default: watchdog_us = 150.0;
     endcase
@@ -2437,6 +2549,7 @@ module fpc_tb;
       "workload": test_workload();
       "reverse": test_reverse();
       "latency": test_latency();
+      "held_quiet": test_held_quiet();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
