@@ -65,16 +65,26 @@ signoff_start() {
   local level=$1
   local jobs=$2
   echo "=== signoff $level started $(date -u +%H:%M)"
+  rm -f $out/signoff_$level.log
   signoff run signoff/$level.toml -j $jobs --release --out build/signoff/$level > $out/signoff_$level.log 2>&1 &
   signoff_pids[$level]=$!
 }
+
+# A sign-off run passes only with exit 0 and SIGNOFF PASS as its last verdict; a run that was never started, ended
+# otherwise or wrote no verdict fails.
+source scripts/signoff_verdict.sh
 signoff_wait() {
   local level=$1
-  wait ${signoff_pids[$level]}
-  local verdict=$(grep '^SIGNOFF ' $out/signoff_$level.log | tail -1)
-  echo "=== signoff $level ended $(date -u +%H:%M): ${verdict:-no verdict}"
-  summary="$summary
-      signoff $level: ${verdict:-no verdict}"
+  local status=1
+  if [ -n "${signoff_pids[$level]:-}" ]; then
+    wait ${signoff_pids[$level]}
+    status=$?
+  fi
+  local verdict
+  verdict=$(signoff_verdict $out/signoff_$level.log $status)
+  local verdict_status=$?
+  echo "=== signoff $level ended $(date -u +%H:%M): $verdict"
+  record "signoff $level: $verdict" $verdict_status $out/signoff_$level.log
 }
 
 # BUILD AND SIGN-OFF
