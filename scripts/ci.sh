@@ -4,6 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 LEVELS="fpc_bank fpc_front fpc_top"
+REVISION_CONFIGURATIONS="fpc_bank_frr fpc_top_frr"
 failed=0
 passed=0
 
@@ -21,15 +22,24 @@ step() {
 }
 
 # FUNCTION
-# Each level runs the whole-top bench where the block stands, then its mutants and, since RTL freeze, coverage.
+# Each level runs the whole-top bench where the block stands, then its mutants and, since RTL freeze, coverage. The
+# fast-reroute revision's sources are the patched copy, and its two configurations run the bench alone.
 mkdir -p build/ci
+step "fast-reroute sources" make eco-frr-src
 for level in $LEVELS; do
   ( signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/$level.ci \
       > build/ci/$level.log 2>&1; echo $? > build/ci/$level.status ) &
 done
+for config in $REVISION_CONFIGURATIONS; do
+  ( signoff run signoff/$config.toml --only lock,design,bench -j 2 --out build/signoff/$config.ci \
+      > build/ci/$config.log 2>&1; echo $? > build/ci/$config.status ) &
+done
 wait
 for level in $LEVELS; do
   step "$level lock, design, bench, mutants, coverage" sh -c "cat build/ci/$level.log; test \"\$(cat build/ci/$level.status)\" = 0"
+done
+for config in $REVISION_CONFIGURATIONS; do
+  step "$config lock, design, bench" sh -c "cat build/ci/$config.log; test \"\$(cat build/ci/$config.status)\" = 0"
 done
 
 # BENCH FIGURES
@@ -40,6 +50,9 @@ step "bench figure check fails on bad runs" sh tests/bench_figures_bad.sh
 step "model self-test" python3 model/fpc_model.py --self-test
 step "four-state simulation" sh scripts/xprop_sim.sh
 step "four-state simulation fails on a bad design" sh tests/xprop_sim_bad.sh
+
+# SIGN-OFF SCRIPT
+step "sign-off verdicts other than SIGNOFF PASS fail" sh tests/signoff_verdict_bad.sh
 
 # FLOW OF THE BANK THROUGH PLACEMENT
 step "bank flow through placement" make build/fpc_bank/3_place.odb
