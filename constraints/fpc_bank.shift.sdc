@@ -5,8 +5,7 @@ set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # MODE
-# Shift mode holds the scan enable high.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that it is timed as data at the test clock together with the shift and capture paths.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -6,9 +6,9 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Shift mode holds scan_en and scan_mode high; scan_mode takes the resets straight from the ports.
+# The test holds scan_mode high. scan_en is left free, so that it is timed as data at the test clock together with
+# the shift and capture paths.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -58,13 +58,12 @@ set_output_delay {*}$reg_outside -max 1800 [get_ports {scan_out[8]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[8]}]
 
 # RESETS
-# rst_core_n and rst_reg_n assert asynchronously and are released by two-stage synchronizers, so they are timed from
-# their own clock with no budget. The bound keeps the assertion within one core period at every register it clears;
-# hold is not checked because the release is synchronized.
-set_input_delay -clock clk_core 0 [get_ports rst_core_n]
-set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+# scan_mode takes rst_core_n and rst_reg_n straight from their ports, past the synchronizers, so here they are data
+# inputs that the tester drives with the budgets of the scan ports on their clocks.
+set_input_delay {*}$core_outside -max 330 [get_ports rst_core_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
+set_input_delay {*}$reg_outside -max 1800 [get_ports rst_reg_n]
+set_input_delay {*}$reg_outside -min 0 [get_ports rst_reg_n]
 
 # REGISTER CROSSING
 # clk_reg and clk_core are asynchronous. Request and acknowledge cross through two-stage synchronizers; address, write
