@@ -128,7 +128,7 @@ More cases came up while the specification was written and while its protocol mo
    * - R18
      - The scrub took its time from arriving headers only. On a quiet link it had no running time, so an entry could grow old enough to wrap and return as fresh.
      - serious
-     - The top's time register loads each header's timestamp and counts core cycles between headers while ``hdr_ready`` is high and no header waits at dispatch, and it feeds the scrub.
+     - The top's time register loads each header's timestamp at dispatch and counts core cycles between dispatches while ``hdr_ready`` is high and no header waits at dispatch, and it feeds the scrub.
      - test=window, long-idle case
    * - R19
      - A returning stale flow got MATCH if the scrub had not reached its bucket yet and NEW if it had, so the result depended on scrub timing.
@@ -210,3 +210,28 @@ The signed-off layouts of both revisions were read again against the specificati
      - moderate
      - A Liberty session per corner writes each clock's earliest and latest latency from OpenSTA's report with the internal latency included, without derates, over the model's figures; the model is otherwise unchanged. The read-back fails where a minimum stands above its maximum.
      - run handoff-1 (``clk_core`` 460.7 to 606.3 ps at SS, 284.8 to 398.2 ps at FF in the base), ``tests/handoff_readback_bad.sh``
+   * - C10
+     - Under a held ``res_ready``, headers that waited at dispatch through 13,000 quiet windows, followed by one more header, got NEW where the table rules give MATCH. The time register loaded the later header's timestamp at its transfer, so the scrub cleared the waiting headers' entries before they issued.
+     - serious
+     - The time register loads each header's timestamp when the header is dispatched, so ``now_window`` never passes a header that has been taken and not yet issued (specification, section Time base). The interface no longer allows an exception for such headers.
+     - test=held_quiet, which fails on the earlier RTL; run route-21
+   * - C11
+     - The fast-reroute bank's ECO removed and routed again every clock wire, which sign-off's frozen check, comparing the tree's cells, places and sinks, cannot see. The top's ``clk_core`` insertion and the banks' port skew across levels differed between the revisions.
+     - moderate
+     - The ECO routes only signal nets and the clock leaves that gain a flip-flop. ``scripts/check_clock_wires.tcl`` compares every other clock net's wires with the base bank's.
+     - run route-21, ``tests/clock_wires_bad.sh``
+   * - C12
+     - ``make signoff`` counted only the project's own checks, so a sign-off run that ended SIGNOFF FAIL or wrote no verdict still gave 0 failed and exit 0.
+     - moderate
+     - A sign-off run counts as passed only with exit 0 and a SIGNOFF PASS line (``scripts/signoff_verdict.sh``).
+     - ``tests/signoff_verdict_bad.sh`` in CI
+   * - C13
+     - ``scan_en`` was held by case analysis in both modes and the flow cut its setup paths, so no mode timed it, although the test lowers it for the capture cycles. The shift mode cut hold from the reset ports because their release is synchronized, while ``scan_mode`` takes the resets straight from their ports there.
+     - moderate
+     - The shift mode leaves ``scan_en`` free and times it, with the shift and capture paths, at 10 ns at SS and FF. The resets are data inputs in that mode, with the scan ports' budgets and their hold checks.
+     - sign-off ``shift`` timing at every level, run route-21
+   * - C14
+     - CI built and tested neither fast-reroute configuration, so a change that stopped a revision patch applying, or broke the revision's bench, still passed.
+     - moderate
+     - CI applies the revision's patches (``make eco-frr-src``) and runs lock, design and bench of ``fpc_bank_frr`` and ``fpc_top_frr``.
+     - CI, run route-21

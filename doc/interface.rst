@@ -66,7 +66,7 @@ Ports
      - 32
      - in
      - ``clk_core``
-     - Arrival time of the frame in ``clk_core`` cycles.
+     - Arrival time of the frame in ``clk_core`` cycles. Its delay to the header transfer may vary by at most 4,096 windows.
    * - ``res_valid``
      - 1
      - out
@@ -159,7 +159,7 @@ An access is a four-phase handshake on ``clk_reg``:
 3. The requester lowers ``reg_req``.
 4. The block lowers ``reg_ack``. The requester raises ``reg_req`` again only after ``reg_ack`` is low.
 
-Outside a reset and the sweep after a core reset, and with no earlier access still finishing, ``reg_ack`` rises within 8 ``clk_reg`` cycles of ``reg_req``. Writes to a read-only or unused address are ignored and acknowledged as usual. No field is wider than 16 bits, so writes ignore bits 31 to 16 of ``reg_wdata``. Unused addresses and unused bits read 0.
+Outside a reset and the sweep after a core reset, and with no earlier access (an access that a register reset cut off) still finishing, ``reg_ack`` rises within 8 ``clk_reg`` cycles of ``reg_req``. Writes to a read-only or unused address are ignored and acknowledged as usual. No writable field is wider than 16 bits, so writes ignore bits 31 to 16 of ``reg_wdata``. Unused addresses and unused bits read 0.
 
 Result word
 -----------
@@ -295,12 +295,14 @@ Addresses are word addresses on ``reg_addr``, and data is 32 bits wide.
 
 .. register map ends
 
+The four counters are 32 bits wide and wrap at 2^32.
+
 Each header uses the configuration that is in force when it is dispatched to its bank, which happens after its transfer. A write whose ``reg_ack`` rose before a header's transfer therefore applies to that header and every later one.
 
 Resets
 ------
 
-Each reset can be asserted alone, at any time, and no port accepts a transfer while the logic behind it is in reset.
+Each reset can be asserted alone, at any time, and is held low for at least one cycle of its own clock. No port accepts a transfer while the logic behind it is in reset.
 
 .. reset table begins
 
@@ -313,14 +315,14 @@ Each reset can be asserted alone, at any time, and no port accepts a transfer wh
    * - ``rst_core_n``
      - ``hdr_ready`` and ``res_valid`` fall at once, so a header offered on the edge where the reset arrives is not taken and no result leaves on it. The pipelines, the reorder state, the tags, the result counters and the configuration registers are cleared. After release each bank sweeps its 256 buckets and marks every way invalid, and ``hdr_ready`` stays low until the sweep has ended. The core side of the register port (request synchronizer, acknowledge flip-flop and read data register) is not cleared while a request is outstanding, so a handshake that has started completes its four phases and its read data stays stable until the request falls. A request that arrives during the reset is served after the sweep. A write whose request rose before the core reset ended may be lost, because the reset clears the configuration, and must be repeated. Its handshake still completes in order. The ``clk_reg`` side is not touched.
    * - ``rst_reg_n``
-     - The ``clk_reg`` side of the register port is cleared, so ``reg_ack`` and ``reg_rdata`` go low. An access already accepted by the core side completes there, and its acknowledge is dropped. A new request is taken only after the core side's acknowledge has returned low. Header and result traffic, the flow table, the configuration and the counters are not touched.
+     - The ``clk_reg`` side of the register port is cleared, so ``reg_ack`` and ``reg_rdata`` go low. An access already accepted by the core side completes there, and its acknowledge is dropped. A new request is taken only after the core side's acknowledge has returned low. A request still high at the release is served as a new access with the inputs as they stand then, even if it was acknowledged before the reset, so a requester that is not reset with the port holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` until ``reg_req`` falls. Header and result traffic, the flow table, the configuration and the counters are not touched.
 
 .. reset table ends
 
 Where requests meet
 -------------------
 
-One rule covers the flow table as seen at the ports. The headers act on it one at a time, in transfer order, each by the table rules of the specification with its own timestamp and the configuration that it sampled at dispatch. The bank pipeline, its forwarding and the background scrub are not visible in any result, with the single exception of a header held ahead of dispatch on a quiet link, described under ``res_ready`` held low. The outcomes below follow from that rule and are listed because a testbench must check each of them.
+One rule covers the flow table as seen at the ports. The headers act on it one at a time, in transfer order, each by the table rules of the specification with its own timestamp and the configuration that it sampled at dispatch. The bank pipeline, its forwarding and the background scrub are not visible in any result. The outcomes below follow from that rule and are listed because a testbench must check each of them.
 
 Two packets of one new flow two cycles apart in one bucket
    The first gets NEW in the first way that is not live (way 0 before way 1). The second gets MATCH on that way. If it travels in the same direction, dir_learned is 0 and the opposite stack is unseen (depth code 15). If it travels in the other direction, dir_learned is 1 and the opposite stack is the first packet's stack. If the bucket had no way that was not live, both get FULL and nothing is written.
@@ -338,13 +340,13 @@ A returning stale flow
    A flow whose entry has aged past IDLE_WINDOWS gets NEW, not MATCH, with window_restart and dir_learned set, an unseen opposite stack and a count of 1. It fills the first way that is not live, which may be the way that held its old entry or the other one. The result does not depend on whether the scrub has cleared the old entry.
 
 Both ways matching
-   A returning stale flow whose old entry sits in way 1 can be refilled into way 0, and the old entry stays where it is. A later packet of the flow stamped at least one window earlier than the packet that refilled it can then find both ways live, whatever IDLE_WINDOWS holds. Way 0 is taken. Against the newest window a key is never live in two ways.
+   A returning stale flow whose old entry sits in way 1 can be refilled into way 0, and the old entry stays where it is. A later packet of the flow stamped at least one window earlier than the packet that refilled it can then find both ways live, whatever IDLE_WINDOWS holds. Way 0 is taken. Against the newest window a key is never live in two ways, unless IDLE_WINDOWS has been raised since the refill. Raised past the old entry's age, it makes that entry live again, both ways then hold the flow, and a third flow of the bucket gets FULL.
 
 Timestamps out of order
    A header whose window is earlier than the stored window start, by fewer than 16,384 windows, counts into the stored window. Its age is 0, so it is live, and window_restart stays 0.
 
 A register write during traffic
-   The headers that use the new value form a suffix of the header sequence, and every header transferred after ``reg_ack`` rose is in it. For a header transferred before ``reg_ack`` rose, the value that it uses is free. Each header uses exactly one value of each register. Changing WINDOW_SHIFT while entries are live leaves their window starts on the old scale, so their age and restart follow the table rules applied to the stored values.
+   The headers that use the new value form a suffix of the header sequence, and every header transferred after ``reg_ack`` rose is in it. For a header transferred before ``reg_ack`` rose, the value that it uses is free. Each header uses exactly one value of each register. Changing WINDOW_SHIFT while entries are live leaves their window starts on the old scale, so their age and restart follow the table rules applied to the stored values. A header transferred before the ``reg_ack`` of a WINDOW_SHIFT write rose may also find cleared a way that is at least 12,288 windows old on the new scale.
 
 A counter read during traffic
    The value is the count at some core cycle between ``reg_req`` rising and ``reg_ack`` rising. Whether a result transferred in that interval is included is free.
@@ -353,7 +355,7 @@ Results of several banks completing together
    The order in which they enter the reorder memory is free and not visible. They leave in header order.
 
 ``res_ready`` held low
-   The offered result and ``res_valid`` stay as they are. The block goes on taking headers until 64 results are pending and its input stages are full, and then lowers ``hdr_ready``. A gap between headers taken before that can stay in an input stage and counts as full there, so a block that had no header pending takes at least 73 and at most 78 headers before ``hdr_ready`` stays low. When ``res_ready`` rises, the results follow in header order with none lost. The scrub goes on during the stall, but the time base stops while ``hdr_ready`` is low or a header waits at dispatch (didgeridoo-fpc specification, section Time base). A stall therefore cannot age the entries that the waiting headers refer to, and each header gets the result of the table rules for its own timestamp.
+   The offered result and ``res_valid`` stay as they are. The block goes on taking headers until 64 results are pending and its input stages are full, and then lowers ``hdr_ready``. A gap between headers taken before that can stay in an input stage and counts as full there, so a block that had no header pending takes at least 73 and at most 78 headers before ``hdr_ready`` stays low. When ``res_ready`` rises, the results follow in header order with none lost. The scrub goes on during the stall, but the time base takes each header's timestamp only when the header is dispatched, and it stops while ``hdr_ready`` is low or a header waits at dispatch (didgeridoo-fpc specification, section Time base). A stall of any length, followed by any later header, therefore cannot age the entries that the waiting headers refer to, and each header gets the result of the table rules for its own timestamp.
 
 Core reset alone in mid-traffic
    No header is taken and no result leaves from the first ``clk_core`` edge after ``rst_core_n`` falls. Headers taken before it and not yet answered get no result. After release, ``hdr_ready`` rises within 300 ``clk_core`` cycles. A header offered in the first cycle with ``hdr_ready`` high is taken and meets an empty table, so a parsed header gets NEW. A register request raised in the first ``clk_reg`` cycle after release is acknowledged after the sweep, reads the reset values and writes normally.

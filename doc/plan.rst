@@ -100,7 +100,7 @@ Clocks, resets and modes
    * - shift
      - both clock ports
      - 10 ns (100 MHz)
-     - scan shift
+     - scan shift and capture
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +113,7 @@ Clocks, resets and modes
      - ``scan_en`` = 0, ``scan_mode`` = 0
      - ``clk_core`` at 833 ps, ``clk_reg`` at 4 ns
    * - ``shift``
-     - ``scan_en`` = 1, ``scan_mode`` = 1
+     - ``scan_mode`` = 1, ``scan_en`` free
      - both ports at 10 ns
 
 Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C). The setup uncertainty is 25 ps and the hold uncertainty 8 ps in both modes. Cells and nets get 5% OCV and the SRAM macros 10%, because their only view is typical (0.7 V, 25 C). Figures that rest on the SRAM timing are estimates.
@@ -257,7 +257,7 @@ An operation carries its key, direction, arriving stack, traffic class, window W
 
 The first of these that applies selects the outcome:
 
-1. A way matches. The result is MATCH on that way, and on way 0 if both match. Both can match for any I after a returning stale flow has been refilled into way 0 while its old entry stays in way 1, when a later packet of the flow is stamped at least one window earlier than the packet that refilled it.
+1. A way matches. The result is MATCH on that way, and on way 0 if both match. Both can match for any I after a returning stale flow has been refilled into way 0 while its old entry stays in way 1, when a later packet of the flow is stamped at least one window earlier than the packet that refilled it, or when IDLE_WINDOWS has since been raised past the old entry's age.
 2. A way is not live (invalid or stale). The result is NEW in the first such way, way 0 before way 1. A returning stale flow is therefore a new entry.
 3. Otherwise the result is FULL, and nothing is written or forwarded.
 
@@ -287,7 +287,7 @@ Scrub
 
 The scrub is an operation without a result and without a result credit. It visits buckets 0 to 255 in turn, and in each visited bucket it writes rate = 0 into every valid way whose age against ``now_window``, sampled at its issue, is at least 12288 windows. Other ways are not written. A later sample of ``now_window`` would give the same results. A scrub issued two cycles after an operation on its bucket takes the operation's written ways from the last-write register, as an operation does. Without that it would judge the ways from stale read data and clear a way that the operation has just refilled. It takes an issue slot under the same rules as an operation. It runs in a legal slot while the queue is empty, and it is forced into the next legal slot when 256 cycles have passed since the last scrub, so every bucket is visited at least once in 65,536 cycles.
 
-The scrub does not change a result. A way that it clears is at least 12288 windows old against ``now_window``. An operation whose window lags ``now_window`` by at most 4,096 windows sees that way at least 8192 windows old, beyond every IDLE_WINDOWS setting (at most 8191), so the way is already stale for it. Operations lag by a few windows at most, because the time register stops while ``hdr_ready`` is low or a header waits at dispatch (section Time base), so a held result port stops time as soon as the first header is blocked. The scrub only keeps the 15-bit window start from wrapping. A way reaches age 12288 and is cleared within the next 65,536 cycles, which at the smallest window of 32 cycles is at most 2,048 windows, well before the age wraps to 0 at 16384 and a dead entry would look fresh.
+At one window scale the scrub does not change a result. A way that it clears is at least 12288 windows old against ``now_window``. An operation whose window lags ``now_window`` by at most 4,096 windows sees that way at least 8192 windows old, beyond every IDLE_WINDOWS setting (at most 8191), so the way is already stale for it. The time register takes each header's timestamp when the header is dispatched and holds while a header waits at dispatch (section Time base), so ``now_window`` never passes a header that has been taken and not yet issued. An operation therefore lags ``now_window`` only by the spread of the timestamps' delay, which the interface bounds at 4,096 windows. The scrub only keeps the 15-bit window start from wrapping. A way reaches age 12288 and is cleared within the next 65,536 cycles, which at the smallest window of 32 cycles is at most 2,048 windows, well before the age wraps to 0 at 16384 and a dead entry would look fresh.
 
 Reset sweep
 ~~~~~~~~~~~
@@ -448,7 +448,7 @@ The map is taken from the didgeridoo-fpc interface, section Registers, and the h
 Time base
 ---------
 
-``hdr_timestamp`` counts core cycles, because the MAC stamps frames with the core clock. The top's time register ``now`` (32 bits) loads each header's timestamp at the header transfer. Between transfers it counts one per core cycle while ``hdr_ready`` is high and no header waits at dispatch, and holds otherwise. Time therefore runs on while the link is quiet, but a long stall of ``res_ready`` cannot age the entries that waiting headers still refer to. The top registers ``now_window`` = (``now`` >> (code + 5))[14:0] and sends it to every bank for the scrub.
+``hdr_timestamp`` counts core cycles, because the MAC stamps frames with the core clock. The top's time register ``now`` (32 bits) loads each header's timestamp when the header is dispatched to its bank. Between dispatches it counts one per core cycle while ``hdr_ready`` is high and no header waits at dispatch, and holds otherwise. Time therefore runs on while the link is quiet, but it never passes a header that has been taken and not yet dispatched, so a stall of ``res_ready`` of any length cannot age the entries that waiting headers still refer to. The top registers ``now_window`` = (``now`` >> (code + 5))[14:0] and sends it to every bank for the scrub.
 
 WINDOW_SHIFT takes codes 0 to 12, and a write of 13, 14 or 15 stores 12. The window index of code 12 is timestamp bits 31:17, so the index never runs past bit 31 of the timestamp and wraps together with the 15-bit window start.
 
@@ -497,7 +497,7 @@ Each partition has eight scan chains on ``clk_core`` with scan ports in its RTL.
 Threshold voltage mix
 ---------------------
 
-Synthesis maps to the regular-VT library, and timing repair may swap cells to low-VT and super-low-VT. SLVT cells may make up at most 32% of the cells at each level, counted separately for the top's own cells, the front and the bank.
+Synthesis maps flip-flops, clock gates, tie cells and the driver cell to low-VT and lets logic mapping choose among low-VT, regular-VT and super-low-VT cells. The clock trees use low-VT buffers. Timing repair may swap logic cells between the three. SLVT cells may make up at most 32% of the cells at each level, counted separately for the top's own cells, the front and the bank.
 
 Power and IR drop
 -----------------
@@ -638,8 +638,9 @@ This specification departs from the didgeridoo-fpc architecture plan in these po
 
 - The result buffers sit in the top beside the write arbiter, and the bank holds credits for them. The arbitration loop from grant to buffer pop then stays local, and no grant has to cross the spine.
 - Queue credits return from the bank's flip-flop straight to the dispatch counter, without a spine register, which gives the round trip of four cycles that the queue depth needs.
-- Stale ways count as misses, and the scrub clears only ways at least 12288 windows old. Results then depend on when the scrub reached a bucket only in the quiet-link stall of the section Scrub.
-- The top keeps a time register for the scrub, so that time runs on while the link is quiet. It holds while ``hdr_ready`` is low or a header waits at dispatch.
+- Stale ways count as misses, and the scrub clears only ways at least 12288 windows old, which are already stale for every operation (section Scrub).
+- The top keeps a time register for the scrub, so that time runs on while the link is quiet. It loads each header's timestamp at dispatch and holds while ``hdr_ready`` is low or a header waits at dispatch.
+- The shift mode leaves ``scan_en`` free instead of holding it at 1, so that ``scan_en``, which the test lowers for the capture cycles, is timed as data at the test clock together with the shift and capture paths. In this mode the resets come from their ports as data, and the tester drives them with the scan ports' budgets.
 - A window lasts 2^(code + 5) cycles, so WINDOW_SHIFT holds the shift less 5. The smallest window is then 32 cycles, which bounds the scrub's visit period against the wrap of the window start.
 - The length rule (section Header parsing, rule 6) is the rule against pseudowires without a control word. It needs no guess at the inner frame, because the IP header's own length must account for the frame.
 - The result word has the layout of the section Result word, with the verdict in the low bits and the six reserved bits at the top.
