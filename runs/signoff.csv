@@ -37,13 +37,13 @@ fpc_front,cell_area_um2,3562.01
 fpc_front,core_area_um2,5400.43
 fpc_front,die_area_um2,5567.93
 fpc_front,excepted_endpoints,0
-fpc_front,exceptions,2
+fpc_front,exceptions,1
 fpc_front,hold_slack_ns,0.004345
 fpc_front,period_ns,0.833
 fpc_front,power_mw,22.5139
 fpc_front,setup_slack_ns,0.004681
 fpc_front,synth_cells,17400
-fpc_front,timed_endpoints,21278
+fpc_front,timed_endpoints,26408
 fpc_front,wire_length_um,177925
 fpc_top,bench_headers_per_cycle,1
 fpc_top,bench_idle_latency_cycles,21
