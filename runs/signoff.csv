@@ -6,13 +6,13 @@ fpc_bank,cell_area_um2,3136.22
 fpc_bank,core_area_um2,13471.7
 fpc_bank,die_area_um2,13729.8
 fpc_bank,excepted_endpoints,0
-fpc_bank,exceptions,2
+fpc_bank,exceptions,1
 fpc_bank,hold_slack_ns,0.002066
 fpc_bank,period_ns,0.833
 fpc_bank,power_mw,88.9695
 fpc_bank,setup_slack_ns,0.009803
 fpc_bank,synth_cells,12542
-fpc_bank,timed_endpoints,18040
+fpc_bank,timed_endpoints,22151
 fpc_bank,wire_length_um,268891
 fpc_bank_frr,bench_headers_per_cycle,1
 fpc_bank_frr,bench_idle_latency_cycles,21
