@@ -434,12 +434,35 @@ foreach net_name [dict keys $early_leaves] {
       lappend pins $pin
     }
   }
-  lassign [centroid $pins] x y
-  insert_buffer -buffer_cell $delay_buffer -load_pins $pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clock_delay_$clock_count -net_name clock_delay_net_$clock_count
-  estimate_around [lindex $pins 0]
-  puts "Clock repair: delay buffer before [llength $pins] registers of $net_name"
-  incr clock_count
+  # A register more than 50 um from the centre of the others gets a delay buffer of its own, since a shared buffer at
+  # the centre would leave it a slow edge. A chain's last flip-flop stands at its scan_out port, far from its leaf.
+  set alone {}
+  while {[llength $pins] > 1} {
+    lassign [centroid $pins] x y
+    set farthest ""
+    set farthest_distance 0
+    foreach pin $pins {
+      lassign [pin_location $pin] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$distance > $farthest_distance} {
+        set farthest $pin
+        set farthest_distance $distance
+      }
+    }
+    if {$farthest_distance <= 50 * [$block getDbUnitsPerMicron]} {
+      break
+    }
+    lappend alone $farthest
+    set pins [lsearch -all -inline -not -exact $pins $farthest]
+  }
+  foreach group [concat [list $pins] [lmap pin $alone {list $pin}]] {
+    lassign [centroid $group] x y
+    insert_buffer -buffer_cell $delay_buffer -load_pins $group -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_delay_$clock_count -net_name clock_delay_net_$clock_count
+    estimate_around [lindex $group 0]
+    puts "Clock repair: delay buffer before [llength $group] registers of $net_name"
+    incr clock_count
+  }
 }
 set arrivals [clock_sinks]
 set mean [mean_arrival $arrivals]
