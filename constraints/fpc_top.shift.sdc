@@ -54,6 +54,12 @@ set_output_delay {*}$core_outside -max 330 [get_ports {scan_out[0] scan_out[1] s
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$reg_outside -max 1800 [get_ports {scan_in[8]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[8]}]
+# scan_en reaches the chains of both clocks, and the tester drives it for chain 8 with chain 8's budget. Each chain
+# times it from its own clock, so the register crossing's bound below does not apply to it.
+set_input_delay {*}$reg_outside -max 1800 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
 set_output_delay {*}$reg_outside -max 1800 [get_ports {scan_out[8]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[8]}]
 
@@ -64,6 +70,9 @@ set_input_delay {*}$core_outside -max 330 [get_ports rst_core_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
 set_input_delay {*}$reg_outside -max 1800 [get_ports rst_reg_n]
 set_input_delay {*}$reg_outside -min 0 [get_ports rst_reg_n]
+# The synchronizers' flip-flops take the reset ports at their asynchronous pins. Here their outputs are bypassed and the
+# test holds both resets high, so their removal is not checked.
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}] -to [get_pins {u_core_reset_sync.*/RESETN u_reg_reset_sync.*/RESETN}]
 
 # REGISTER CROSSING
 # clk_reg and clk_core are asynchronous. Request and acknowledge cross through two-stage synchronizers; address, write

@@ -183,7 +183,7 @@ The chip's test program brings the block up in functional mode as follows.
 The block has nine scan chains. Chains 0 to 7 are on ``clk_core`` and run from ``scan_in[k]`` through the front and the four banks, then through the top's own flip-flops, to ``scan_out[k]``. Chain 8 holds the ``clk_reg`` flip-flops, so no chain crosses clocks. The scan flip-flops have only an inverted output, so a chain with an odd number of inversions returns its pattern inverted. A test runs as follows.
 
 1. Raise ``scan_mode`` and keep it high for the whole test. It takes both resets straight from their ports, past the synchronizers, and with it high the sweep after a core reset ends two cycles sooner.
-2. Keep ``rst_core_n`` and ``rst_reg_n`` high while shifting.
+2. Keep ``rst_core_n`` and ``rst_reg_n`` high for the whole test, through the shift and the capture cycles.
 3. Raise ``scan_en`` and shift both clocks at 100 MHz for as many cycles as the longest chain holds flip-flops. ``scan_en`` also enables every clock gate.
 4. Lower ``scan_en`` for the capture cycles, then raise it and shift the response out while the next pattern shifts in.
 
