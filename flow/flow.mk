@@ -114,6 +114,8 @@ $(FLOW_BUILD)/fpc_front/5_5_swap.odb: $(FLOW_BUILD)/%/5_5_swap.odb: $(FLOW_BUILD
 	$(call flow_run,5_5_swap_hold,SWAP_PASS=hold SWAP_SOURCE=5_4_eco $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
 	$(call flow_run,5_5_swap_verify_FF,SWAP_PASS=verify SWAP_CORNER=FF SWAP_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
 	$(call flow_run,5_5_swap_verify_SS,SWAP_PASS=verify SWAP_CORNER=SS SWAP_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
+	$(call flow_run,5_5_swap_slower,SWAP_PASS=slower SWAP_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
+	$(call flow_run,5_5_swap_slower_check,SWAP_PASS=slower_check SWAP_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
 	$(call flow_run,5_5_swap_report,SWAP_PASS=report SWAP_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
 
 $(FLOW_BUILD)/fpc_top/5_5_swap.odb: $(FLOW_BUILD)/%/5_5_swap.odb: $(FLOW_BUILD)/%/5_4_eco.odb flow/scripts/swap_routed.tcl \
@@ -121,6 +123,8 @@ $(FLOW_BUILD)/fpc_top/5_5_swap.odb: $(FLOW_BUILD)/%/5_5_swap.odb: $(FLOW_BUILD)/
 	$(call flow_run,5_5_swap_setup,SWAP_PASS=setup SWAP_SOURCE=5_4_eco $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
 	$(call flow_run,5_5_swap_verify_FF,SWAP_PASS=verify SWAP_CORNER=FF SWAP_SOURCE=5_4_eco $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
 	$(call flow_run,5_5_swap_verify_SS,SWAP_PASS=verify SWAP_CORNER=SS SWAP_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
+	$(call flow_run,5_5_swap_slower,SWAP_PASS=slower SWAP_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
+	$(call flow_run,5_5_swap_slower_check,SWAP_PASS=slower_check SWAP_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
 	$(call flow_run,5_5_swap_report,SWAP_PASS=report SWAP_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
 
 $(FLOW_BUILD)/fpc_front/6_final.odb $(FLOW_BUILD)/fpc_top/6_final.odb: $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_5_swap.odb \

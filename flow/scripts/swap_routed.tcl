@@ -2,7 +2,7 @@
 # one corner each, since with both corners loaded the registers behind a clock gate get the slow latency up to the
 # gate at FF too: a swap of op_valid[3]'s flip-flop, judged so, left its scan path -17.6 ps at FF and -27.3 ps at SS.
 set swap_pass [expr {[info exists ::env(SWAP_PASS)] ? $::env(SWAP_PASS) : "report"}]
-set flow_corners [dict get {list {SS} hold {FF} setup {SS FF} verify {} report {SS}} $swap_pass]
+set flow_corners [dict get {list {SS} hold {FF} setup {SS FF} verify {} slower {FF} slower_check {SS} report {SS}} $swap_pass]
 if {$swap_pass eq "verify"} {
   set flow_corners [list $::env(SWAP_CORNER)]
 }
@@ -277,6 +277,77 @@ if {$swap_pass eq "verify"} {
   write_swaps $kept
   puts "Swaps: [llength $kept] of [llength $swapped] swaps kept by hold at $::env(SWAP_CORNER)"
   report_swap "verified"
+  check_wires
+  write_db $out_dir/5_5_swap.odb
+  exit
+}
+
+# HOLD MISSES AT FF
+# Where the routed ECO found no hold buffer within its setup guard (RSZ-0064), a path can still miss hold at FF. Its
+# cells, from the register back, take the next slower threshold one at a time until the path keeps swap_hold_margin_ps.
+# A session at SS then keeps each of these swaps only while the cell's outputs keep positive setup slack there.
+set slower_file $out_dir/5_5_swap_slower.txt
+if {$swap_pass eq "slower"} {
+  set slower [dict create SL L L R]
+  set swapped {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    set names {}
+    foreach pin [[$end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set name [get_full_name [$pin instance]]
+      if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]
+          && [lsearch -exact $names $name] < 0} {
+        lappend names $name
+      }
+    }
+    set endpoint [get_pins [get_full_name [[$end path] pin]]]
+    # The path's pins run from its end back to its start.
+    foreach name $names {
+      if {[get_property $endpoint slack_min] >= $swap_hold_margin_ps} {
+        break
+      }
+      set cell [cell_of $name]
+      if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $cell -> stem suffix] || ![dict exists $slower $suffix]} {
+        continue
+      }
+      replace_cell $name $stem[dict get $slower $suffix]
+      lappend swapped [list $name $cell [cell_of $name]]
+      puts [format "Swaps: %s from %s to %s, hold at %s %.1f ps" $name $cell [cell_of $name] \
+        [get_full_name $endpoint] [get_property $endpoint slack_min]]
+    }
+  }
+  set channel [open $slower_file w]
+  puts $channel [join [lmap swap $swapped {join $swap " "}] \n]
+  close $channel
+  puts "Swaps: [llength $swapped] cells to a slower threshold for hold at FF"
+  report_swap "slower"
+  check_wires
+  write_db $out_dir/5_5_swap.odb
+  exit
+}
+if {$swap_pass eq "slower_check"} {
+  set channel [open $slower_file]
+  set swapped [lmap line [split [read $channel] \n] {expr {[llength $line] == 3 ? $line : [continue]}}]
+  close $channel
+  set kept 0
+  foreach swap [lreverse $swapped] {
+    lassign $swap name before after
+    set worst ""
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    if {$worst ne "" && $worst <= 0} {
+      replace_cell $name $before
+      puts [format "Swaps: %s back to %s, setup at SS %.1f ps" $name $before $worst]
+      continue
+    }
+    incr kept
+  }
+  puts "Swaps: $kept of [llength $swapped] slower swaps kept by setup at SS"
+  report_swap "slower checked"
   check_wires
   write_db $out_dir/5_5_swap.odb
   exit
