@@ -73,6 +73,12 @@ to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
 reason = "the core reset is asserted asynchronously and released through its own two-stage synchronizer"
 
 [[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_reg_n"]
+reason = "in the shift mode scan_mode takes both resets straight from their ports past the synchronizers, as data of their own clocks, and the test holds them high for the whole test"
+
+[[crossing]]
 scheme = "qualified"
 from = ["read_data"]
 to = ["reg_rdata"]
