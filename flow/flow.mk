@@ -82,11 +82,13 @@ $(FLOW_BUILD)/%/4_cts.odb: $(FLOW_BUILD)/%/4_1_cts.odb flow/scripts/hold.tcl $(F
 $(FLOW_BUILD)/%/5_1_global_route.odb: $(FLOW_BUILD)/%/4_cts.odb flow/scripts/global_route.tcl $(FLOW_COMMON)
 	$(call flow_run,5_1_global_route,$(OPENROAD) -exit -no_init flow/scripts/global_route.tcl)
 
-$(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/5_1_global_route.odb flow/scripts/detailed_route.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/%/5_route.odb: $(FLOW_BUILD)/%/5_1_global_route.odb flow/scripts/detailed_route.tcl flow/settings/%.tcl \
+    $(FLOW_COMMON)
 	$(call flow_run,5_route,$(OPENROAD) -exit -no_init flow/scripts/detailed_route.tcl)
 
 # Repair on the extracted routed wires; a level without a routed repair passes its database through.
-$(FLOW_BUILD)/%/5_3_repair.odb: $(FLOW_BUILD)/%/5_route.odb flow/scripts/repair_routed.tcl flow/scripts/route_changed.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/%/5_3_repair.odb: $(FLOW_BUILD)/%/5_route.odb flow/scripts/repair_routed.tcl flow/scripts/route_changed.tcl \
+    flow/settings/%.tcl $(FLOW_COMMON)
 	$(call flow_run,5_3_extract,REPAIR_PASS=extract $(OPENROAD) -exit -no_init flow/scripts/repair_routed.tcl)
 	$(call flow_run,5_3_repair,$(OPENROAD) -exit -no_init flow/scripts/repair_routed.tcl)
 
@@ -102,7 +104,8 @@ $(FLOW_BUILD)/fpc_top/5_3_repair.odb: $(FLOW_BUILD)/%/5_3_repair.odb: $(FLOW_BUI
 
 # Threshold swaps for setup on the repaired database, then its last slew and hold fixes; a level without this ECO
 # passes its database through.
-$(FLOW_BUILD)/%/5_4_eco.odb: $(FLOW_BUILD)/%/5_3_repair.odb flow/scripts/eco_routed.tcl flow/scripts/route_changed.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/%/5_4_eco.odb: $(FLOW_BUILD)/%/5_3_repair.odb flow/scripts/eco_routed.tcl flow/scripts/route_changed.tcl \
+    flow/settings/%.tcl $(FLOW_COMMON)
 	$(call flow_run,5_4_eco_swap,ECO_PASS=swap $(OPENROAD) -exit -no_init flow/scripts/eco_routed.tcl)
 	$(call flow_run,5_4_eco,$(OPENROAD) -exit -no_init flow/scripts/eco_routed.tcl)
 

@@ -170,8 +170,8 @@ set eco_hold_guard_ps 100
 # The header gap has rows now, so the routed ECO may put hold buffers on the header inputs there. With the port
 # buffers and the bank's final views, the header and timestamp inputs missed hold at FF by up to 10.2 ps.
 set eco_hold_untouched_nets {res_ready port_net_res_ready}
-# Flat timing reads hold 7 ps worse than the top does at the front's outputs.
-set eco_partition_hold_margin_ps 15
+# Flat timing reads hold up to 20 ps worse than the top does at the front's outputs into the skid registers.
+set eco_partition_hold_margin_ps 25
 set eco_partition_hold_cell HB1xp67_ASAP7_75t_L
 set eco_far_displacement_um {80 40}
 # The partitions' views now limit the slew at their input pins. Loads still within 10% of that limit after the
