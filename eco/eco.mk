@@ -66,9 +66,10 @@ $(FRR_BANK)/1_synth.v: eco/frr/rtl.patch $(FLOW_RTL_fpc_bank) flow/scripts/synth
 $(FRR_BANK)/5_1_eco_patch.odb: $(FRR_BANK)/1_synth.v $(FLOW_BUILD)/fpc_bank/6_final.odb eco/frr/patch_netlist.tcl $(FLOW_COMMON)
 	$(call eco_run,5_1_eco_patch,$(FRR_ENV) ECO_BASE=$(FLOW_BUILD)/fpc_bank $(OPENROAD) -exit -no_init eco/frr/patch_netlist.tcl)
 
-# The changed nets take their guides from a route of every net, and the detailed route then routes every net
-# again from its guides. The routed ECO of the base flow, threshold swaps and hold buffers, follows on the extracted
-# wires.
+# The changed nets take their guides from a route of every signal net, and the detailed route then routes every
+# signal net again from its guides. Every clock net keeps the base's wires, held as FIXED, apart from the clock leaves
+# that the new flip-flops join. The routed ECO of the base flow, threshold swaps and hold buffers, follows on the
+# extracted wires.
 $(FRR_BANK)/5_1_eco_guides.txt: $(FRR_BANK)/5_1_eco_patch.odb eco/frr/guides.tcl $(FLOW_COMMON)
 	$(call eco_run,5_1_eco_guides,$(FRR_ENV) $(OPENROAD) -exit -no_init eco/frr/guides.tcl)
 
@@ -103,7 +104,14 @@ $(FRR_BANK)/views/written: $(FRR_BANK)/6_final.odb flow/scripts/views.tcl constr
 $(FRR_BANK)/reports/6_final.png: $(FRR_BANK)/6_final.odb flow/scripts/image.tcl $(FLOW_COMMON)
 	$(call eco_run,6_image,$(FRR_ENV) IMAGE_SOURCE=6_final $(OPENROAD) -exit -no_init flow/scripts/image.tcl)
 
-eco-frr-bank: $(FRR_BANK)/6_final.gds $(FRR_BANK)/views/written $(FRR_BANK)/reports/6_final.png
+# Every clock net keeps the base's wires to the end, apart from the clock leaves of the patch.
+$(FRR_BANK)/reports/clock_wires.rpt: $(FRR_BANK)/6_final.odb $(FLOW_BUILD)/fpc_bank/6_final.odb scripts/check_clock_wires.tcl
+	$(call eco_run,6_clock_wires,BASE_DB=$(FLOW_BUILD)/fpc_bank/6_final.odb CHECK_DB=$(FRR_BANK)/6_final.odb \
+	  $(OPENROAD) -exit -no_init scripts/check_clock_wires.tcl)
+	cp $(FRR_BANK)/logs/6_clock_wires.log $@
+
+eco-frr-bank: $(FRR_BANK)/6_final.gds $(FRR_BANK)/views/written $(FRR_BANK)/reports/6_final.png \
+  $(FRR_BANK)/reports/clock_wires.rpt
 
 # FAST-REROUTE CONSTRAINTS
 # The top's constraints for the revision are a patch on a copy of its own, kept apart from the sources of the bank,

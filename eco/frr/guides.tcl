@@ -39,7 +39,7 @@ proc guide_length {net} {
 }
 set base_length [dict create]
 foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
+  if {[$net getSigType] eq "SIGNAL"} {
     dict set base_length [$net getName] [guide_length $net]
   }
 }
@@ -48,25 +48,33 @@ foreach net $changed {
 }
 
 # GLOBAL ROUTE
-# Every net is routed again with the base flow's settings. The incremental route of the patch takes the base's wires
-# as fixed, so the changed nets, which cross the crowded middle column, came out at about 2.4 times their length
-# there (run route-16).
+# Every signal net is routed again with the base flow's settings. The incremental route of the patch takes the base's
+# signal wires as fixed, so the changed nets, which cross the crowded middle column, came out at about 2.4 times their
+# length there (run route-16). The clock nets keep the base's wires, which the global router does not route again and
+# takes out of the capacity that it shares out, so only the clock leaves that the patch left without wires get guides.
+set clock_wires 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] eq "SIGNAL"} {
     odb::dbWire_destroy [$net getWire]
+  } elseif {[$net getSigType] eq "CLOCK"} {
+    incr clock_wires
   }
 }
+puts "ECO: $clock_wires clock nets keep their wires"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -congestion_report_file $out_dir/reports/5_eco_guides_congestion.rpt \
   -congestion_iterations $congestion_iterations -allow_congestion
 
 # GUIDES
-# Every changed net takes this route's guides, and so does every other net that this route keeps within twice or
-# 30 um more than its base guides. A base net that this route sends further round keeps its own guides: such detours
+# Every changed net takes this route's guides, and so does every other signal net that this route keeps within twice
+# or 30 um more than its base guides. A base net that this route sends further round keeps its own guides: such detours
 # cost the base's key compare 200 ps of setup at global route (run route-17). Keeping the base guides of the 230 nets
 # beyond 1.3 times or 10 um left the detailed route with one violation for 27 passes (run route-18).
 set detour_ratio 2.0
@@ -75,10 +83,10 @@ set channel [open $out_dir/5_1_eco_guides.txt w]
 set written 0
 set kept 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+  set name [$net getName]
+  if {[$net getSigType] ne "SIGNAL" && ![info exists is_changed($name)]} {
     continue
   }
-  set name [$net getName]
   if {![info exists is_changed($name)] && [dict exists $base_length $name]} {
     set base [dict get $base_length $name]
     if {[guide_length $net] > max($base * $detour_ratio, $base + $detour_extra)} {

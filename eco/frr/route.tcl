@@ -27,13 +27,109 @@ foreach line $lines {
 }
 puts "ECO: [llength $lines] guides on [dict size $guided] changed nets"
 
+# CLOCK WIRES
+# The clock tree keeps the base's wires, apart from the clock leaves that the patch left without wires. From its fourth
+# pass on, the detailed router rips up and routes again existing nets at its violations, clock nets included, and it
+# writes back every net that it read. A net whose wire is of type FIXED is never written back and never picked for a
+# rip-up, though from the 24th pass on the router may still move it in its own view. So each clock wire is written
+# again as FIXED, path by path, and stays so in the later stages, whose routes then leave it alone too. The new wire
+# must match the old one op for op, apart from the type of each path.
+proc hold_wire {net} {
+  set wire [$net getWire]
+  set before {}
+  for {set index 0} {$index < [$wire count]} {incr index} {
+    lappend before [list [$wire getOpcode $index] [$wire getData $index]]
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set steps {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH} {
+      set layer [$decoder getLayer]
+      set rule NULL
+      if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+        $decoder next
+        set rule [$decoder getRule]
+      }
+      lappend steps [list path $layer $rule]
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lappend steps [list point {*}[$decoder getPoint]]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend steps [list point {*}[$decoder getPoint_ext]]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      lappend steps [list via [$decoder getVia]]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend steps [list tech_via [$decoder getTechVia]]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      # The decoder's rectangle is not readable from Tcl; its four offsets are the data of this op and the next three.
+      set index [$decoder getJunctionId]
+      lappend steps [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
+    } else {
+      error "route: clock net [$net getName] has wire op $op, which is not written again"
+    }
+  }
+  odb::dbWire_destroy $wire
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach step $steps {
+    set values [lrange $step 1 end]
+    switch [lindex $step 0] {
+      path {
+        lassign $values layer rule
+        if {$rule eq "NULL"} {
+          $encoder newPath $layer FIXED
+        } else {
+          $encoder newPath $layer FIXED $rule
+        }
+      }
+      point {
+        $encoder addPoint {*}$values
+      }
+      via {
+        $encoder addVia {*}$values
+      }
+      tech_via {
+        $encoder addTechVia {*}$values
+      }
+      rect {
+        $encoder addRect {*}$values
+      }
+    }
+  }
+  $encoder end
+  # A path op keeps its type in its upper three bits: 0x60 for ROUTED, 0x40 for FIXED.
+  set index 0
+  foreach pair $before {
+    lassign $pair op data
+    if {($op & 0x1F) == 0} {
+      set op [expr {($op & 0x1F) | 0x40}]
+    }
+    if {$index >= [$wire count] || [$wire getOpcode $index] != $op || [$wire getData $index] != $data} {
+      error "route: the FIXED wire of clock net [$net getName] differs from its base wire at op $index"
+    }
+    incr index
+  }
+  if {$index != [$wire count]} {
+    error "route: the FIXED wire of clock net [$net getName] is longer than its base wire"
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    hold_wire $net
+    lappend held $net
+  }
+}
+puts "ECO: [llength $held] clock nets keep the base's wires as FIXED"
+
 # DETAILED ROUTE
 # The router keeps existing wires as they are and crowds the changed nets into the middle column beside them: after
-# four passes 4,402 violations remained there (run route-18). With every wire removed and the guides kept it
-# negotiates all nets afresh, as in the base's own route.
+# four passes 4,402 violations remained there (run route-18). With every signal wire removed and the guides kept it
+# negotiates all signal nets afresh, as in the base's own route, around the clock wires.
 set unrouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr unrouted
   }
@@ -41,6 +137,29 @@ foreach net [$block getNets] {
 puts "ECO: $unrouted more nets lose their wires"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set start [clock seconds]
+
+# Once any net is fixed, the router turns each of its passes that rip up every net (17, 25 and every eighth after, as
+# its log numbers them) into an incremental pass. That pass rips up every net that had no wires when the route started,
+# and keeps its result even where it is worse, so the violations rise again there by a factor of 15 to 20. The first
+# route therefore ends with pass 15, and a second one, in which every net has wires, repairs what is left.
+set end_iterations $droute_end_iterations
+set droute_end_iterations 15
+route_changed $out_dir/reports/5_route_drc_first.rpt $out_dir/logs/5_2_eco_route.log 3
+set droute_end_iterations $end_iterations
 route_changed $out_dir/reports/5_route_drc.rpt $out_dir/logs/5_2_eco_route.log 3
 puts "ECO: detailed route [expr {[clock seconds] - $start}] s"
+
+# A pin without access point makes route_changed remove the wires of that pin's net and route it again, which must
+# not happen to a clock net.
+foreach net $held {
+  set decoder [odb::dbWireDecoder]
+  if {[$net getWire] eq "NULL"} {
+    error "route: clock net [$net getName] lost its wires"
+  }
+  $decoder begin [$net getWire]
+  $decoder next
+  if {[$decoder getWireType] ne "FIXED"} {
+    error "route: clock net [$net getName] was routed again"
+  }
+}
 write_db $out_dir/5_route.odb
