@@ -57,14 +57,25 @@ set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[8]}]
 # scan_en also reaches chain 8 and its clock gate on clk_reg. From the scan budget on clk_core these are crossings
 # under the register crossing's 833 ps bound, which the scan_en tree does not meet (2.4 ns at SS), so their enables
 # stay held at 1 here.
-set chain_8_enables [get_pins -of_objects [all_registers -clock clk_reg] -filter "name==SE"]
-foreach gate [get_cells -filter "ref_name=~ICG*"] {
-  if {"clk_reg" in [lmap clock [get_property [get_pins [get_full_name $gate]/CLK] clocks] {get_name $clock}]} {
-    lappend chain_8_enables [get_pins [get_full_name $gate]/SE]
+# They are found by following the clk_reg tree through its buffers and clock gates in the netlist.
+set chain_8_enables {}
+set tree_nets [get_nets clk_reg]
+while {[llength $tree_nets]} {
+  set next_nets {}
+  foreach load [get_pins -of_objects $tree_nets -filter "direction==input"] {
+    set cell [get_cells -of_objects $load]
+    set enable [get_pins -quiet [get_full_name $cell]/SE]
+    if {[llength $enable]} {
+      lappend chain_8_enables $enable
+    }
+    if {[string match {BUF*} [get_property $cell ref_name]] || [string match {ICG*} [get_property $cell ref_name]]} {
+      lappend next_nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+    }
   }
+  set tree_nets $next_nets
 }
 set_case_analysis 1 $chain_8_enables
-unset chain_8_enables
+unset chain_8_enables tree_nets next_nets load cell enable
 set_output_delay {*}$reg_outside -max 1800 [get_ports {scan_out[8]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[8]}]
 
