@@ -42,7 +42,7 @@ Revisions
 
 The base revision leaves the six reserved result bits (63:58) at 0. In the fast-reroute revision, bit 58 (``path_changed``) is set on a MATCH whose stored label stack for the arriving direction has been learned and differs from the arriving stack. It reports that the flow's MPLS path has changed, and the entry is updated as in the base revision. Bits 63:59 stay 0 in both revisions. The rule is given in the didgeridoo-fpc interface, section Result word. Software that reads bit 58 must know the revision, since the base revision returns 0 there for every result.
 
-The revisions differ only inside the four banks, by up to 300 cells each. The front, the top level's cells and wires, the macros, the power grid and the clock tree are the same. The top's timing views of both revisions have the same pins and the same timing arcs, because every result bit leaves from a flip-flop of the top, and the arcs' values agree as well, because no path from or to a port of the block reaches a bank: in run handoff-1 the 2,134 setup, hold and clock-to-output arcs of each corner's models are equal to the last digit, and only the clock insertion figures and the model's area (56,121.7 um2 in the base, 56,306.5 um2 in the revision, which counts the revised banks' larger cells) differ. Inside the block, the banks' ``res_data[58]`` pins carry the new bit in the fast-reroute revision and are held at 0 by the constraints of the base revision, so the paths from the banks into the result stage are timed for each revision in its own reports.
+The revisions differ only inside the four banks, by up to 300 cells each. The front, the top level's cells and wires, the macros, the power grid and the clock tree are the same, and the revision's bank keeps the base bank's clock wires apart from the three clock leaves that its new flip-flops join. The top's timing views of both revisions have the same pins and the same timing arcs, because every result bit leaves from a flip-flop of the top, and the arcs' values agree as well, because no path from or to a port of the block reaches a bank: in run handoff-1 the 2,134 setup, hold and clock-to-output arcs of each corner's models are equal to the last digit, and only the clock insertion figures (that run's revision was made by an earlier ECO, which routed the banks' clock wires again) and the model's area (56,121.7 um2 in the base, 56,306.5 um2 in the revision, which counts the revised banks' larger cells) differ. Inside the block, the banks' ``res_data[58]`` pins carry the new bit in the fast-reroute revision and are held at 0 by the constraints of the base revision, so the paths from the banks into the result stage are timed for each revision in its own reports.
 
 Clocks and resets
 -----------------

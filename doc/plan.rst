@@ -613,18 +613,22 @@ eco-frr-bank`` runs:
 - The patch adds the revision's gates from register outputs, since register names are the same in both netlists and
   gate names are not. Its three flip-flops stand beside a register on the clock leaf that they join and enter the scan
   chain ahead of it. Every other cell stays locked while the new ones are legalized.
-- The changed nets get the guides of a global route of every net with the base flow's settings. The incremental route
-  takes the base's wires as fixed and sends them round the crowded middle column at about 2.4 times their length. A
-  base net keeps its own guides where the full route makes it more than twice as long or longer by more than 30 um,
-  because such detours cost the key compare 200 ps.
-- The detailed router removes every wire and routes all nets from these guides, at seven threads. With the wires of
-  unchanged nets kept, it crowded the changed nets beside them and did not converge.
+- The clock tree keeps the base's wires, apart from the three clock leaves that the new flip-flops join. Every other
+  clock wire is written again with wire type FIXED, which the detailed router neither rips up nor rewrites.
+- The changed nets get the guides of a global route of every signal net with the base flow's settings, around the
+  clock wires. The incremental route takes the base's signal wires as fixed and sends the changed nets round the
+  crowded middle column at about 2.4 times their length. A base net keeps its own guides where the full route makes it
+  more than twice as long or longer by more than 30 um, because such detours cost the key compare 200 ps.
+- The detailed router removes every signal wire and routes all signal nets from these guides, at seven threads. With
+  the wires of unchanged signal nets kept, it crowded the changed nets beside them and did not converge. With fixed
+  clock wires, its passes that rip up every net keep worse results, so the route stops after pass 15 and a second
+  route repairs what is left.
 - The base flow's routed ECO follows on the extraction (threshold swaps, slew repeaters, hold buffers), and one repeater
   is moved down a channel for a slew miss at SS that the fast corner's session cannot see.
 
-Sign-off's frozen check holds placement, pins, outline and clock tree to the base; the wires are free.
+Sign-off's frozen check holds placement, pins, outline and clock tree to the base, and ``scripts/check_clock_wires.tcl`` holds every clock wire to the base's, apart from the three leaves. Signal wires are free.
 
-As built, the revision is the same in each of the four banks, since the bank is one partition placed four times. Each bank gains 294 cells, 272 from the patch and 22 from the routed ECO (repeaters and hold buffers), moves none of its base cells and resizes 15 by threshold swaps; the top adds, moves, removes and resizes none. The revised bank signs off with +10.7 ps of setup at SS, +13.4 ps of hold at SS and +1.0 ps at FF, and a static drop of 0.71% on its worse rail, against +9.8 ps, +18.3 ps, +2.1 ps and 0.74% in the base bank. The revision's top keeps +11.9 ps of setup, +11.3 and +4.5 ps of hold and a static drop of 1.07% on VDD, as the base top does, and both end SIGNOFF PASS under the release bars. Result bit 58 keeps at least +265.0 ps of setup and +229.9 ps of hold at SS. The revision's top is the base top's database with the revised bank's abstract swapped into the four bank instances in place, so its wires and their extraction are the base's. The figures are from run release-1.1, the clean build and sign-off of release 1.1, whose layouts equal those of runs release-1.0 (banks) and route-20 (front and tops, the base top rebuilt with the threshold-swap stage).
+As built, the revision is the same in each of the four banks, since the bank is one partition placed four times. Each bank gains 294 cells, 272 from the patch and 22 from the routed ECO (repeaters and hold buffers), moves none of its base cells and resizes 15 by threshold swaps; the top adds, moves, removes and resizes none. The revised bank signs off with +10.7 ps of setup at SS, +13.4 ps of hold at SS and +1.0 ps at FF, and a static drop of 0.71% on its worse rail, against +9.8 ps, +18.3 ps, +2.1 ps and 0.74% in the base bank. The revision's top keeps +11.9 ps of setup, +11.3 and +4.5 ps of hold and a static drop of 1.07% on VDD, as the base top does, and both end SIGNOFF PASS under the release bars. Result bit 58 keeps at least +265.0 ps of setup and +229.9 ps of hold at SS. The revision's top is the base top's database with the revised bank's abstract swapped into the four bank instances in place, so its wires and their extraction are the base's. The figures are from run release-1.1, the clean build and sign-off of release 1.1, whose ECO still routed the clock wires again and whose top had the earlier RTL. The revision has not yet been built with the clock wires kept and on the current top.
 
 RTL freeze
 ----------
@@ -640,7 +644,7 @@ This specification departs from the didgeridoo-fpc architecture plan in these po
 - Queue credits return from the bank's flip-flop straight to the dispatch counter, without a spine register, which gives the round trip of four cycles that the queue depth needs.
 - Stale ways count as misses, and the scrub clears only ways at least 12288 windows old, which are already stale for every operation (section Scrub).
 - The top keeps a time register for the scrub, so that time runs on while the link is quiet. It loads each header's timestamp at dispatch and holds while ``hdr_ready`` is low or a header waits at dispatch.
-- The shift mode leaves ``scan_en`` free instead of holding it at 1, so that ``scan_en``, which the test lowers for the capture cycles, is timed as data at the test clock together with the shift and capture paths. Each chain times ``scan_en`` from its own clock. In this mode the resets come from their ports as data, and the tester drives them with the scan ports' budgets and holds them high for the whole test.
+- The shift mode leaves ``scan_en`` free instead of holding it at 1, so that ``scan_en``, which the test lowers for the capture cycles, is timed as data at the test clock together with the shift and capture paths. At the top, the scan enables of chain 8 and its clock gate on ``clk_reg`` stay held at 1, because from the scan budget on ``clk_core`` they would be crossings under the register port's 833 ps bound, which the ``scan_en`` tree does not meet. In this mode the resets come from their ports as data, and the tester drives them with the scan ports' budgets and holds them high for the whole test.
 - A window lasts 2^(code + 5) cycles, so WINDOW_SHIFT holds the shift less 5. The smallest window is then 32 cycles, which bounds the scrub's visit period against the wrap of the window start.
 - The length rule (section Header parsing, rule 6) is the rule against pseudowires without a control word. It needs no guess at the inner frame, because the IP header's own length must account for the frame.
 - The result word has the layout of the section Result word, with the verdict in the low bits and the six reserved bits at the top.

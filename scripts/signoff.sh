@@ -138,6 +138,9 @@ step "targets fpc_front, revision" env LEVEL=fpc_front BUILD_ROOT=build/frr CHEC
 step "targets fpc_top, revision" env LEVEL=fpc_top BUILD_ROOT=build/frr CHECK_DB=build/frr/fpc_top/6_final.odb \
   CHECK_SDC=build/frr/sdc/constraints/fpc_top.func.sdc openroad -exit -no_init scripts/check_targets.tcl
 step "compare-stage slack" env CHECK_DB=build/fpc_bank/6_final.odb openroad -exit -no_init scripts/compare_slack.tcl
+step "clock wires, revision" env BASE_DB=build/fpc_bank/6_final.odb CHECK_DB=build/frr/fpc_bank/6_final.odb \
+  openroad -exit -no_init scripts/check_clock_wires.tcl
+step "clock wire check fails on bad input" sh tests/clock_wires_bad.sh
 for revision in base frr; do
   for mode in func shift; do
     for corner in SS FF; do
