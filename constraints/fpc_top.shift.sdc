@@ -59,23 +59,30 @@ set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[8]}]
 # stay held at 1 here.
 # They are found by following the clk_reg tree through its buffers and clock gates in the netlist.
 set chain_8_enables {}
-set tree_nets [get_nets clk_reg]
+set tree_nets [get_nets -quiet clk_reg]
 while {[llength $tree_nets]} {
   set next_nets {}
-  foreach load [get_pins -of_objects $tree_nets -filter "direction==input"] {
-    set cell [get_cells -of_objects $load]
+  foreach load [get_pins -quiet -of_objects $tree_nets -filter "direction==input"] {
+    set cell [get_cells -quiet -of_objects $load]
+    if {[llength $cell] != 1 || $cell eq "NULL"} {
+      continue
+    }
     set enable [get_pins -quiet [get_full_name $cell]/SE]
     if {[llength $enable]} {
       lappend chain_8_enables $enable
     }
     if {[string match {BUF*} [get_property $cell ref_name]] || [string match {ICG*} [get_property $cell ref_name]]} {
-      lappend next_nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      foreach net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction==output"]] {
+        if {$net ne "NULL"} {
+          lappend next_nets $net
+        }
+      }
     }
   }
   set tree_nets $next_nets
 }
 set_case_analysis 1 $chain_8_enables
-unset chain_8_enables tree_nets next_nets load cell enable
+unset chain_8_enables tree_nets next_nets load cell enable net
 set_output_delay {*}$reg_outside -max 1800 [get_ports {scan_out[8]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[8]}]
 
