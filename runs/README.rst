@@ -491,6 +491,47 @@ this table.
      - not read
      - 0
      - 4,002.6 (sign-off's figure)
+   * - route-21
+     - 5853fbc to 0238157
+     - fpc_bank
+     - rebuilt from the floorplan, GDS equal to release-1.1's, release sign-off (PASS) after the shift mode's record
+     - +9.8
+     - 0
+     - +18.3 (FF +2.1)
+     - not read
+     - 0
+     - 3,136.2 (sign-off's figure)
+   * - route-21
+     - 5853fbc to 0238157
+     - fpc_front
+     - rebuilt from the floorplan, GDS equal to release-1.1's, release sign-off (PASS) after the shift mode's record
+     - +4.7
+     - 0
+     - +23.9 (FF +4.3)
+     - not read
+     - 0
+     - 3,562.0 (sign-off's figure)
+   * - route-21
+     - 5853fbc to f040d93
+     - fpc_top
+     - rebuilt on the new RTL, then from the routed repair, routed ECO and swap stage for their fixes; sign-off with
+       ``--record`` (PASS)
+     - +10.1
+     - 0
+     - +12.0 (FF +0.4)
+     - not read
+     - 0
+     - 3,932.6 (sign-off's figure)
+   * - route-21
+     - ac2ba1a
+     - fpc_bank (fast-reroute revision)
+     - the ECO with clock wires kept, stopped in its detailed route (32 violations after 31 passes)
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - 32
+     - not reached
 
 Records:
 
@@ -533,3 +574,6 @@ Records:
   layouts equal to those of route-20 and release-1.0.
 - ``handoff_1.rst``: the top's Liberty views written again on release 1.1's databases with the clock insertion that
   ``write_timing_model`` gave wrongly corrected, and the read-back that now fails on it.
+- ``route_21.rst``: the time register at dispatch, ``scan_en`` in the shift mode, the fast-reroute ECO with the clock
+  wires kept, each shown to matter on the earlier files; the bank and front rebuilt equal to release-1.1, the top's
+  four fixes on the way to SIGNOFF PASS, and the revision's ECO route that was still running when the run stopped.
