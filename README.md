@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the port-level behaviour is [
 
 Release 1.1 (commit b5a9f54, run release-1.1, [runs/release_1_1.rst](runs/release_1_1.rst)) is the last release, and its figures are the last taken from one clean `make signoff` of one commit. Review findings C10 to C14 ([doc/design_review.rst](doc/design_review.rst)) then found a fault in its top and four places where its checks were weaker than required: headers held at dispatch could lose their flow entries to the scrub (C10, serious), the fast-reroute ECO routed the banks' clock wires again (C11), `make signoff` ignored a failed sign-off run (C12), no mode timed `scan_en` (C13), and CI did not build or test the revision (C14). Their mends are in this commit.
 
-Run route-21 ([runs/route_21.rst](runs/route_21.rst)) laid the block out again at commits 5853fbc to f286a9a, in one build folder with stages started by hand, not as one clean `make signoff`:
+Run route-21 ([runs/route_21.rst](runs/route_21.rst)) laid the block out again at commits 5853fbc to f040d93, in one build folder with stages started by hand, not as one clean `make signoff`:
 
 - `fpc_bank` and `fpc_front`, rebuilt byte for byte equal to release-1.1, end SIGNOFF PASS under the release bars (29 and 28 checks), with the shift mode now timing `scan_en`.
 - `fpc_top`, rebuilt on the new RTL, ends SIGNOFF PASS (29 checks) in a sign-off run that recorded its figures (`--record`, which judges every check but `record`); no release run of it followed.
