@@ -287,7 +287,11 @@ Scrub
 
 The scrub is an operation without a result and without a result credit. It visits buckets 0 to 255 in turn, and in each visited bucket it writes rate = 0 into every valid way whose age against ``now_window``, sampled at its issue, is at least 12288 windows. Other ways are not written. A later sample of ``now_window`` would give the same results. A scrub issued two cycles after an operation on its bucket takes the operation's written ways from the last-write register, as an operation does. Without that it would judge the ways from stale read data and clear a way that the operation has just refilled. It takes an issue slot under the same rules as an operation. It runs in a legal slot while the queue is empty, and it is forced into the next legal slot when 256 cycles have passed since the last scrub, so every bucket is visited at least once in 65,536 cycles.
 
-At one window scale the scrub does not change a result. A way that it clears is at least 12288 windows old against ``now_window``. An operation whose window lags ``now_window`` by at most 4,096 windows sees that way at least 8192 windows old, beyond every IDLE_WINDOWS setting (at most 8191), so the way is already stale for it. The time register takes each header's timestamp when the header is dispatched and holds while a header waits at dispatch (section Time base), so ``now_window`` never passes a header that has been taken and not yet issued. An operation therefore lags ``now_window`` only by the spread of the timestamps' delay, which the interface bounds at 4,096 windows. The scrub only keeps the 15-bit window start from wrapping. A way reaches age 12288 and is cleared within the next 65,536 cycles, which at the smallest window of 32 cycles is at most 2,048 windows, well before the age wraps to 0 at 16384 and a dead entry would look fresh.
+At one window scale the scrub does not change a result, and it clears every valid way before the way is 16,384 windows old against an operation that reads it. Both rest on the time base (section Time base).
+
+It changes no result. A way that it clears is at least 12,288 windows old against the bank's ``now_window``. An operation whose window lags that ``now_window`` by at most 4,096 windows sees the way at least 8,192 windows old, beyond every IDLE_WINDOWS setting (at most 8,191), so the way is already stale for it. A bank takes a new window only while it has no operation queued or on its way, and at that time ``now`` is no later than the timestamps of the headers dispatched so far or the count of cycles since them, or it lies below the timestamp of a header that waits for the lead. Every operation that the bank issues afterwards belongs to a header transferred after those, so by the interface its timestamp lags the bank's window by at most the spread of the timestamps' delay, 4,096 windows.
+
+It is complete. Within a period, ``now`` and so every bank's window lie between the base and the base plus 2,048 windows, and the base moves by at most 2,048 windows a period. A header is dispatched only once the base has come within 2,048 windows of its window, so an operation whose window is 16,384 or more above the start s of a way it reads comes after the base has passed s + 14,336. Some whole period then had its base between s + 12,288 and s + 14,335. In that period every bank's window lay between s + 12,288 and s + 16,383, and every bank's scrub visited every bucket, either by its forced scrubs, at most 256 cycles apart, in 66,048 cycles, or by its idle scrubs, one every second cycle, in 640 cycles in which the bank stood empty. The way was therefore cleared before the operation read it. After eight periods that end with a header waiting for the lead, the base has moved by 16,384 windows, and every way that was valid when they began has been cleared in the same way, whatever its start. The scrub only keeps the 15-bit window start from wrapping.
 
 Reset sweep
 ~~~~~~~~~~~
@@ -448,7 +452,13 @@ The map is taken from the didgeridoo-fpc interface, section Registers, and the h
 Time base
 ---------
 
-``hdr_timestamp`` counts core cycles, because the MAC stamps frames with the core clock. The top's time register ``now`` (32 bits) loads each header's timestamp when the header is dispatched to its bank. Between dispatches it counts one per core cycle while ``hdr_ready`` is high and no header waits at dispatch, and holds otherwise. Time therefore runs on while the link is quiet, but it never passes a header that has been taken and not yet dispatched, so a stall of ``res_ready`` of any length cannot age the entries that waiting headers still refer to. The top registers ``now_window`` = (``now`` >> (code + 5))[14:0] and sends it to every bank for the scrub.
+``hdr_timestamp`` counts core cycles, because the MAC stamps frames with the core clock. The top's time register ``now`` (32 bits) follows the timestamps and never goes back. When a header is dispatched to its bank, ``now`` moves up to the header's timestamp if that is later. Between dispatches it counts one per core cycle while ``hdr_ready`` is high and no header waits at dispatch, and holds otherwise. Time therefore runs on while the link is quiet, and a stall of ``res_ready`` of any length cannot age the entries that waiting headers still refer to.
+
+A period of the time base ends once every bank's scrub has visited all 256 buckets within it: 66,048 cycles after every bank has taken a window of the period (below), or after 640 cycles in a row in which no bank has an operation queued or on its way. The time base is the value of ``now`` at the last period end, and ``now`` stays below the base plus a lead of 2,048 windows, where it stops counting.
+
+A header is dispatched only while its timestamp lies below the base plus the lead, or behind the base. A header further ahead, such as one transferred late in a long stall, waits at dispatch, and ``now`` moves to the top of the lead, so that each period moves the base on by 2,048 windows. The banks then stand empty, and a period lasts 640 cycles. After eight periods that end with the header waiting, every way that was valid when they began has been cleared (section Scrub), and the header is dispatched whatever its timestamp; ``now`` and the base then take its timestamp. Such a header waits about 5,200 cycles at most. At code 0 the lead spans 65,536 cycles, less than a period of busy banks, so a link that keeps the block busy at that code pauses for about 700 cycles in every 66,000. Timestamps are compared modulo 2^32 cycles, so one that lies 2^31 cycles (1.79 s) or more after the base is read as behind it.
+
+The top registers ``now_window`` = (``now`` >> (code + 5))[14:0] once for each bank and sends it to that bank for the scrub. A bank's copy takes a new window only while the bank has no operation queued or on its way, so its scrub never judges against a time that passes the timestamps of the headers that it still has to issue by more than the interface's spread.
 
 WINDOW_SHIFT takes codes 0 to 12, and a write of 13, 14 or 15 stores 12. The window index of code 12 is timestamp bits 31:17, so the index never runs past bit 31 of the timestamp and wraps together with the 15-bit window start.
 
@@ -643,7 +653,7 @@ This specification departs from the didgeridoo-fpc architecture plan in these po
 - The result buffers sit in the top beside the write arbiter, and the bank holds credits for them. The arbitration loop from grant to buffer pop then stays local, and no grant has to cross the spine.
 - Queue credits return from the bank's flip-flop straight to the dispatch counter, without a spine register, which gives the round trip of four cycles that the queue depth needs.
 - Stale ways count as misses, and the scrub clears only ways at least 12288 windows old, which are already stale for every operation (section Scrub).
-- The top keeps a time register for the scrub, so that time runs on while the link is quiet. It loads each header's timestamp at dispatch and holds while ``hdr_ready`` is low or a header waits at dispatch.
+- The top keeps a time register for the scrub, so that time runs on while the link is quiet. It never goes back, moves up to each dispatched header's timestamp, holds while ``hdr_ready`` is low or a header waits at dispatch, and keeps within 2,048 windows of a base that moves once per full scrub pass; a header further ahead waits at dispatch while the base catches up (section Time base).
 - The shift mode leaves ``scan_en`` free instead of holding it at 1, so that ``scan_en``, which the test lowers for the capture cycles, is timed as data at the test clock together with the shift and capture paths. At the top, the scan enables of chain 8 and its clock gate on ``clk_reg`` stay held at 1, because from the scan budget on ``clk_core`` they would be crossings under the register port's 833 ps bound, which the ``scan_en`` tree does not meet. In this mode the resets come from their ports as data, and the tester drives them with the scan ports' budgets and holds them high for the whole test.
 - A window lasts 2^(code + 5) cycles, so WINDOW_SHIFT holds the shift less 5. The smallest window is then 32 cycles, which bounds the scrub's visit period against the wrap of the window start.
 - The length rule (section Header parsing, rule 6) is the rule against pseudowires without a control word. It needs no guess at the inner frame, because the IP header's own length must account for the frame.

@@ -114,6 +114,29 @@ module fpc_top
   logic                       now_low_full;
   logic [TIME_BITS-1:0]       now;
   logic [WINDOW_BITS-1:0]     current_window;
+  logic [TIME_BITS-1:0]       time_base;
+  logic [TIME_BITS-1:0]       time_lead;
+  logic [TIME_BITS-1:0]       lead_top;
+  logic [TIME_BITS-1:0]       now_offset;
+  logic                       now_below_top;
+  logic [TIME_BITS-1:0]       head_later;
+  logic                       head_moves_now;
+  logic [TIME_BITS-1:0]       skid_offset;
+  logic [TIME_BITS-1:0]       held_offset;
+  logic                       skid_fits;
+  logic                       held_fits;
+  logic                       lead_known;
+  logic                       lead_fits;
+  logic                       head_open;
+  logic                       head_held;
+  logic                       table_clear;
+  logic [2:0]                 catch_up;
+  logic                       period_end;
+  logic [16:0]                period_cycles;
+  logic [9:0]                 empty_cycles;
+  logic [BANKS-1:0]           bank_empty;
+  logic [BANKS-1:0]           window_taken;
+  logic                       all_banks_empty;
 
   // REGISTER PORT
   logic                  request;
@@ -244,6 +267,7 @@ module fpc_top
     .clk_core       (clk_core),
     .reset_n        (core_reset_n),
     .head_valid     (head_valid),
+    .head_open      (head_open),
     .head_take      (head_take),
     .head_parsed    (head_parsed),
     .head_key       (head_key),
@@ -269,16 +293,36 @@ module fpc_top
     .op_window      (op_window),
     .op_limit       (op_limit),
     .op_idle        (op_idle),
-    .op_credit      (op_credit)
+    .op_credit      (op_credit),
+    .bank_empty     (bank_empty)
   );
 
   // TIME
+  // The time register now counts core cycles in the frame of hdr_timestamp,
+  // and every bank's scrub judges its ways against the window of now
+  // (specification, section Time base):
+  // - now never goes back. A dispatched header moves it up to its own
+  //   timestamp, and between dispatches it counts while hdr_ready is high and
+  //   no header waits at dispatch.
+  // - A period ends after a full scrub pass of every bank: 66,048 cycles
+  //   once every bank has taken a window of the period, or 640 cycles in
+  //   which every bank stood empty. The base is now at the last period end,
+  //   and now stays below the base plus the lead of 2,048 windows.
+  // - A header is dispatched only while its timestamp lies below the base
+  //   plus the lead. A header further ahead waits, and now moves to the top
+  //   of the lead, so that each period moves the base on by the lead. After
+  //   eight such periods every way that was valid has been cleared, and the
+  //   header is dispatched whatever its timestamp.
+  // - A bank takes a new window only while it has no operation queued or on
+  //   its way, so its scrub never judges against a time that passes the
+  //   headers that it has still to issue.
   // The counter is split in halves like the result counters, with a flag
-  // that the low half is all ones. It loads each header's timestamp when the
-  // header is dispatched, so it never runs ahead of a header that has been
-  // taken and not yet issued. Between dispatches it counts, and it holds
-  // while the header port is closed or a header waits at dispatch, so a long
-  // result stall cannot age entries that waiting headers refer to.
+  // that the low half is all ones.
+  localparam int TIME_LEAD_BITS = SHIFT_BASE + 11;        // 2,048 windows
+  localparam logic [16:0] PERIOD_FULL_LAST = 17'd66047;   // 256 forced scrubs at most 256 cycles apart, and a margin
+  localparam logic [9:0] PERIOD_EMPTY_LAST = 10'd639;     // 256 idle scrubs one every second cycle, and a margin
+  localparam logic [2:0] CATCH_UP_LAST = 3'd7;
+
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       dispatch_waiting <= 1'b0;
@@ -287,16 +331,57 @@ module fpc_top
     end
   end
 
+  // LEAD
+  // lead = 2^(code + 16) cycles; the stored code is at most 12.
+  function automatic logic below_lead(logic [TIME_BITS-1:0] offset, logic [SHIFT_CODE_BITS-1:0] code);
+    return (offset >> (5'(code) + 5'(TIME_LEAD_BITS))) == '0;
+  endfunction
+
+  assign time_lead = TIME_BITS'(1) << (5'(window_shift) + 5'(TIME_LEAD_BITS));
+  assign lead_top = time_base + time_lead;
+  assign now_offset = now - time_base;
+  assign now_below_top = below_lead(now_offset, window_shift);
+  assign head_later = head_timestamp - now;
+  assign head_moves_now = table_clear | (!head_later[TIME_BITS-1] & (head_later != '0));
+
+  // The test for the next head is registered. A head behind the base fits.
+  // The base moves at a period end and at a dispatch after the catch-up, and
+  // the test of the next cycle is then not known.
+  assign skid_offset = skid_timestamp - time_base;
+  assign held_offset = head_timestamp - time_base;
+  assign skid_fits = skid_offset[TIME_BITS-1] | below_lead(skid_offset, window_shift);
+  assign held_fits = held_offset[TIME_BITS-1] | below_lead(held_offset, window_shift);
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      lead_known <= 1'b0;
+    end else begin
+      lead_known <= !period_end && !(head_take && table_clear);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    lead_fits <= ((!head_valid | head_take) & skid_valid) ? skid_fits : held_fits;
+  end
+
+  assign head_open = table_clear | (lead_known & lead_fits);
+  assign head_held = head_valid & lead_known & ~lead_fits & ~table_clear;
+
+  // TIME REGISTER
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       now_low <= '0;
       now_high <= '0;
       now_low_full <= 1'b0;
-    end else if (head_take) begin
+    end else if (head_take & head_moves_now) begin
       now_low <= head_timestamp[15:0];
       now_high <= head_timestamp[31:16];
       now_low_full <= head_timestamp[15:0] == 16'hffff;
-    end else if (hdr_ready & ~dispatch_waiting) begin
+    end else if (head_held & now_below_top) begin
+      now_low <= lead_top[15:0];
+      now_high <= lead_top[31:16];
+      now_low_full <= lead_top[15:0] == 16'hffff;
+    end else if (hdr_ready & ~dispatch_waiting & now_below_top) begin
       now_low <= now_low + 1'b1;
       now_high <= now_high + 16'(now_low_full);
       now_low_full <= now_low == 16'hfffe;
@@ -306,9 +391,55 @@ module fpc_top
   assign now = {now_high, now_low};
   assign current_window = WINDOW_BITS'((now >> SHIFT_BASE) >> window_shift);
 
+  // PERIODS
+  assign all_banks_empty = &bank_empty;
+  assign period_end = (period_cycles == PERIOD_FULL_LAST) | (empty_cycles == PERIOD_EMPTY_LAST);
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      time_base <= '0;
+      window_taken <= '0;
+      period_cycles <= '0;
+      empty_cycles <= '0;
+    end else begin
+      if (head_take & table_clear) begin
+        time_base <= head_timestamp;
+      end else if (period_end) begin
+        time_base <= now;
+      end
+      window_taken <= period_end ? bank_empty : (window_taken | bank_empty);
+      period_cycles <= (period_end | ~&window_taken) ? '0 : period_cycles + 1'b1;
+      empty_cycles <= (period_end | ~all_banks_empty) ? '0 : empty_cycles + 1'b1;
+    end
+  end
+
+  // CATCH-UP
+  // The table is clear after reset, whose sweep writes every way, and after
+  // eight periods that ended with the head held.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      table_clear <= 1'b1;
+      catch_up <= '0;
+    end else if (head_take) begin
+      table_clear <= 1'b0;
+      catch_up <= '0;
+    end else if (period_end) begin
+      if (!head_held) begin
+        catch_up <= '0;
+      end else if (catch_up == CATCH_UP_LAST) begin
+        table_clear <= 1'b1;
+      end else begin
+        catch_up <= catch_up + 1'b1;
+      end
+    end
+  end
+
+  // BANK WINDOWS
   always_ff @(posedge clk_core) begin
     for (int b = 0; b < BANKS; b++) begin
-      now_window[b] <= current_window;
+      if (bank_empty[b]) begin
+        now_window[b] <= current_window;
+      end
     end
   end
 

@@ -7,6 +7,7 @@ module fpc_top_dispatch
   input  logic                              reset_n,
 
   input  logic                              head_valid,
+  input  logic                              head_open,
   output logic                              head_take,
   input  logic                              head_parsed,
   input  logic [KEY_BITS-1:0]               head_key,
@@ -35,7 +36,8 @@ module fpc_top_dispatch
   output logic [BANKS-1:0][WINDOW_BITS-1:0] op_window,
   output logic [BANKS-1:0][LIMIT_BITS-1:0]  op_limit,
   output logic [BANKS-1:0][IDLE_BITS-1:0]   op_idle,
-  input  logic [BANKS-1:0]                  op_credit
+  input  logic [BANKS-1:0]                  op_credit,
+  output logic [BANKS-1:0]                  bank_empty
 );
 
   localparam int CREDIT_BITS = $clog2(BANK_QUEUE_DEPTH + 1);
@@ -69,8 +71,9 @@ module fpc_top_dispatch
     end
   end
 
+  // The time base opens the head (section TIME of the top).
   assign tag_free = !tags_in_flight[TAG_BITS];
-  assign head_take = head_valid & tag_free & (!head_parsed | credit_available[head_bank]);
+  assign head_take = head_valid & head_open & tag_free & (!head_parsed | credit_available[head_bank]);
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -86,6 +89,13 @@ module fpc_top_dispatch
       end else begin
         credits[b] <= credits[b] + CREDIT_BITS'(op_credit[b]) - CREDIT_BITS'(bank_take[b]);
       end
+    end
+  end
+
+  // A bank whose credits are all home has no operation queued or on its way.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_empty[b] = credits[b] == CREDIT_BITS'(BANK_QUEUE_DEPTH);
     end
   end
 

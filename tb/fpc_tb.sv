@@ -1791,6 +1791,9 @@ module fpc_tb;
       end
     end
     drain();
+    // Later headers follow the step, since the time base never goes back and takes timestamps only within the
+    // interface's spread of their delay
+    base = step_time + 32'd64;
 
     // Two saturating flows at a time keep two banks busy 14,000 windows after their long-idle flows, so only the forced scrub can clear those
     // The first phase runs both flows in way 0 and the second in way 1, each behind a resident in way 0.
@@ -2506,6 +2509,133 @@ module fpc_tb;
     end
   endtask
 
+  // TEST: HELD_AGING
+  localparam int AGING_FLOWS = 5;
+  localparam int AGING_HELD = 68;
+  localparam int AGING_CLASS = 4;
+  localparam int AGING_QUIET_CYCLES = 352000;     // 11,000 windows with the link idle
+  localparam int AGING_STALL_CYCLES = 192000;     // 6,000 windows with results held
+  localparam int AGING_SCRUB_WINDOWS = 15000;
+  localparam int AGING_RELEASE_CYCLES = 2000;
+
+  // Only refused offers are counted, because hdr_ready may fall once the last header has filled the block
+  task automatic wait_taken(string what, inout int refused);
+    longint start;
+    start = cycle;
+    while (send_queue.size() > 0 || offer_active) begin
+      @(posedge clk_core);
+      if (offer_active && !hdr_ready) refused++;
+      if (cycle - start > 1000) begin
+        fail($sformatf("held_aging: %s not taken, %0d still queued", what, send_queue.size() + int'(offer_active)));
+        send_queue.delete();
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_held_aging();
+    spec_t s;
+    item_t first [AGING_FLOWS];
+    item_t second [AGING_FLOWS];
+    item_t held [AGING_HELD];
+    item_t sent [$];
+    logic [31:0] scrub_time;
+    longint start;
+    int closed;
+    logic [RESULT_BITS-1:0] word;
+    logic [RESULT_BITS-1:0] expected;
+
+    // reset, 32-cycle windows and the longest idle setting
+    $display("held_aging: core reset and sweep");
+    core_reset_pulse(0.4, 3, 0.3);
+    wait_for_sweep();
+    time_offset = 32'h0;
+    reg_write(ADDR_WINDOW_SHIFT, 32'd0);
+    reg_write(ADDR_IDLE_WINDOWS, 32'd8191);
+
+    // The result word has no count field, so a limit of 1 makes over_limit show any count above 1
+    reg_write(ADDR_LIMIT0 + 8'(AGING_CLASS), 32'd1);
+
+    // one bucket per flow
+    for (int f = 0; f < AGING_FLOWS; f++) begin
+      s = unique_class_flow(AGING_CLASS);
+      first[f] = flow_item_of(s, 1'b0, 1'b1, $sformatf("aging flow %0d", f));
+      s = reverse_spec(s, 24000 + 16 * f, AGING_CLASS);
+      second[f] = flow_item_of(s, 1'b1, 1'b1, $sformatf("aging flow %0d reverse", f));
+    end
+    for (int f = 0; f < AGING_HELD; f++) begin
+      s = unique_class_flow(AGING_CLASS);
+      held[f] = flow_item_of(s, 1'b0, 1'b1, $sformatf("held flow %0d", f));
+    end
+
+    // first packets
+    $display("held_aging: first packets of %0d flows", AGING_FLOWS);
+    result_log.delete();
+    result_log_on = 1'b1;
+    foreach (first[f]) begin
+      send(first[f], 0, int'(VERDICT_NEW));
+      sent.push_back(first[f]);
+    end
+    drain();
+    scrub_time = last_timestamp + 32'(AGING_SCRUB_WINDOWS * 32);
+
+    // quiet link
+    $display("held_aging: link idle for %0d cycles", AGING_QUIET_CYCLES);
+    wait_cycles(AGING_QUIET_CYCLES);
+
+    // new flows against a held result port
+    $display("held_aging: %0d new flows with res_ready low", AGING_HELD);
+    ready_mode = 2;
+    wait_cycles(2);
+    closed = 0;
+    foreach (held[f]) begin
+      send(held[f], 0, int'(VERDICT_NEW));
+      sent.push_back(held[f]);
+    end
+    wait_taken("the held headers", closed);
+
+    // The scoreboard's age wraps at 16,384 windows, so its table is scrubbed once the first entries are 15,000 windows old
+    $display("held_aging: link idle for %0d cycles with results held", AGING_STALL_CYCLES);
+    start = cycle;
+    wait_open(int'(scrub_time - next_time()), closed);
+    table_scrub(WINDOW_BITS'(next_time() >> 5));
+    wait_open(AGING_STALL_CYCLES - int'(cycle - start), closed);
+
+    // returning flows in the other direction
+    $display("held_aging: second packets of %0d flows with res_ready low", AGING_FLOWS);
+    foreach (second[f]) begin
+      send(second[f], 0, int'(VERDICT_NEW));
+      sent.push_back(second[f]);
+    end
+    wait_taken("the returning headers", closed);
+    if (closed != 0) begin
+      fail($sformatf("held_aging: hdr_ready was low for %0d cycles with at most %0d headers held", closed, AGING_HELD + AGING_FLOWS));
+    end
+
+    // release
+    $display("held_aging: results released after %0d cycles", AGING_RELEASE_CYCLES);
+    wait_cycles(AGING_RELEASE_CYCLES);
+    ready_mode = 0;
+    drain();
+    result_log_on = 1'b0;
+
+    // Every header is a new flow or a flow past its idle limit, so each gets NEW in way 0 with a count of 1
+    if (result_log.size() != sent.size()) begin
+      fail($sformatf("held_aging: %0d results, expected %0d", result_log.size(), sent.size()));
+      return;
+    end
+    foreach (sent[i]) begin
+      if (error_count >= MAX_ERRORS) break;
+      word = result_log[i];
+      expected = result_word(VERDICT_NEW, 1'b0, 1'b0, 1'b1, sent[i].parse.ipv6, 1'b1, sent[i].dir, 1'b0,
+                             sent[i].bank, sent[i].parse.traffic_class, STACK_UNSEEN);
+      if (word !== expected) begin
+        fail($sformatf("held_aging: header %0d of %0d (%s) got %s, expected %s", i + 1, sent.size(), sent[i].name,
+                       describe_result(word), describe_result(expected)));
+      end
+    end
+  endtask
+
   // RUN
   initial begin
     int seed;
@@ -2524,7 +2654,8 @@ module fpc_tb;
     end
 
     case (test_name)
-      "window", "held_quiet": watchdog_us = 600.0;
+      "held_quiet": watchdog_us = 1200.0;
+      "window": watchdog_us = 600.0;
       "reset_core", "reset_reg", "regs": watchdog_us = 300.0;
       default: watchdog_us = 150.0;
     endcase
@@ -2549,7 +2680,12 @@ module fpc_tb;
       "workload": test_workload();
       "reverse": test_reverse();
       "latency": test_latency();
-      "held_quiet": test_held_quiet();
+      "held_quiet": begin
+        $display("held_quiet: results held through a quiet link");
+        test_held_quiet();
+        $display("held_aging: entries aged past the idle limit while results are held");
+        test_held_aging();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

@@ -6,6 +6,7 @@ module dispatch_reset_view
   input  logic                                          clk_core,
   input  logic                                          reset_n,
   input  logic                                          head_valid,
+  input  logic                                          head_open,
   output logic                                          head_take,
   input  logic                                          head_parsed,
   input  logic [KEY_BITS-1:0]                           head_key,
@@ -31,7 +32,8 @@ module dispatch_reset_view
   output logic [BANKS-1:0][WINDOW_BITS-1:0]             op_window,
   output logic [BANKS-1:0][LIMIT_BITS-1:0]              op_limit,
   output logic [BANKS-1:0][IDLE_BITS-1:0]               op_idle,
-  input  logic [BANKS-1:0]                              op_credit
+  input  logic [BANKS-1:0]                              op_credit,
+  output logic [BANKS-1:0]                              bank_empty
 );
 
   logic [BANKS-1:0] op_valid;
@@ -48,6 +50,7 @@ module dispatch_reset_view
     .clk_core       (clk_core),
     .reset_n        (reset_n),
     .head_valid     (head_valid),
+    .head_open      (head_open),
     .head_take      (head_take),
     .head_parsed    (head_parsed),
     .head_key       (head_key),
@@ -73,7 +76,8 @@ module dispatch_reset_view
     .op_window      (op_window),
     .op_limit       (op_limit),
     .op_idle        (op_idle),
-    .op_credit      (op_credit)
+    .op_credit      (op_credit),
+    .bank_empty     (bank_empty)
   );
 
   assign op_valid_seen = op_valid & {BANKS{reset_seen}};
