@@ -54,35 +54,8 @@ set_output_delay {*}$core_outside -max 330 [get_ports {scan_out[0] scan_out[1] s
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$reg_outside -max 1800 [get_ports {scan_in[8]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[8]}]
-# scan_en also reaches chain 8 and its clock gate on clk_reg. From the scan budget on clk_core these are crossings
-# under the register crossing's 833 ps bound, which the scan_en tree does not meet (2.4 ns at SS), so their enables
-# stay held at 1 here.
-# They are found by following the clk_reg tree through its buffers and clock gates in the netlist.
-set chain_8_enables {}
-set tree_nets [get_nets -quiet clk_reg]
-while {[llength $tree_nets]} {
-  set next_nets {}
-  foreach load [get_pins -quiet -of_objects $tree_nets -filter "direction==input"] {
-    set cell [get_cells -quiet -of_objects $load]
-    if {[llength $cell] != 1 || $cell eq "NULL"} {
-      continue
-    }
-    set enable [get_pins -quiet [get_full_name $cell]/SE]
-    if {[llength $enable]} {
-      lappend chain_8_enables $enable
-    }
-    if {[string match {BUF*} [get_property $cell ref_name]] || [string match {ICG*} [get_property $cell ref_name]]} {
-      foreach net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction==output"]] {
-        if {$net ne "NULL"} {
-          lappend next_nets $net
-        }
-      }
-    }
-  }
-  set tree_nets $next_nets
-}
-set_case_analysis 1 $chain_8_enables
-unset chain_8_enables tree_nets next_nets load cell enable net
+# scan_en also reaches chain 8 and its clock gate on clk_reg, through a branch of its own. From the scan budget on
+# clk_core these paths are crossings, held to the register crossing's bound below.
 set_output_delay {*}$reg_outside -max 1800 [get_ports {scan_out[8]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[8]}]
 

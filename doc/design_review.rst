@@ -228,7 +228,7 @@ The signed-off layouts of both revisions were read again against the specificati
    * - C13
      - ``scan_en`` was held by case analysis in both modes and the flow cut its setup paths, so no mode timed it, although the test lowers it for the capture cycles. The shift mode cut hold from the reset ports because their release is synchronized, while ``scan_mode`` takes the resets straight from their ports there.
      - moderate
-     - The shift mode leaves ``scan_en`` free and times it, with the shift and capture paths, at 10 ns at SS and FF. At the top, chain 8 and its clock gate on ``clk_reg`` keep their scan enables held at 1, since from the ``clk_core`` scan budget they are crossings under the 833 ps bound that the ``scan_en`` tree does not meet (open). The resets are data inputs in that mode, with the scan ports' budgets and their hold checks, and only the synchronizers' asynchronous pins, which that mode bypasses, go without a removal check, since the test holds both resets high.
+     - The shift mode leaves ``scan_en`` free and times it, with the shift and capture paths, at 10 ns at SS and FF. At the top, ``scan_en`` reaches chain 8 and its clock gate on ``clk_reg`` through a branch of its own and is held there to the register crossing's 833 ps bound at SS and FF (C16). The resets are data inputs in that mode, with the scan ports' budgets and their hold checks, and only the synchronizers' asynchronous pins, which that mode bypasses, go without a removal check, since the test holds both resets high.
      - sign-off ``shift`` timing at every level, run route-21
    * - C14
      - CI built and tested neither fast-reroute configuration, so a change that stopped a revision patch applying, or broke the revision's bench, still passed.

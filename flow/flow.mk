@@ -52,6 +52,9 @@ $(FLOW_BUILD)/%/2_1_floorplan.odb: $(FLOW_BUILD)/%/1_synth.v flow/scripts/floorp
     flow/scripts/pins_%.tcl flow/settings/%.tcl constraints/%.func.sdc $(FLOW_COMMON)
 	$(call flow_run,2_1_floorplan,$(OPENROAD) -exit -no_init flow/scripts/floorplan.tcl)
 
+# The top's scan enable branch is made at global placement (flow/scripts/pins_fpc_top.tcl).
+$(FLOW_BUILD)/fpc_top/3_1_global_place.odb: flow/scripts/scan_branch.tcl
+
 $(FLOW_BUILD)/%/2_2_scan.odb: $(FLOW_BUILD)/%/2_1_floorplan.odb flow/scripts/scan_swap.tcl $(FLOW_COMMON)
 	$(call flow_run,2_2_scan,$(OPENROAD) -exit -no_init flow/scripts/scan_swap.tcl)
 

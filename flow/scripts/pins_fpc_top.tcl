@@ -132,3 +132,9 @@ set spine_center [ord::dbu_to_microns [expr {([[$lower_bank getBBox] yMax] + [[$
 set left_names [port_names [list clk_core rst_core_n clk_reg rst_reg_n reg_* scan_en scan_mode "scan_in\[$scan_chains\]" \
   "scan_out\[$scan_chains\]"]]
 place_along $left_names vertical [expr {$spine_center - $pin_step * [llength $left_names] / 2}] [expr {[ord::dbu_to_microns [$die xMin]] + $pin_depth / 2}]
+
+# SCAN ENABLE BRANCH
+# At global placement the chains are stitched before the ports are placed; the floorplan has no scan enables yet.
+if {[llength [info procs stitch]] && [info exists scan_enable_branch_clock]} {
+  source flow/scripts/scan_branch.tcl
+}
