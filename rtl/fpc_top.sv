@@ -116,13 +116,14 @@ module fpc_top
   logic [WINDOW_BITS-1:0]     current_window;
   logic [TIME_BITS-1:0]       time_base;
   logic [TIME_BITS-1:0]       time_lead;
-  logic [TIME_BITS-1:0]       lead_top;
-  logic [TIME_BITS-1:0]       now_offset;
+  logic [TIME_BITS-1:0]       time_limit;
+  logic [TIME_BITS-1:0]       time_half;
+  logic                       limit_wraps;
   logic                       now_below_top;
   logic [TIME_BITS-1:0]       head_later;
   logic                       head_moves_now;
-  logic [TIME_BITS-1:0]       skid_offset;
-  logic [TIME_BITS-1:0]       held_offset;
+  logic                       base_moves;
+  logic                       base_moved;
   logic                       skid_fits;
   logic                       held_fits;
   logic                       lead_known;
@@ -332,31 +333,58 @@ module fpc_top
   end
 
   // LEAD
-  // lead = 2^(code + 16) cycles; the stored code is at most 12.
-  function automatic logic below_lead(logic [TIME_BITS-1:0] offset, logic [SHIFT_CODE_BITS-1:0] code);
-    return (offset >> (5'(code) + 5'(TIME_LEAD_BITS))) == '0;
+  // lead = 2^(code + 16) cycles; the stored code is at most 12. The limit is
+  // the base plus the lead, registered. A time at or past the limit and less
+  // than half the counter's range past the base is ahead of the lead; every
+  // other time fits, including one behind the base. The comparisons are
+  // trees of two-bit groups, because the next head's timestamp comes from the
+  // front's output late in the cycle.
+  function automatic logic time_less(logic [TIME_BITS-1:0] a, logic [TIME_BITS-1:0] b);
+    logic [TIME_BITS-1:0] less;
+    logic [TIME_BITS-1:0] equal;
+    less = ~a & b;
+    equal = ~(a ^ b);
+    for (int width = 1; width < TIME_BITS; width = width * 2) begin
+      for (int low = 0; low < TIME_BITS; low = low + 2 * width) begin
+        less[low] = less[low + width] | (equal[low + width] & less[low]);
+        equal[low] = equal[low + width] & equal[low];
+      end
+    end
+    return less[0];
+  endfunction
+
+  function automatic logic time_ahead(logic [TIME_BITS-1:0] value, logic [TIME_BITS-1:0] limit,
+                                      logic [TIME_BITS-1:0] half, logic wraps);
+    return wraps ? (!time_less(value, limit) || time_less(value, half))
+                 : (!time_less(value, limit) && time_less(value, half));
   endfunction
 
   assign time_lead = TIME_BITS'(1) << (5'(window_shift) + 5'(TIME_LEAD_BITS));
-  assign lead_top = time_base + time_lead;
-  assign now_offset = now - time_base;
-  assign now_below_top = below_lead(now_offset, window_shift);
+
+  always_ff @(posedge clk_core) begin
+    time_limit <= time_base + time_lead;
+  end
+
+  assign time_half = {~time_base[TIME_BITS-1], time_base[TIME_BITS-2:0]};
+  assign limit_wraps = time_less(time_half, time_limit);
+  assign now_below_top = !time_ahead(now, time_limit, time_half, limit_wraps);
   assign head_later = head_timestamp - now;
   assign head_moves_now = table_clear | (!head_later[TIME_BITS-1] & (head_later != '0));
 
-  // The test for the next head is registered. A head behind the base fits.
-  // The base moves at a period end and at a dispatch after the catch-up, and
-  // the test of the next cycle is then not known.
-  assign skid_offset = skid_timestamp - time_base;
-  assign held_offset = head_timestamp - time_base;
-  assign skid_fits = skid_offset[TIME_BITS-1] | below_lead(skid_offset, window_shift);
-  assign held_fits = held_offset[TIME_BITS-1] | below_lead(held_offset, window_shift);
+  // The test for the next head is registered. The base moves at a period end
+  // and at a dispatch after the catch-up, and the limit follows a cycle
+  // later, so the test of the next two cycles is then not known.
+  assign skid_fits = !time_ahead(skid_timestamp, time_limit, time_half, limit_wraps);
+  assign held_fits = !time_ahead(head_timestamp, time_limit, time_half, limit_wraps);
+  assign base_moves = period_end | (head_take & table_clear);
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
+      base_moved <= 1'b1;
       lead_known <= 1'b0;
     end else begin
-      lead_known <= !period_end && !(head_take && table_clear);
+      base_moved <= base_moves;
+      lead_known <= !base_moves && !base_moved;
     end
   end
 
@@ -378,9 +406,9 @@ module fpc_top
       now_high <= head_timestamp[31:16];
       now_low_full <= head_timestamp[15:0] == 16'hffff;
     end else if (head_held & now_below_top) begin
-      now_low <= lead_top[15:0];
-      now_high <= lead_top[31:16];
-      now_low_full <= lead_top[15:0] == 16'hffff;
+      now_low <= time_limit[15:0];
+      now_high <= time_limit[31:16];
+      now_low_full <= time_limit[15:0] == 16'hffff;
     end else if (hdr_ready & ~dispatch_waiting & now_below_top) begin
       now_low <= now_low + 1'b1;
       now_high <= now_high + 16'(now_low_full);
