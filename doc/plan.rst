@@ -454,9 +454,9 @@ Time base
 
 ``hdr_timestamp`` counts core cycles, because the MAC stamps frames with the core clock. The top's time register ``now`` (32 bits) follows the timestamps and never goes back. When a header is dispatched to its bank, ``now`` moves up to the header's timestamp if that is later. Between dispatches it counts one per core cycle while ``hdr_ready`` is high and no header waits at dispatch, and holds otherwise. Time therefore runs on while the link is quiet, and a stall of ``res_ready`` of any length cannot age the entries that waiting headers still refer to.
 
-A period of the time base ends once every bank's scrub has visited all 256 buckets within it: 66,048 cycles after every bank has taken a window of the period (below), or after 640 cycles in a row in which no bank has an operation queued or on its way. The time base is the value of ``now`` at the last period end, and ``now`` stays below the base plus a lead of 2,048 windows, where it stops counting.
+A period of the time base ends once every bank's scrub has visited all 256 buckets within it: 66,048 cycles after every bank has taken a window of the period (below), or after 640 cycles in a row in which no bank has an operation queued or on its way. The time base is the value of ``now`` at the last period end, and ``now`` goes no further than the base plus a lead of 2,048 windows, where it stops counting.
 
-A header is dispatched only while its timestamp lies below the base plus the lead, or behind the base. A header further ahead, such as one transferred late in a long stall, waits at dispatch, and ``now`` moves to the top of the lead, so that each period moves the base on by 2,048 windows. The banks then stand empty, and a period lasts 640 cycles. After eight periods that end with the header waiting, every way that was valid when they began has been cleared (section Scrub), and the header is dispatched whatever its timestamp; ``now`` and the base then take its timestamp. Such a header waits about 5,200 cycles at most. At code 0 the lead spans 65,536 cycles, less than a period of busy banks, so a link that keeps the block busy at that code pauses for about 700 cycles in every 66,000. Timestamps are compared modulo 2^32 cycles, so one that lies 2^31 cycles (1.79 s) or more after the base is read as behind it.
+A header is dispatched only while its timestamp lies below the base plus the lead, or behind the base. A header further ahead, such as one transferred late in a long stall, waits at dispatch, and ``now`` moves to the top of the lead, so that each period moves the base on by 2,048 windows. The banks then stand empty, and a period lasts 640 cycles. After eight periods that end with the header waiting, every way that was valid when they began has been cleared (section Scrub), and the header is dispatched whatever its timestamp; ``now`` and the base then take its timestamp. Such a header waits about 5,200 cycles at most. The table is clear after a core reset too, so the first header after it is dispatched whatever its timestamp. After the base moves, the test of the lead is known again two cycles later. At code 0 the lead spans 65,536 cycles, less than a period of busy banks, so a link that keeps the block busy at that code pauses for about 700 cycles in every 66,000. Timestamps are compared modulo 2^32 cycles, so one that lies 2^31 cycles (1.79 s) or more after the base is read as behind it.
 
 The top registers ``now_window`` = (``now`` >> (code + 5))[14:0] once for each bank and sends it to that bank for the scrub. A bank's copy takes a new window only while the bank has no operation queued or on its way, so its scrub never judges against a time that passes the timestamps of the headers that it still has to issue by more than the interface's spread.
 

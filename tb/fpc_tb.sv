@@ -2636,6 +2636,105 @@ module fpc_tb;
     end
   endtask
 
+  // TEST: HELD_LEAD
+  localparam int LEAD_CLASS = 3;
+  localparam int LEAD_HEADERS = 6;
+  localparam logic [31:0] LEAD_CYCLES = 32'h0001_0000;   // 2,048 windows of 32 cycles
+  localparam logic [31:0] HALF_RANGE = 32'h8000_0000;
+  localparam int EMPTY_PERIOD_CYCLES = 640;
+  localparam int CATCH_UP_MIN = 7 * EMPTY_PERIOD_CYCLES;
+  localparam int CATCH_UP_MAX = 5200 + LATENCY_BOUND;
+
+  // Headers sent back to back, with the cycles of their transfers and of their results
+  task automatic lead_headers(input item_t items [$], input logic [31:0] times [$],
+                              output longint accepted [$], output longint returned [$]);
+    longint first_header;
+    longint first_result;
+    longint start;
+    first_header = headers_accepted;
+    first_result = results_taken;
+    accepted.delete();
+    returned.delete();
+    foreach (items[i]) send_at(items[i], times[i], 0, int'(VERDICT_NEW));
+    start = cycle;
+    while (returned.size() < items.size()) begin
+      @(posedge clk_core);
+      #0.1;
+      if (headers_accepted > first_header + accepted.size()) accepted.push_back(cycle);
+      if (results_taken > first_result + returned.size()) returned.push_back(cycle);
+      if (cycle - start > (items.size() + 1) * CATCH_UP_MAX) begin
+        fail($sformatf("held_lead: %0d of %0d results after %0d cycles", returned.size(), items.size(), cycle - start));
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_catch_up(string what, longint waited);
+    if (waited < CATCH_UP_MIN || waited > CATCH_UP_MAX) begin
+      fail($sformatf("held_lead: %s was dispatched after %0d cycles, expected the catch-up after %0d to %0d",
+                     what, waited, CATCH_UP_MIN, CATCH_UP_MAX));
+    end
+  endtask
+
+  task automatic test_held_lead();
+    item_t lead_item [LEAD_HEADERS];
+    item_t items [$];
+    logic [31:0] times [$];
+    longint accepted [$];
+    longint returned [$];
+    logic [31:0] base;
+    longint waited;
+
+    // 32-cycle windows, one bucket per header
+    drain();
+    reg_write(ADDR_WINDOW_SHIFT, 32'd0);
+    for (int i = 0; i < LEAD_HEADERS; i++) begin
+      lead_item[i] = make_checked_item(unique_class_flow(LEAD_CLASS), 1'(i % 2), 1'b1, $sformatf("lead header %0d", i));
+    end
+
+    // Three catch-ups in a row. The first header lies about 2^24 cycles ahead, and each of the others one cycle short of
+    // half the range past the base that the one before it set, first with the base below 2^31 and then above it.
+    // The second base ends in 0x1000, so the last timestamp differs from its half-range point only in bits 12 to 0.
+    base = ((next_time() + 32'h0100_0000) & ~32'h1fff) | 32'h1001;
+    items = {lead_item[0], lead_item[1], lead_item[2]};
+    times = {base, base + HALF_RANGE - 32'd1, base - 32'd2};
+    lead_headers(items, times, accepted, returned);
+    if (returned.size() < 3) return;
+    check_catch_up("a header about 2^24 cycles ahead of the base", returned[0] - accepted[0]);
+    check_catch_up("a header 2^31 - 1 cycles past a base below 2^31", returned[1] - returned[0]);
+    check_catch_up("a header 2^31 - 1 cycles past a base above 2^31", returned[2] - returned[1]);
+    $display("held_lead: catch-ups after %0d, %0d and %0d cycles", returned[0] - accepted[0], returned[1] - returned[0],
+             returned[2] - returned[1]);
+
+    // just below the limit and at it
+    base = base - 32'd2;
+    items = {lead_item[3], lead_item[4]};
+    times = {base + LEAD_CYCLES - 32'd1, base + LEAD_CYCLES};
+    lead_headers(items, times, accepted, returned);
+    if (returned.size() < 2) return;
+    waited = returned[0] - accepted[0];
+    if (waited > LATENCY_BOUND) begin
+      fail($sformatf("held_lead: a header one cycle below the limit took %0d cycles, expected at most %0d", waited, LATENCY_BOUND));
+    end
+    waited = returned[1] - accepted[0];
+    if (waited < EMPTY_PERIOD_CYCLES || waited > EMPTY_PERIOD_CYCLES + 2 * LATENCY_BOUND) begin
+      fail($sformatf("held_lead: a header at the limit left %0d cycles after the one below it, expected %0d to %0d",
+                     waited, EMPTY_PERIOD_CYCLES, EMPTY_PERIOD_CYCLES + 2 * LATENCY_BOUND));
+    end
+    $display("held_lead: header at the limit after %0d cycles", waited);
+
+    // The period that let the header at the limit go ended with the time at the top of the lead
+    base = base + LEAD_CYCLES;
+    items = {lead_item[5]};
+    times = {base + HALF_RANGE};
+    lead_headers(items, times, accepted, returned);
+    if (returned.size() < 1) return;
+    waited = returned[0] - accepted[0];
+    if (waited > LATENCY_BOUND) begin
+      fail($sformatf("held_lead: a header half the range past the base took %0d cycles, expected at most %0d", waited, LATENCY_BOUND));
+    end
+  endtask
+
   // RUN
   initial begin
     int seed;
@@ -2685,6 +2784,8 @@ module fpc_tb;
         test_held_quiet();
         $display("held_aging: entries aged past the idle limit while results are held");
         test_held_aging();
+        $display("held_lead: headers at the lead and at half the time range");
+        test_held_lead();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
