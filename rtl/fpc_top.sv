@@ -126,11 +126,13 @@ module fpc_top
   logic                       base_moved;
   logic                       skid_fits;
   logic                       held_fits;
-  logic                       lead_known;
-  logic                       lead_fits;
+  logic                       lead_known_next;
+  logic                       lead_fits_next;
+  logic                       lead_blocked;
   logic                       head_open;
   logic                       head_held;
   logic                       table_clear;
+  logic                       table_clear_next;
   logic [2:0]                 catch_up;
   logic                       period_end;
   logic [16:0]                period_cycles;
@@ -378,22 +380,26 @@ module fpc_top
   assign held_fits = !time_ahead(head_timestamp, time_limit, time_half, limit_wraps);
   assign base_moves = period_end | (head_take & table_clear);
 
+  // The dispatch's gate and the hold of a head that waits for the lead are
+  // registered too, from the next values of the test and of the table's
+  // state, so that only one register joins the dispatch decision.
+  assign lead_known_next = core_reset_n && !base_moves && !base_moved;
+  assign lead_fits_next = ((!head_valid | head_take) & skid_valid) ? skid_fits : held_fits;
+
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       base_moved <= 1'b1;
-      lead_known <= 1'b0;
     end else begin
       base_moved <= base_moves;
-      lead_known <= !base_moves && !base_moved;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    lead_fits <= ((!head_valid | head_take) & skid_valid) ? skid_fits : held_fits;
+    head_open <= table_clear_next | (lead_known_next & lead_fits_next);
+    lead_blocked <= lead_known_next & ~lead_fits_next & ~table_clear_next;
   end
 
-  assign head_open = table_clear | (lead_known & lead_fits);
-  assign head_held = head_valid & lead_known & ~lead_fits & ~table_clear;
+  assign head_held = head_valid & lead_blocked;
 
   // TIME REGISTER
   always_ff @(posedge clk_core) begin
@@ -444,21 +450,15 @@ module fpc_top
   // CATCH-UP
   // The table is clear after reset, whose sweep writes every way, and after
   // eight periods that ended with the head held.
+  assign table_clear_next = !core_reset_n || (!head_take && (table_clear ||
+                            (period_end && head_held && catch_up == CATCH_UP_LAST)));
+
   always_ff @(posedge clk_core) begin
-    if (!core_reset_n) begin
-      table_clear <= 1'b1;
+    table_clear <= table_clear_next;
+    if (!core_reset_n || head_take || (period_end && !head_held)) begin
       catch_up <= '0;
-    end else if (head_take) begin
-      table_clear <= 1'b0;
-      catch_up <= '0;
-    end else if (period_end) begin
-      if (!head_held) begin
-        catch_up <= '0;
-      end else if (catch_up == CATCH_UP_LAST) begin
-        table_clear <= 1'b1;
-      end else begin
-        catch_up <= catch_up + 1'b1;
-      end
+    end else if (period_end && catch_up != CATCH_UP_LAST) begin
+      catch_up <= catch_up + 1'b1;
     end
   end
 

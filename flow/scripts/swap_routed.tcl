@@ -290,7 +290,18 @@ set slower_file $out_dir/5_5_swap_slower.txt
 if {$swap_pass eq "slower"} {
   set slower [dict create SL L L R]
   set swapped {}
+  # A swap changes the timing graph under every path found before it, so each endpoint's path is found again when
+  # its turn comes. Reading the second of two stale paths stopped OpenSTA on an assertion (run route-22).
+  set end_names {}
   foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    lappend end_names [get_full_name [[$end path] pin]]
+  }
+  foreach end_name $end_names {
+    set end [lindex [find_timing_paths -path_delay min -to [get_pins $end_name] -group_path_count 1 \
+      -endpoint_path_count 1] 0]
+    if {$end eq ""} {
+      error "swaps: no hold path to $end_name"
+    }
     set names {}
     foreach pin [[$end path] pins] {
       set inst [sta::sta_to_db_inst [$pin instance]]
