@@ -291,7 +291,9 @@ for {set pass 0} {$pass < 30} {incr pass} {
 # The strip above the rate macros was placed at half density, because the nets from the inner pin channels turn onto
 # its few horizontal tracks. A new cell that would start in it, or over the rate macros below it, whose nearest rows
 # are the strip's, starts just above it instead. The strip is made again for legalization, which takes its sites as
-# blocked and so keeps every new cell out of it, and is then dropped, as in global placement.
+# blocked and so keeps every new cell out of it, and is then dropped, as in global placement. Spreading those cells
+# over sixteen rows above the strip left more violations after the first route than starting them in the first row
+# with the padding below (16 against 10, run route-22).
 proc over_macro {x y} {
   global block
   foreach inst [$block getInsts] {
@@ -335,6 +337,17 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# Each new logic cell keeps two free sites on either side. Legalized without them, 58 new cells filled the gaps of an
+# 8 by 5 um window just above the strip to 91% of its area, and the detailed route that keeps the clock wires stopped
+# at 32 violations there (run route-21); with them it stopped at 10 (run route-22).
+set padded {}
+foreach inst $added_insts {
+  if {[string match frr_* [$inst getName]]} {
+    lappend padded [$inst getName]
+  }
+}
+set_placement_padding -instances $padded -left 2 -right 2
+puts "ECO: [llength $padded] new logic cells keep two free sites on either side"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

@@ -34,7 +34,7 @@ puts "ECO: [llength $lines] guides on [dict size $guided] changed nets"
 # rip-up, though from the 24th pass on the router may still move it in its own view. So each clock wire is written
 # again as FIXED, path by path, and stays so in the later stages, whose routes then leave it alone too. The new wire
 # must match the old one op for op, apart from the type of each path.
-proc hold_wire {net} {
+proc hold_wire {net {type FIXED}} {
   set wire [$net getWire]
   set before {}
   for {set index 0} {$index < [$wire count]} {incr index} {
@@ -78,9 +78,9 @@ proc hold_wire {net} {
       path {
         lassign $values layer rule
         if {$rule eq "NULL"} {
-          $encoder newPath $layer FIXED
+          $encoder newPath $layer $type
         } else {
-          $encoder newPath $layer FIXED $rule
+          $encoder newPath $layer $type $rule
         }
       }
       point {
@@ -99,19 +99,20 @@ proc hold_wire {net} {
   }
   $encoder end
   # A path op keeps its type in its upper three bits: 0x60 for ROUTED, 0x40 for FIXED.
+  set type_bits [dict get {FIXED 0x40 ROUTED 0x60} $type]
   set index 0
   foreach pair $before {
     lassign $pair op data
     if {($op & 0x1F) == 0} {
-      set op [expr {($op & 0x1F) | 0x40}]
+      set op [expr {($op & 0x1F) | $type_bits}]
     }
     if {$index >= [$wire count] || [$wire getOpcode $index] != $op || [$wire getData $index] != $data} {
-      error "route: the FIXED wire of clock net [$net getName] differs from its base wire at op $index"
+      error "route: the $type wire of clock net [$net getName] differs from its base wire at op $index"
     }
     incr index
   }
   if {$index != [$wire count]} {
-    error "route: the FIXED wire of clock net [$net getName] is longer than its base wire"
+    error "route: the $type wire of clock net [$net getName] is longer than its base wire"
   }
 }
 set held {}
@@ -145,13 +146,58 @@ set start [clock seconds]
 set end_iterations $droute_end_iterations
 set droute_end_iterations 15
 route_changed $out_dir/reports/5_route_drc_first.rpt $out_dir/logs/5_2_eco_route.log 3
-set droute_end_iterations $end_iterations
+# The second route of run route-22 stood at 10 violations from about its 25th pass to its 60th.
+set droute_end_iterations 24
 route_changed $out_dir/reports/5_route_drc.rpt $out_dir/logs/5_2_eco_route.log 3
+set droute_end_iterations $end_iterations
 puts "ECO: detailed route [expr {[clock seconds] - $start}] s"
+
+# RELEASED CLOCK NETS
+# Where the second route leaves violations with a clock net among their sources, that clock net's wire is written
+# again as ROUTED, so that a third route may move it, and the route runs once more. Such nets no longer keep the base's
+# wires: they are listed in reports/5_route_released.txt, and the clock-wire check reports them as changed. With
+# every clock wire held, the second route stopped at 10 violations in the band above the half-density strip, two of
+# them against clock wires (run route-22).
+proc drc_sources {report} {
+  set sources {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> names]} {
+      foreach name $names {
+        if {[regexp {^net:(.+)$} $name -> net_name]} {
+          lappend sources $net_name
+        }
+      }
+    }
+  }
+  close $channel
+  return $sources
+}
+set released {}
+set sources [drc_sources $out_dir/reports/5_route_drc.rpt]
+foreach net $held {
+  if {[lsearch -exact $sources [$net getName]] >= 0} {
+    hold_wire $net ROUTED
+    lappend released $net
+  }
+}
+set channel [open $out_dir/reports/5_route_released.txt w]
+puts $channel [join [lmap net $released {$net getName}] \n]
+close $channel
+if {[llength $released]} {
+  puts "ECO: [llength $released] clock nets released: [join [lmap net $released {$net getName}] {, }]"
+  route_changed $out_dir/reports/5_route_drc.rpt $out_dir/logs/5_2_eco_route.log 3
+  puts "ECO: detailed route with released clock nets [expr {[clock seconds] - $start}] s"
+} else {
+  puts "ECO: no clock net released"
+}
 
 # A pin without access point makes route_changed remove the wires of that pin's net and route it again, which must
 # not happen to a clock net.
 foreach net $held {
+  if {[lsearch -exact $released $net] >= 0} {
+    continue
+  }
   set decoder [odb::dbWireDecoder]
   if {[$net getWire] eq "NULL"} {
     error "route: clock net [$net getName] lost its wires"

@@ -10,14 +10,18 @@ set dbu [$block getDbUnitsPerMicron]
 # wire from its one load in the channel beyond that memory (_17636_/B, 345.9 ps at SS against 320 ps in sign-off's
 # run of route-18). The repeater moves down the channel between the way-1 rate and stack memories to half the
 # height of that wire, which shortens its output wire across the memories, and its input wire takes the difference.
+# A routed ECO that places its repeaters otherwise has no such repeater; its database then passes unchanged, and
+# sign-off's slew check judges it.
 set repeater [$block findInst slew_repeater_8]
-if {$repeater eq "NULL"} {
-  error "slew: no slew_repeater_8 in the routed ECO's database"
+set loads {}
+if {$repeater ne "NULL"} {
+  set output [[$repeater findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {$iterm eq [$repeater findITerm Y] ? [continue] : "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
 }
-set output [[$repeater findITerm Y] getNet]
-set loads [lmap iterm [$output getITerms] {expr {$iterm eq [$repeater findITerm Y] ? [continue] : "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
 if {$loads ne {_17636_/B}} {
-  error "slew: slew_repeater_8 drives $loads, not _17636_/B"
+  puts "ECO: no slew_repeater_8 with the single load _17636_/B; the routed ECO's database passes unchanged"
+  write_db $out_dir/5_5_slew.odb
+  exit
 }
 set channel_x 84.9
 set channel_y 33.0
