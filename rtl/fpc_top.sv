@@ -120,11 +120,17 @@ module fpc_top
   logic [TIME_BITS-1:0]       time_half;
   logic                       limit_wraps;
   logic                       now_below_top;
-  logic [TIME_BITS-1:0]       head_later;
+  logic [TIME_BITS-1:0]       now_half;
   logic                       head_moves_now;
   logic                       base_moves;
   logic                       base_moved;
-  logic                       skid_fits;
+  logic [TIME_BITS-1:0]       limit_room;
+  logic [TIME_BITS-13:0]      now_block_next;
+  logic                       skid_fits_at_once;
+  logic                       skid_from_entry;
+  logic [TIME_BITS-1:0]       skid_entry_timestamp;
+  logic                       entry_fits;
+  logic                       head_stays;
   logic                       held_fits;
   logic                       lead_known_next;
   logic                       lead_fits_next;
@@ -237,7 +243,9 @@ module fpc_top
     .out_stack     (skid_stack),
     .out_class     (skid_class),
     .out_timestamp (skid_timestamp),
-    .out_hash      (skid_hash)
+    .out_hash      (skid_hash),
+    .out_from_entry (skid_from_entry),
+    .entry_timestamp (skid_entry_timestamp)
   );
 
   fpc_top_hash u_hash (
@@ -370,21 +378,36 @@ module fpc_top
   assign time_half = {~time_base[TIME_BITS-1], time_base[TIME_BITS-2:0]};
   assign limit_wraps = time_less(time_half, time_limit);
   assign now_below_top = !time_ahead(now, time_limit, time_half, limit_wraps);
-  assign head_later = head_timestamp - now;
-  assign head_moves_now = table_clear | (!head_later[TIME_BITS-1] & (head_later != '0));
+  // A dispatched head moves now up when its timestamp lies at or after now,
+  // less than half the counter's range on.
+  assign now_half = {~now[TIME_BITS-1], now[TIME_BITS-2:0]};
+  assign head_moves_now = table_clear | time_ahead(head_timestamp, now, now_half, now[TIME_BITS-1]);
 
   // The test for the next head is registered. The base moves at a period end
   // and at a dispatch after the catch-up, and the limit follows a cycle
-  // later, so the test of the next two cycles is then not known.
-  assign skid_fits = !time_ahead(skid_timestamp, time_limit, time_half, limit_wraps);
+  // later, so the test of the next two cycles is then not known. A head that
+  // stays is tested exactly. A new head's timestamp comes from the front late
+  // in the cycle, so it is tested only for fitting at once: its bits 31:12
+  // equal those of now or of now plus 4,096 cycles, and the limit lies at
+  // least 8,192 cycles past now. A new head that does not fit at once is
+  // tested exactly in its second cycle. A new head from the skid's entry
+  // register is tested exactly at once.
   assign held_fits = !time_ahead(head_timestamp, time_limit, time_half, limit_wraps);
+  assign entry_fits = !time_ahead(skid_entry_timestamp, time_limit, time_half, limit_wraps);
+  assign limit_room = time_limit - now;
+  assign now_block_next = now[TIME_BITS-1:12] + 1'b1;
+  assign skid_fits_at_once = skid_from_entry ? entry_fits :
+                             (limit_room[TIME_BITS-1:13] != '0) && !limit_room[TIME_BITS-1] &&
+                             (skid_timestamp[TIME_BITS-1:12] == now[TIME_BITS-1:12] ||
+                              skid_timestamp[TIME_BITS-1:12] == now_block_next);
+  assign head_stays = head_valid & ~head_take;
   assign base_moves = period_end | (head_take & table_clear);
 
   // The dispatch's gate and the hold of a head that waits for the lead are
   // registered too, from the next values of the test and of the table's
   // state, so that only one register joins the dispatch decision.
   assign lead_known_next = core_reset_n && !base_moves && !base_moved;
-  assign lead_fits_next = ((!head_valid | head_take) & skid_valid) ? skid_fits : held_fits;
+  assign lead_fits_next = head_stays ? held_fits : (skid_valid & skid_fits_at_once);
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
@@ -396,7 +419,7 @@ module fpc_top
 
   always_ff @(posedge clk_core) begin
     head_open <= table_clear_next | (lead_known_next & lead_fits_next);
-    lead_blocked <= lead_known_next & ~lead_fits_next & ~table_clear_next;
+    lead_blocked <= head_stays & lead_known_next & ~held_fits & ~table_clear_next;
   end
 
   assign head_held = head_valid & lead_blocked;

@@ -23,7 +23,9 @@ module fpc_top_skid
   output logic [STACK_BITS-1:0]            out_stack,
   output logic [CLASS_BITS-1:0]            out_class,
   output logic [TIME_BITS-1:0]             out_timestamp,
-  output logic [BANK_BITS+BUCKET_BITS-1:0] out_hash
+  output logic [BANK_BITS+BUCKET_BITS-1:0] out_hash,
+  output logic                             out_from_entry,
+  output logic [TIME_BITS-1:0]             entry_timestamp
 );
 
   localparam int ENTRY_BITS = 1 + KEY_BITS + 1 + STACK_BITS + CLASS_BITS + TIME_BITS + BANK_BITS + BUCKET_BITS;
@@ -50,6 +52,11 @@ module fpc_top_skid
 
   assign out_valid = (count != 2'd0) | transfer;
   assign outgoing = (count != 2'd0) ? entry0 : incoming;
+
+  // The oldest entry's timestamp, straight from its register, for the top's
+  // lead test, which the bypass from the front reaches too late.
+  assign out_from_entry = count != 2'd0;
+  assign entry_timestamp = entry0[BANK_BITS+BUCKET_BITS +: TIME_BITS];
   assign {out_parsed, out_key, out_dir, out_stack, out_class, out_timestamp, out_hash} = outgoing;
 
   // OCCUPANCY
