@@ -456,7 +456,7 @@ Time base
 
 A period of the time base ends once every bank's scrub has visited all 256 buckets within it: 66,048 cycles after every bank has taken a window of the period (below), or after 640 cycles in a row in which no bank has an operation queued or on its way. The time base is the value of ``now`` at the last period end, and ``now`` goes no further than the base plus a lead of 2,048 windows, where it stops counting.
 
-A header is dispatched only while its timestamp lies below the base plus the lead, or behind the base. A header further ahead, such as one transferred late in a long stall, waits at dispatch, and ``now`` moves to the top of the lead, so that each period moves the base on by 2,048 windows. The banks then stand empty, and a period lasts 640 cycles. After eight periods that end with the header waiting, every way that was valid when they began has been cleared (section Scrub), and the header is dispatched whatever its timestamp; ``now`` and the base then take its timestamp. Such a header waits about 5,200 cycles at most. The table is clear after a core reset too, so the first header after it is dispatched whatever its timestamp. After the base moves, the test of the lead is known again two cycles later. At code 0 the lead spans 65,536 cycles, less than a period of busy banks, so a link that keeps the block busy at that code pauses for about 700 cycles in every 66,000. Timestamps are compared modulo 2^32 cycles, so one that lies 2^31 cycles (1.79 s) or more after the base is read as behind it.
+A header is dispatched only while its timestamp lies below the base plus the lead, or behind the base. A header further ahead, such as one transferred late in a long stall, waits at dispatch, and ``now`` moves to the top of the lead, so that each period moves the base on by 2,048 windows. The banks then stand empty, and a period lasts 640 cycles. After eight periods that end with the header waiting, every way that was valid when they began has been cleared (section Scrub), and the header is dispatched whatever its timestamp; ``now`` and the base then take its timestamp. Such a header waits about 5,200 cycles at most. The table is clear after a core reset too, so the first header after it is dispatched whatever its timestamp. After the base moves, the test of the lead is known again two cycles later. A header that reaches dispatch straight from the front, whose timestamp comes late in the cycle, is dispatched in its first cycle there only when its timestamp lies in the block of 4,096 cycles of ``now`` or the next one and the limit lies at least 8,192 cycles past ``now``; any other header waits one cycle for the exact test. One that reaches dispatch from the skid's register is tested exactly at once. At code 0 the lead spans 65,536 cycles, less than a period of busy banks, so a link that keeps the block busy at that code pauses for about 700 cycles in every 66,000. Timestamps are compared modulo 2^32 cycles, so one that lies 2^31 cycles (1.79 s) or more after the base is read as behind it.
 
 The top registers ``now_window`` = (``now`` >> (code + 5))[14:0] once for each bank and sends it to that bank for the scrub. A bank's copy takes a new window only while the bank has no operation queued or on its way, so its scrub never judges against a time that passes the timestamps of the headers that it still has to issue by more than the interface's spread.
 
@@ -622,7 +622,8 @@ eco-frr-bank`` runs:
 
 - The patch adds the revision's gates from register outputs, since register names are the same in both netlists and
   gate names are not. Its three flip-flops stand beside a register on the clock leaf that they join and enter the scan
-  chain ahead of it. Every other cell stays locked while the new ones are legalized.
+  chain ahead of it. Every other cell stays locked while the new ones are legalized, each new logic cell with two free
+  sites on either side, so that the cells that start just above the half-density strip do not fill the band there.
 - The clock tree keeps the base's wires, apart from the three clock leaves that the new flip-flops join. Every other
   clock wire is written again with wire type FIXED, which the detailed router neither rips up nor rewrites.
 - The changed nets get the guides of a global route of every signal net with the base flow's settings, around the
@@ -632,11 +633,13 @@ eco-frr-bank`` runs:
 - The detailed router removes every signal wire and routes all signal nets from these guides, at seven threads. With
   the wires of unchanged signal nets kept, it crowded the changed nets beside them and did not converge. With fixed
   clock wires, its passes that rip up every net keep worse results, so the route stops after pass 15 and a second
-  route repairs what is left.
+  route repairs what is left. Where violations then remain with a clock net among their sources, that clock net's
+  wire is released (written again as ROUTED) and a third route may move it; the released nets are listed in the
+  route's report and no longer keep the base's wires.
 - The base flow's routed ECO follows on the extraction (threshold swaps, slew repeaters, hold buffers), and one repeater
   is moved down a channel for a slew miss at SS that the fast corner's session cannot see.
 
-Sign-off's frozen check holds placement, pins, outline and clock tree to the base, and ``scripts/check_clock_wires.tcl`` holds every clock wire to the base's, apart from the three leaves. Signal wires are free.
+Sign-off's frozen check holds placement, pins, outline and clock tree to the base, and ``scripts/check_clock_wires.tcl`` holds every clock wire to the base's, apart from the three leaves, so a released clock net fails it. Signal wires are free.
 
 As built, the revision is the same in each of the four banks, since the bank is one partition placed four times. Each bank gains 294 cells, 272 from the patch and 22 from the routed ECO (repeaters and hold buffers), moves none of its base cells and resizes 15 by threshold swaps; the top adds, moves, removes and resizes none. The revised bank signs off with +10.7 ps of setup at SS, +13.4 ps of hold at SS and +1.0 ps at FF, and a static drop of 0.71% on its worse rail, against +9.8 ps, +18.3 ps, +2.1 ps and 0.74% in the base bank. The revision's top keeps +11.9 ps of setup, +11.3 and +4.5 ps of hold and a static drop of 1.07% on VDD, as the base top does, and both end SIGNOFF PASS under the release bars. Result bit 58 keeps at least +265.0 ps of setup and +229.9 ps of hold at SS. The revision's top is the base top's database with the revised bank's abstract swapped into the four bank instances in place, so its wires and their extraction are the base's. The figures are from run release-1.1, the clean build and sign-off of release 1.1, whose ECO still routed the clock wires again and whose top had the earlier RTL. The revision has not yet been built with the clock wires kept and on the current top.
 
