@@ -54,8 +54,10 @@ set_output_delay {*}$core_outside -max 330 [get_ports {scan_out[0] scan_out[1] s
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$reg_outside -max 1800 [get_ports {scan_in[8]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[8]}]
-# scan_en also reaches chain 8 and its clock gate on clk_reg, through a branch of its own. From the scan budget on
-# clk_core these paths are crossings, held to the register crossing's bound below.
+# scan_en also reaches chain 8 and its clock gate on clk_reg, through a buffer of its own. From the scan budget on
+# clk_core these paths are crossings, held to the register crossing's bound below, which they miss: the budget's
+# arrival, counted from the reference register's clock, stands at 0.93 ns at SS, past the bound's required 0.75 ns
+# (run route-22).
 set_output_delay {*}$reg_outside -max 1800 [get_ports {scan_out[8]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[8]}]
 

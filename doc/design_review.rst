@@ -213,7 +213,7 @@ The signed-off layouts of both revisions were read again against the specificati
    * - C10
      - Under a held ``res_ready``, headers that waited at dispatch through 13,000 quiet windows, followed by one more header, got NEW where the table rules give MATCH. The time register loaded the later header's timestamp at its transfer, so the scrub cleared the waiting headers' entries before they issued.
      - serious
-     - The time register loads each header's timestamp when the header is dispatched, so ``now_window`` never passes a header that has been taken and not yet issued (specification, section Time base). The interface no longer allows an exception for such headers.
+     - The time register holds while ``hdr_ready`` is low or a header waits at dispatch, and a bank's ``now_window`` takes a new window only while the bank has no operation queued, so the scrub never passes a waiting header (specification, section Time base; C15 gives the rest of the rule). The interface no longer allows an exception for such headers.
      - test=held_quiet, which fails on the earlier RTL; run route-21
    * - C11
      - The fast-reroute bank's ECO removed and routed again every clock wire, which sign-off's frozen check, comparing the tree's cells, places and sinks, cannot see. The top's ``clk_core`` insertion and the banks' port skew across levels differed between the revisions.
@@ -228,10 +228,25 @@ The signed-off layouts of both revisions were read again against the specificati
    * - C13
      - ``scan_en`` was held by case analysis in both modes and the flow cut its setup paths, so no mode timed it, although the test lowers it for the capture cycles. The shift mode cut hold from the reset ports because their release is synchronized, while ``scan_mode`` takes the resets straight from their ports there.
      - moderate
-     - The shift mode leaves ``scan_en`` free and times it, with the shift and capture paths, at 10 ns at SS and FF. At the top, ``scan_en`` reaches chain 8 and its clock gate on ``clk_reg`` through a branch of its own and is held there to the register crossing's 833 ps bound at SS and FF (C16). The resets are data inputs in that mode, with the scan ports' budgets and their hold checks, and only the synchronizers' asynchronous pins, which that mode bypasses, go without a removal check, since the test holds both resets high.
+     - The shift mode leaves ``scan_en`` free and times it, with the shift and capture paths, at 10 ns at SS and FF. At the top, ``scan_en`` into chain 8 and its clock gate on ``clk_reg`` is held to the register crossing's 833 ps bound at SS and FF, which it misses (C16). The resets are data inputs in that mode, with the scan ports' budgets and their hold checks, and only the synchronizers' asynchronous pins, which that mode bypasses, go without a removal check, since the test holds both resets high.
      - sign-off ``shift`` timing at every level, run route-21
    * - C14
      - CI built and tested neither fast-reroute configuration, so a change that stopped a revision patch applying, or broke the revision's bench, still passed.
      - moderate
      - CI applies the revision's patches (``make eco-frr-src``) and runs lock, design and bench of ``fpc_bank_frr`` and ``fpc_top_frr``.
      - CI, run route-21
+   * - C15
+     - After a long stall of ``res_ready`` with a header waiting at dispatch, entries older than 16,384 windows matched again. Five flows stamped at window w, 68 new flows taken 11,000 windows later against a held ``res_ready`` (one waiting at dispatch), and the five flows' second headers 6,000 windows after that got MATCH on the first entries, where the rules give NEW. The time register held for the whole stall, the next dispatch moved ``now_window`` on by 6,000 windows at once, and the scrub never judged those entries between 12,288 and 16,383 windows; their 15-bit starts then read as current.
+     - serious
+     - The time register never goes back and stays within 2,048 windows of a base that moves only at the end of a full scrub pass of every bank. A header further ahead waits at dispatch while each period moves the base on by 2,048 windows, and after eight such periods every valid way has been cleared (specification, sections Time base and Scrub).
+     - test=held_quiet (its held aging part fails on the earlier RTL; its lead part catches a comparator mutant), run route-22
+   * - C16
+     - The shift mode held the scan enables of chain 8 and of its clock gate on ``clk_reg`` at 1, so the capture cycles' transition of ``scan_en`` reached them with no timing check in any mode.
+     - moderate
+     - Not mended. The case analysis is gone, so the register crossing's 833 ps bound times ``scan_en`` into those 62 pins at SS and FF, and at global placement they move onto a net of their own behind one buffer. They miss the bound by 2.07 ns at SS: the repair put the buffer's input at the end of its chain on ``scan_en``, and the budget's arrival, counted from the reference register's clock, already stands at 0.93 ns against the bound's required 0.75 ns, so no buffering meets it.
+     - sign-off ``shift`` timing of the top, run route-22 (fails)
+   * - C17
+     - The fast-reroute ECO that keeps the clock wires was not run to the end: its detailed route stood at 32 violations in a 6 by 3 um window of the middle column, where 58 new cells had filled the gaps to 91% of the area.
+     - moderate
+     - Not mended. With two free sites on either side of each new logic cell the first route ends at 10 violations instead of 30, but 10 remain in that band after the second route and after a third in which the two clock nets among their sources are released.
+     - run route-22

@@ -184,7 +184,7 @@ The block has nine scan chains. Chains 0 to 7 are on ``clk_core`` and run from `
 
 1. Raise ``scan_mode`` and keep it high for the whole test. It takes both resets straight from their ports, past the synchronizers, and with it high the sweep after a core reset ends two cycles sooner.
 2. Keep ``rst_core_n`` and ``rst_reg_n`` high for the whole test, through the shift and the capture cycles.
-3. Raise ``scan_en`` and shift both clocks at 100 MHz for as many cycles as the longest chain holds flip-flops. ``scan_en`` also enables every clock gate. It is timed with the budget of ``scan_in[7:0]`` on ``clk_core``, into chain 8 and its clock gate on ``clk_reg`` as well, where the register port's crossing bound of 833 ps holds it.
+3. Raise ``scan_en`` and shift both clocks at 100 MHz for as many cycles as the longest chain holds flip-flops. ``scan_en`` also enables every clock gate. It is timed with the budget of ``scan_in[7:0]`` on ``clk_core``, into chain 8 and its clock gate on ``clk_reg`` as well, under the register port's crossing bound of 833 ps, which those 62 paths miss in the layout of run route-22.
 4. Lower ``scan_en`` for the capture cycles, then raise it and shift the response out while the next pattern shifts in.
 
 .. list-table::
@@ -193,46 +193,46 @@ The block has nine scan chains. Chains 0 to 7 are on ``clk_core`` and run from `
 
    * - Chain
      - Clock
-     - Flip-flops and inversion, base
-     - Flip-flops and inversion, fast-reroute
+     - Flip-flops and inversion, base (run route-22)
+     - Flip-flops and inversion, fast-reroute (run release-1.1)
    * - 0
      - ``clk_core``
-     - 3,297, inverted
+     - 3,317, inverted
      - 3,297, inverted
    * - 1
      - ``clk_core``
-     - 3,302, not inverted
+     - 3,322, not inverted
      - 3,302, not inverted
    * - 2
      - ``clk_core``
-     - 3,297, inverted
+     - 3,318, not inverted
      - 3,297, inverted
    * - 3
      - ``clk_core``
-     - 3,303, inverted
+     - 3,323, inverted
      - 3,303, inverted
    * - 4
      - ``clk_core``
-     - 3,297, inverted
+     - 3,317, inverted
      - 3,301, inverted
    * - 5
      - ``clk_core``
-     - 3,302, not inverted
+     - 3,322, not inverted
      - 3,310, not inverted
    * - 6
      - ``clk_core``
-     - 3,297, inverted
+     - 3,318, not inverted
      - 3,297, inverted
    * - 7
      - ``clk_core``
-     - 3,303, inverted
+     - 3,323, inverted
      - 3,303, inverted
    * - 8
      - ``clk_reg``
      - 61, inverted
      - 61, inverted
 
-The figures come from the scan shift simulation of each revision's final netlists in run release-1.1. The fast-reroute revision adds three flip-flops to each bank, one on the bank's chain 4 and two on its chain 5, so chains 4 and 5 of the block are 4 and 8 flip-flops longer.
+The base figures come from the scan shift simulation of the final netlists of run route-22, whose top adds the time base's registers to chains 0 to 7, and the fast-reroute figures from those of run release-1.1, the last revision built to the end, on the earlier top. The fast-reroute revision adds three flip-flops to each bank, one on the bank's chain 4 and two on its chain 5, so chains 4 and 5 of that block are 4 and 8 flip-flops longer than its base.
 
 Power
 -----

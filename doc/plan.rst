@@ -641,7 +641,7 @@ eco-frr-bank`` runs:
 
 Sign-off's frozen check holds placement, pins, outline and clock tree to the base, and ``scripts/check_clock_wires.tcl`` holds every clock wire to the base's, apart from the three leaves, so a released clock net fails it. Signal wires are free.
 
-As built, the revision is the same in each of the four banks, since the bank is one partition placed four times. Each bank gains 294 cells, 272 from the patch and 22 from the routed ECO (repeaters and hold buffers), moves none of its base cells and resizes 15 by threshold swaps; the top adds, moves, removes and resizes none. The revised bank signs off with +10.7 ps of setup at SS, +13.4 ps of hold at SS and +1.0 ps at FF, and a static drop of 0.71% on its worse rail, against +9.8 ps, +18.3 ps, +2.1 ps and 0.74% in the base bank. The revision's top keeps +11.9 ps of setup, +11.3 and +4.5 ps of hold and a static drop of 1.07% on VDD, as the base top does, and both end SIGNOFF PASS under the release bars. Result bit 58 keeps at least +265.0 ps of setup and +229.9 ps of hold at SS. The revision's top is the base top's database with the revised bank's abstract swapped into the four bank instances in place, so its wires and their extraction are the base's. The figures are from run release-1.1, the clean build and sign-off of release 1.1, whose ECO still routed the clock wires again and whose top had the earlier RTL. The revision has not yet been built with the clock wires kept and on the current top.
+As built, the revision is the same in each of the four banks, since the bank is one partition placed four times. Each bank gains 294 cells, 272 from the patch and 22 from the routed ECO (repeaters and hold buffers), moves none of its base cells and resizes 15 by threshold swaps; the top adds, moves, removes and resizes none. The revised bank signs off with +10.7 ps of setup at SS, +13.4 ps of hold at SS and +1.0 ps at FF, and a static drop of 0.71% on its worse rail, against +9.8 ps, +18.3 ps, +2.1 ps and 0.74% in the base bank. The revision's top keeps +11.9 ps of setup, +11.3 and +4.5 ps of hold and a static drop of 1.07% on VDD, as the base top does, and both end SIGNOFF PASS under the release bars. Result bit 58 keeps at least +265.0 ps of setup and +229.9 ps of hold at SS. The revision's top is the base top's database with the revised bank's abstract swapped into the four bank instances in place, so its wires and their extraction are the base's. The figures are from run release-1.1, the clean build and sign-off of release 1.1, whose ECO still routed the clock wires again and whose top had the earlier RTL. Built with the clock wires kept (run route-22), the revised bank's detailed route ends at 10 violations in the band just above the half-density strip, also after the two clock nets among their sources are released, so the revision is not signed off on the current scripts and top.
 
 RTL freeze
 ----------
@@ -657,7 +657,7 @@ This specification departs from the didgeridoo-fpc architecture plan in these po
 - Queue credits return from the bank's flip-flop straight to the dispatch counter, without a spine register, which gives the round trip of four cycles that the queue depth needs.
 - Stale ways count as misses, and the scrub clears only ways at least 12288 windows old, which are already stale for every operation (section Scrub).
 - The top keeps a time register for the scrub, so that time runs on while the link is quiet. It never goes back, moves up to each dispatched header's timestamp, holds while ``hdr_ready`` is low or a header waits at dispatch, and keeps within 2,048 windows of a base that moves once per full scrub pass; a header further ahead waits at dispatch while the base catches up (section Time base).
-- The shift mode leaves ``scan_en`` free instead of holding it at 1, so that ``scan_en``, which the test lowers for the capture cycles, is timed as data at the test clock together with the shift and capture paths. At the top, ``scan_en`` reaches chain 8 and its clock gate on ``clk_reg`` through a buffer and a net of its own, apart from the tree of the ``clk_core`` enables, so that from the scan budget on ``clk_core`` it meets the register port's crossing bound of 833 ps into them. In this mode the resets come from their ports as data, and the tester drives them with the scan ports' budgets and holds them high for the whole test.
+- The shift mode leaves ``scan_en`` free instead of holding it at 1, so that ``scan_en``, which the test lowers for the capture cycles, is timed as data at the test clock together with the shift and capture paths. At the top, ``scan_en`` reaches chain 8 and its clock gate on ``clk_reg`` through a buffer and a net of its own, apart from the tree of the ``clk_core`` enables, and from the scan budget on ``clk_core`` it is held there to the register port's crossing bound of 833 ps. Those 62 paths miss the bound, since the budget's arrival, counted from the reference register's clock, already stands past the bound's required time. In this mode the resets come from their ports as data, and the tester drives them with the scan ports' budgets and holds them high for the whole test.
 - A window lasts 2^(code + 5) cycles, so WINDOW_SHIFT holds the shift less 5. The smallest window is then 32 cycles, which bounds the scrub's visit period against the wrap of the window start.
 - The length rule (section Header parsing, rule 6) is the rule against pseudowires without a control word. It needs no guess at the inner frame, because the IP header's own length must account for the frame.
 - The result word has the layout of the section Result word, with the verdict in the low bits and the six reserved bits at the top.

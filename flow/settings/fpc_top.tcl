@@ -75,8 +75,9 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 set buffer_all_ports 0
 set port_buffer_patterns {hdr_* res_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   scan_in[7]}
-# scan_en reaches chain 8 and its clock gate through a branch of its own, within the register crossing's 833 ps bound
-# of the shift mode, where the main tree takes about 2.4 ns at SS (run route-21).
+# scan_en reaches chain 8 and its clock gate through a buffer of its own, so that repair buffers those 62 enables apart
+# from the clk_core enables. The repair still put that buffer's input at the end of its chain of buffers on scan_en,
+# 2.6 ns from the port at SS (run route-22).
 set scan_enable_branch_clock clk_reg
 set scan_enable_branch_cell BUFx6f_ASAP7_75t_R
 set place_density 0.60
