@@ -532,6 +532,47 @@ this table.
      - not read
      - 32
      - not reached
+   * - route-22
+     - b7c1ed9 (partitions from 577eefc)
+     - fpc_bank, fpc_front
+     - make signoff in a fresh clone, GDS equal to release-1.1's, release sign-off (PASS)
+     - +9.8, +4.7
+     - 0
+     - +18.3 (FF +2.1), +23.9 (FF +4.3)
+     - not read
+     - 0
+     - 3,136.2, 3,562.0 (sign-off's figures)
+   * - route-22
+     - ce5cf22
+     - fpc_top
+     - the same make signoff; setup missed at SS in the flow's final report, run stopped
+     - -23.5
+     - not read
+     - +1.1 (FF +1.2)
+     - not read
+     - 0
+     - not read
+   * - route-22
+     - 76d23aa
+     - fpc_top
+     - from synthesis in the build folder of route-21; sign-off with ``--record`` stopped on two misses (``slack`` in
+       the shift mode, ``ir``)
+     - +11.1 (flow's final report)
+     - 0
+     - +6.4 (FF +5.1)
+     - not read
+     - 0 (router)
+     - not read
+   * - route-22
+     - b7c1ed9
+     - fpc_bank (fast-reroute revision)
+     - the ECO with clock wires kept and padding, three routes; stopped after the routed ECO
+     - not read
+     - not read
+     - not read
+     - not read
+     - 10
+     - not read
 
 Records:
 
@@ -577,3 +618,7 @@ Records:
 - ``route_21.rst``: the time register at dispatch, ``scan_en`` in the shift mode, the fast-reroute ECO with the clock
   wires kept, each shown to matter on the earlier files; the bank and front rebuilt equal to release-1.1, the top's
   four fixes on the way to SIGNOFF PASS, and the revision's ECO route that was still running when the run stopped.
+- ``route_22.rst``: the time base's lead and catch-up, shown to matter on the earlier RTL; four builds of the top on
+  the way to closing its functional timing, its sign-off misses (``scan_en`` into chain 8, static drop at the bottom
+  edge); the bank and front signed off in a ``make signoff`` from a fresh clone; and four attempts at the revision's
+  ECO with the clock wires kept, which end at 10 violations.
