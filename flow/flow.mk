@@ -133,9 +133,20 @@ $(FLOW_BUILD)/fpc_top/5_5_swap.odb: $(FLOW_BUILD)/%/5_5_swap.odb: $(FLOW_BUILD)/
 	$(call flow_run,5_5_swap_slower_check,SWAP_PASS=slower_check SWAP_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
 	$(call flow_run,5_5_swap_report,SWAP_PASS=report SWAP_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/swap_routed.tcl)
 
-$(FLOW_BUILD)/fpc_front/6_final.odb $(FLOW_BUILD)/fpc_top/6_final.odb: $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_5_swap.odb \
+$(FLOW_BUILD)/fpc_front/6_final.odb: $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_5_swap.odb \
     flow/scripts/final.tcl flow/scripts/final_report.tcl $(FLOW_COMMON)
 	$(call flow_run,6_final,FINAL_SOURCE=5_5_swap $(OPENROAD) -exit -no_init flow/scripts/final.tcl)
+	$(call flow_run,6_report_SS,CORNER=SS $(OPENROAD) -exit -no_init flow/scripts/final_report.tcl)
+	$(call flow_run,6_report_FF,CORNER=FF $(OPENROAD) -exit -no_init flow/scripts/final_report.tcl)
+
+# The top's strong repair buffers leave the first row along its bottom edge (flow/scripts/edge_fpc_top.tcl).
+$(FLOW_BUILD)/fpc_top/5_6_edge.odb: $(FLOW_BUILD)/%/5_6_edge.odb: $(FLOW_BUILD)/%/5_5_swap.odb \
+    flow/scripts/edge_fpc_top.tcl flow/scripts/route_changed.tcl $(FLOW_COMMON)
+	$(call flow_run,5_6_edge,$(OPENROAD) -exit -no_init flow/scripts/edge_fpc_top.tcl)
+
+$(FLOW_BUILD)/fpc_top/6_final.odb: $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_6_edge.odb \
+    flow/scripts/final.tcl flow/scripts/final_report.tcl $(FLOW_COMMON)
+	$(call flow_run,6_final,FINAL_SOURCE=5_6_edge $(OPENROAD) -exit -no_init flow/scripts/final.tcl)
 	$(call flow_run,6_report_SS,CORNER=SS $(OPENROAD) -exit -no_init flow/scripts/final_report.tcl)
 	$(call flow_run,6_report_FF,CORNER=FF $(OPENROAD) -exit -no_init flow/scripts/final_report.tcl)
 

@@ -130,9 +130,28 @@ Top sign-off
           corners, power, routing, macros, gatesim, clocks, constrained, exceptions, sdc, rtl, lvs
 
 ``drc``, ``levels``, ``goals``, ``faults`` and ``record`` had not ended. The drop sits at two BUFx16f repeaters
-(``wire11333``, ``wire11334``) in the first row along the bottom edge, under the result ports; the 140 instances below
-0.6895 V all stand in that row near x = 226 um. A scripted stage that moved the strong buffers of the first four rows
-up (eight of them) failed in the legalizer, five finding no site, and was not kept.
+(``wire11333``, ``wire11334``) in the first two rows along the bottom edge, under the result ports; the 140 instances
+below 0.6895 V all stand on the rail between those rows near x = 226 um.
+
+A new top-only stage after the swap stage (``flow/scripts/edge_fpc_top.tcl``, ``5_6_edge``) moves every repair buffer
+of drive 12 or more out of the first rows and routes its nets again. Over the first four rows, with the legalizer's
+default reach, five of eight buffers found no site; over the first row alone it moved only ``wire11333``, into the
+second row beside ``wire11334``. Over the first three rows with a reach of 2,000 sites and 400 rows it moved seven
+(``wire11333`` and ``wire11334`` to x = 156 um, rows 4 to 7), the route ended with no violation, and the flow's final
+report kept its figures (+11.1 ps of setup at SS, +6.4 ps of hold at SS and +5.0 ps at FF). Its recording sign-off::
+
+    FAIL  slack        39 of 42 items passed
+            fail setup/shift/SS: -2.0708 ns (at least 0), scan_en to request_address[2]$_DFF_P_/SE; 62 of 20122 endpoints miss
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  levels       0 of 2 items passed
+            fail fpc_bank: build/signoff/fpc_bank/report.json says PASS, but changed since: rtl/fpc_top_dispatch.sv, ...
+    SIGNOFF FAIL fpc_top (not signed off): 27 passed; failed: slack, levels; not applicable: frozen, antenna, rebuilt,
+    faults, record
+
+The partitions' sign-off reports of that build folder predate the top's RTL changes, which their benches read.
+
+The worst drop in sign-off's voltage files is now 1.07% on VDD, at the reorder memory, and 0.91% on VSS.
 
 .. image:: images/top_route22.png
    :alt: The top of run route-22 after detailed routing, the routed ECO and the swap stage
@@ -166,4 +185,6 @@ What was not run
 ----------------
 
 - A clean ``make signoff`` (and ``make handoff``) of one commit with all five configurations.
-- A release run of the top, the rest of its recording run, and the revision's sign-offs, top, own checks and hand-off.
+- A release run of the top, and the revision's sign-offs, top, own checks and hand-off. The top's recording run wrote
+  its figures to ``runs/signoff.csv``; they were not kept, since the top does not pass, and the file still holds
+  route-21's top.

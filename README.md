@@ -17,7 +17,7 @@ Release 1.1 (commit b5a9f54, run release-1.1, [runs/release_1_1.rst](runs/releas
 Run route-22 built in two build folders, not as one clean `make signoff` of one commit:
 
 - `fpc_bank` and `fpc_front` end SIGNOFF PASS under the release bars (29 and 28 checks) in a `make signoff` of commit b7c1ed9 in a fresh clone with an empty build folder, where they were built from commit 577eefc with the same inputs. Their GDS equals release-1.1's.
-- `fpc_top` at commit 76d23aa, built from its synthesis in the build folder of route-21 on those same partition layouts, ends SIGNOFF FAIL in a recording run (`--record`), on `slack` (the shift mode's 62 paths from `scan_en` into chain 8, -2.07 ns at SS) and `ir` (2.52% on VDD and 1.54% on VSS, at two BUFx16f repeaters in the first row of its bottom edge, against 1.2%). Its other checks passed (drc, levels, goals, faults and record had not ended when the run was stopped). Its functional timing closes: in the flow's final report +11.1 ps of setup at SS, and +6.4 ps of hold at SS and +5.1 ps at FF.
+- `fpc_top` at commit 76d23aa, built from its synthesis in the build folder of route-21 on those same partition layouts and then through a new stage that moves strong repair buffers out of the first rows along its bottom edge (`flow/scripts/edge_fpc_top.tcl`), ends SIGNOFF FAIL in a recording run (`--record`) on `slack` and `levels`. In `slack`, the shift mode's 62 paths from `scan_en` into chain 8 miss by 2.07 ns at SS; `levels` failed because the partitions' own sign-off reports predate the top's RTL changes, which their benches read; every other check passed, `drc`, `lvs` and `ir` among them. Its functional timing closes: in the flow's final report +11.1 ps of setup at SS, and +6.4 ps of hold at SS and +5.0 ps at FF.
 - The fast-reroute revision was not signed off: the revised bank's detailed route ends at 10 violations.
 
 Figures marked route-22 are from that run; those marked route-21 or release-1.1 are from those runs' layouts (the bank and front are the same layouts in all three). The latency figures of the bench are from commit 71c9d4b and again in route-22's benches.
@@ -28,10 +28,10 @@ Figures marked route-22 are from that run; those marked route-21 or release-1.1 
 | Hold at SS and FF | no negative slack | front +23.9 and +4.3 ps, bank +18.3 and +2.1 ps in sign-off; top +6.4 and +5.1 ps in the flow's final report; flat +6.4 ps at SS in `func` (own check) | route-22 |
 | Skew at port registers | within 5% of the period (41.65 ps), at each level and across a partition's ports | front 18.2 ps, bank 34.6 ps (sign-off); across levels (own check): banks 35.8, 41.6, 35.3 and 35.1 ps, front 27.0 ps | route-22 |
 | Slew | 320 ps data, 60 ps clock | pass at every level (sign-off's electrical and clocks checks) | route-22 |
-| Static IR drop | 2% per rail: 0.8% in a partition, 1.2% at the top | front 0.60%, bank 0.74%; top 2.52% on VDD and 1.54% on VSS, a miss (open) | route-22 |
+| Static IR drop | 2% per rail: 0.8% in a partition, 1.2% at the top | front 0.60%, bank 0.74%, top 1.07% on VDD and 0.91% on VSS (read from sign-off's voltage files); 2.52% on VDD before the edge stage | route-22 |
 | Ports | a buffer or pad at every digital port | pass at every base level | route-22 |
-| DRC and LVS | no error beyond a stock block's | bank and front pass; top LVS passes, its DRC did not end in the stopped run (route-21's top passed) | route-22 |
-| Power on the sustained workload | reported | front 22.5 mW, bank 89.0 mW; whole block 405.3 mW on route-21's top | route-22, route-21 |
+| DRC and LVS | no error beyond a stock block's | bank and front pass; top LVS passes, DRC passes (sign-off) | route-22 |
+| Power on the sustained workload | reported | 405.9 mW for the whole block; front 22.5 mW; bank 89.0 mW | route-22 |
 | Register clock, scan shift | 250 MHz asynchronous, 100 MHz | constrained in the `func` and `shift` modes; `scan_en` into chain 8 misses the crossing bound (open); every chain of the base's final netlists shifts through (own check) | route-22 |
 | Port budgets | headers 330 ps, results 415 ps, register port 1.8 ns | in the SDC from the mean clock arrival; sdc and constrained pass at every base level | route-22 |
 | SLVT share | at most 32% of cells | 3.2% over all levels (4,054 of 127,637 cells), top 4.7% (own check) | route-22 |
@@ -58,7 +58,7 @@ Closed:
 
 Open:
 
-- No SIGNOFF PASS of the top on the mended RTL. Its static drop misses at two BUFx16f repeaters in the first row along its bottom edge (2.52% on VDD against 1.2%); a scripted move of the strong buffers out of the first four rows failed in the legalizer (five of eight found no site) and was not kept. Next: keep strong repeaters out of the edge rows at placement, or strengthen the grid there.
+- No SIGNOFF PASS of the top on the mended RTL: only its shift-mode paths from `scan_en` into chain 8 miss (next item). The edge stage that mended its static drop moved seven repeaters, two of them about 70 um along the edge, after the routed ECO; keeping strong repeaters out of the edge rows at placement would need no such move.
 - `scan_en` into chain 8 and its clock gate (62 pins on `clk_reg`) misses the register crossing's 833 ps bound by 2.07 ns at SS in the shift mode. The buffer of its own that the top now gives them still sits at the end of the repair's chain on `scan_en`, and no buffering can meet the bound: the port budget's arrival, counted from the reference register's clock, stands at 0.93 ns where the bound requires 0.75 ns. Holding those pins at 1 (route-21) leaves them untimed, and timing `scan_en` at `clk_reg` with false paths between the clocks fails sign-off's `constrained` check. Next: a shift-mode clock relation in which both clocks are the one test clock.
 - The fast-reroute revision with the clock wires kept: its detailed route ends at 10 violations in the band just above the bank's half-density strip (M3 spacing to the supply and shorts), after a second route and a third that released the two clock nets among their sources (`_10734__region_1`, `delaynet_14_clk_core`). The revision is not signed off, and its figures, own checks and hand-off views are release-1.1's, made by the earlier ECO that routed the banks' clock wires again.
 - No clean `make signoff` and `make handoff` of one commit since release 1.1; the hand-off views and the integration notes' figures other than the scan chains are release 1.1's (handoff-1 for the top's Liberty).
