@@ -149,7 +149,9 @@ report kept its figures (+11.1 ps of setup at SS, +6.4 ps of hold at SS and +5.0
     SIGNOFF FAIL fpc_top (not signed off): 27 passed; failed: slack, levels; not applicable: frozen, antenna, rebuilt,
     faults, record
 
-The partitions' sign-off reports of that build folder predate the top's RTL changes, which their benches read.
+The partitions' sign-off reports of that build folder predated the top's RTL changes, which their benches read. Release
+runs of ``fpc_bank`` and ``fpc_front`` there on the current sources then ended SIGNOFF PASS (29 and 28 checks, the
+same figures), and ``signoff run --only levels`` of the top passed (2 of 2 items).
 
 The worst drop in sign-off's voltage files is now 1.07% on VDD, at the reorder memory, and 0.91% on VSS.
 

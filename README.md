@@ -17,7 +17,7 @@ Release 1.1 (commit b5a9f54, run release-1.1, [runs/release_1_1.rst](runs/releas
 Run route-22 built in two build folders, not as one clean `make signoff` of one commit:
 
 - `fpc_bank` and `fpc_front` end SIGNOFF PASS under the release bars (29 and 28 checks) in a `make signoff` of commit b7c1ed9 in a fresh clone with an empty build folder, where they were built from commit 577eefc with the same inputs. Their GDS equals release-1.1's.
-- `fpc_top` at commit 76d23aa, built from its synthesis in the build folder of route-21 on those same partition layouts and then through a new stage that moves strong repair buffers out of the first rows along its bottom edge (`flow/scripts/edge_fpc_top.tcl`), ends SIGNOFF FAIL in a recording run (`--record`) on `slack` and `levels`. In `slack`, the shift mode's 62 paths from `scan_en` into chain 8 miss by 2.07 ns at SS; `levels` failed because the partitions' own sign-off reports predate the top's RTL changes, which their benches read; every other check passed, `drc`, `lvs` and `ir` among them. Its functional timing closes: in the flow's final report +11.1 ps of setup at SS, and +6.4 ps of hold at SS and +5.0 ps at FF.
+- `fpc_top` at commit 76d23aa, built from its synthesis in the build folder of route-21 on those same partition layouts and then through a new stage that moves strong repair buffers out of the first rows along its bottom edge (`flow/scripts/edge_fpc_top.tcl`, commit 117d0e5), ends SIGNOFF FAIL in a recording run (`--record`) on `slack` and `levels`. In `slack`, the shift mode's 62 paths from `scan_en` into chain 8 miss by 2.07 ns at SS. `levels` failed because the partitions' sign-off reports of that folder predated the top's RTL changes, which their benches read; after release runs of `fpc_bank` and `fpc_front` on the current sources there (SIGNOFF PASS, 29 and 28 checks), `--only levels` of the top passes. Every other check passed, `drc`, `lvs` and `ir` among them. Its functional timing closes: in the flow's final report +11.1 ps of setup at SS, and +6.4 ps of hold at SS and +5.0 ps at FF.
 - The fast-reroute revision was not signed off: the revised bank's detailed route ends at 10 violations.
 
 Figures marked route-22 are from that run; those marked route-21 or release-1.1 are from those runs' layouts (the bank and front are the same layouts in all three). The latency figures of the bench are from commit 71c9d4b and again in route-22's benches.
