@@ -161,8 +161,8 @@ The worst drop in sign-off's voltage files is now 1.07% on VDD, at the reorder m
 Own checks
 ----------
 
-Run one by one with the commands of ``make signoff`` on the base layouts (the fourth top with the signed-off bank and
-front):
+Run one by one with the commands of ``make signoff`` on the base layouts (the fourth top before the edge stage, with
+the signed-off bank and front); they were not run again after the edge stage moved seven repeaters:
 
 .. list-table::
    :header-rows: 1
