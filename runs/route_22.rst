@@ -162,7 +162,8 @@ Own checks
 ----------
 
 Run one by one with the commands of ``make signoff`` on the base layouts (the fourth top before the edge stage, with
-the signed-off bank and front); they were not run again after the edge stage moved seven repeaters:
+the signed-off bank and front). After the edge stage, the top's targets, its scan shift simulation and flat timing in
+both modes ran again and gave the same results and figures:
 
 .. list-table::
    :header-rows: 1

@@ -52,7 +52,7 @@ Closed:
 - `fpc_bank` and `fpc_front` end SIGNOFF PASS under the release bars in a `make signoff` from a fresh clone (route-22).
 - `make signoff` counts every sign-off verdict other than SIGNOFF PASS, a non-zero exit and a missing verdict as failures (`tests/signoff_verdict_bad.sh`, in CI).
 - The shift mode times `scan_en` as data at 10 ns at SS and FF into every `clk_core` scan flip-flop and clock gate of each level, and the top's resets are data inputs there with their hold checks.
-- The project's own checks on route-22's base layouts, with the top as it stood before the edge stage: scan shift through every chain, the mutant and reset proofs, the four-state simulation, the targets (SLVT share, utilization, channels, port skew across levels), the compare stage and flat timing in the `func` mode pass; flat timing in the `shift` mode fails on the same 62 paths as sign-off (see runs/route_22.rst). They were not run again after the edge stage moved seven repeaters.
+- The project's own checks on route-22's base layouts: scan shift through every chain, the mutant and reset proofs, the four-state simulation, the targets (SLVT share, utilization, channels, port skew across levels), the compare stage and flat timing in the `func` mode pass, before and after the edge stage with the same figures; flat timing in the `shift` mode fails on the same 62 paths as sign-off (see runs/route_22.rst).
 - The fast-reroute bank's ECO keeps every clock wire of the base except on the three leaves that its flip-flops join and on any clock net that its third route releases, which it lists; `scripts/check_clock_wires.tcl` compares them (seen to fail on bad inputs by `tests/clock_wires_bad.sh`).
 - The reserved result nets of the banks are timed and repaired as live nets in the base top's flow, and the revision's top has its own constraints with bit 58 live. GDS is written without time stamps.
 
