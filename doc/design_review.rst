@@ -213,7 +213,7 @@ The signed-off layouts of both revisions were read again against the specificati
    * - C10
      - Under a held ``res_ready``, headers that waited at dispatch through 13,000 quiet windows, followed by one more header, got NEW where the table rules give MATCH. The time register loaded the later header's timestamp at its transfer, so the scrub cleared the waiting headers' entries before they issued.
      - serious
-     - The time register holds while ``hdr_ready`` is low or a header waits at dispatch, and a bank's ``now_window`` takes a new window only while the bank has no operation queued, so the scrub never passes a waiting header (specification, section Time base; C15 gives the rest of the rule). The interface no longer allows an exception for such headers.
+     - The time register holds while ``hdr_ready`` is low or a header waits at dispatch, and a bank's ``now_window`` takes a window only once the operations dispatched to it before that window have issued, so the scrub never passes a waiting header (specification, section Time base; C15 and C18 give the rest of the rule). The interface no longer allows an exception for such headers.
      - test=held_quiet, which fails on the earlier RTL; run route-21
    * - C11
      - The fast-reroute bank's ECO removed and routed again every clock wire, which sign-off's frozen check, comparing the tree's cells, places and sinks, cannot see. The top's ``clk_core`` insertion and the banks' port skew across levels differed between the revisions.
@@ -238,8 +238,8 @@ The signed-off layouts of both revisions were read again against the specificati
    * - C15
      - After a long stall of ``res_ready`` with a header waiting at dispatch, entries older than 16,384 windows matched again. Five flows stamped at window w, 68 new flows taken 11,000 windows later against a held ``res_ready`` (one waiting at dispatch), and the five flows' second headers 6,000 windows after that got MATCH on the first entries, where the rules give NEW. The time register held for the whole stall, the next dispatch moved ``now_window`` on by 6,000 windows at once, and the scrub never judged those entries between 12,288 and 16,383 windows; their 15-bit starts then read as current.
      - serious
-     - The time register never goes back and stays within 2,048 windows of a base that moves only at the end of a full scrub pass of every bank. A header further ahead waits at dispatch while each period moves the base on by 2,048 windows, and after eight such periods every valid way has been cleared (specification, sections Time base and Scrub).
-     - test=held_quiet (its held aging part fails on the earlier RTL; its lead part catches a comparator mutant), run route-22
+     - The time register never goes back and stays below a limit of 4,032 windows past a sample of itself that is older than a full scrub pass. A header at or past the limit waits at dispatch while each pass of the idle scrub moves the limit on by 4,032 windows, and after eight such passes every valid way of the present scale has been cleared (specification, sections Time base and Scrub; C19 replaced the earlier base and lead).
+     - test=held_quiet (its held aging part fails on the RTL before run route-22; its lead part catches a comparator mutant), run route-22
    * - C16
      - The shift mode held the scan enables of chain 8 and of its clock gate on ``clk_reg`` at 1, so the capture cycles' transition of ``scan_en`` reached them with no timing check in any mode.
      - moderate
@@ -250,3 +250,13 @@ The signed-off layouts of both revisions were read again against the specificati
      - moderate
      - Not mended. With two free sites on either side of each new logic cell the first route ends at 10 violations instead of 30, but 10 remain in that band after the second route and after a third in which the two clock nets among their sources are released.
      - run route-22
+   * - C18
+     - A bank that stayed busy kept the ``now_window`` that it had before ``now`` jumped or WINDOW_SHIFT changed. After a core reset, a first header stamped at window 18,000 of WINDOW_SHIFT 5 and then 256 flows of one bank, one a cycle, got NEW on their second packets within about 840 cycles. After a write of WINDOW_SHIFT 0 during such traffic, a new flow's second packet got NEW about 840 cycles after the write. The bank's forced scrubs judged the ways it wrote against the old window, 12,288 to 16,383 windows behind, and cleared them.
+     - serious
+     - A bank's ``now_window`` takes each value of ``now`` once the operations dispatched to it before that value have issued, counted by its queue credits, so it follows ``now`` however busy the bank stays. A write of WINDOW_SHIFT takes effect at dispatch once every bank has issued the operations dispatched before it, and the banks' windows and the limit change scale together (specification, section Time base).
+     - test=window (both sequences fail on the RTL of run route-22)
+   * - C19
+     - At WINDOW_SHIFT 0 the lead of 2,048 windows (65,536 cycles) was shorter than a period of 66,048 cycles with busy banks, so headers stamped with their own cycle outran it. One header every 90 to 110 cycles gave 7 of 1,500 results over 26 cycles (worst about 570), and the random-flows model gave 0.962 headers per cycle. A delay of ``hdr_timestamp`` that grew within the interface's spread, or a lower WINDOW_SHIFT, put a header past the lead without any stall.
+     - serious
+     - The base and its periods are gone. The limit is a sample of ``now`` taken 66,560 to 82,943 cycles earlier plus 4,032 windows, which moves on every 16,384 cycles and at every pass of the idle scrub, so timestamps that follow the clock within the spread, now narrowed to 1,024 windows, never meet it at any code. Only a long stall can bring a header to the limit (specification, sections Time base and Scrub).
+     - test=latency and test=workload at WINDOW_SHIFT 0 (both fail on the RTL of run route-22)

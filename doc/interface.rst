@@ -66,7 +66,7 @@ Ports
      - 32
      - in
      - ``clk_core``
-     - Arrival time of the frame in ``clk_core`` cycles. Its delay to the header transfer may vary by at most 4,096 windows.
+     - Arrival time of the frame in ``clk_core`` cycles. Its delay to the header transfer may vary by at most 1,024 windows.
    * - ``res_valid``
      - 1
      - out
@@ -346,7 +346,7 @@ Timestamps out of order
    A header whose window is earlier than the stored window start, by fewer than 16,384 windows, counts into the stored window. Its age is 0, so it is live, and window_restart stays 0.
 
 A register write during traffic
-   The headers that use the new value form a suffix of the header sequence, and every header transferred after ``reg_ack`` rose is in it. For a header transferred before ``reg_ack`` rose, the value that it uses is free. Each header uses exactly one value of each register. Changing WINDOW_SHIFT while entries are live leaves their window starts on the old scale, so their age and restart follow the table rules applied to the stored values. A header transferred before the ``reg_ack`` of a WINDOW_SHIFT write rose may also find cleared a way that is at least 12,288 windows old on the new scale.
+   The headers that use the new value form a suffix of the header sequence, and every header transferred after ``reg_ack`` rose is in it. For a header transferred before ``reg_ack`` rose, the value that it uses is free. Each header uses exactly one value of each register. Changing WINDOW_SHIFT while entries are live leaves their window starts on the old scale, so their age and restart follow the table rules applied to the stored values.
 
 A counter read during traffic
    The value is the count at some core cycle between ``reg_req`` rising and ``reg_ack`` rising. Whether a result transferred in that interval is included is free.
@@ -355,7 +355,7 @@ Results of several banks completing together
    The order in which they enter the reorder memory is free and not visible. They leave in header order.
 
 ``res_ready`` held low
-   The offered result and ``res_valid`` stay as they are. The block goes on taking headers until 64 results are pending and its input stages are full, and then lowers ``hdr_ready``. A gap between headers taken before that can stay in an input stage and counts as full there, so a block that had no header pending takes at least 73 and at most 78 headers before ``hdr_ready`` stays low. When ``res_ready`` rises, the results follow in header order with none lost. The scrub goes on during the stall. The time base moves only with the timestamps of dispatched headers and stops while ``hdr_ready`` is low or a header waits at dispatch, so a stall of any length cannot age the entries that the waiting headers refer to. A header whose timestamp lies 2,048 windows or more beyond the time base, such as one transferred late in a long stall, waits at dispatch for about 5,200 cycles at most, while the scrub clears every entry that it could find 16,384 windows old or more (didgeridoo-fpc specification, section Time base). Each header therefore gets the result of the table rules for its own timestamp, as long as the timestamps in the block lie less than 2^31 cycles apart.
+   The offered result and ``res_valid`` stay as they are. The block goes on taking headers until 64 results are pending and its input stages are full, and then lowers ``hdr_ready``. A gap between headers taken before that can stay in an input stage and counts as full there, so a block that had no header pending takes at least 73 and at most 78 headers before ``hdr_ready`` stays low. When ``res_ready`` rises, the results follow in header order with none lost. The scrub goes on during the stall. The time base moves only with the timestamps of dispatched headers and stops while ``hdr_ready`` is low or a header waits at dispatch, so a stall of any length cannot age the entries that the waiting headers refer to. Within 82,944 cycles after a stall longer than 3,008 windows less 82,944 cycles (416 windows at WINDOW_SHIFT 0), a header transferred after it can find its timestamp at or past the limit of the time base. It then waits at dispatch for about 5,200 cycles at most, while the scrub clears every entry that it could find 16,384 windows old or more (didgeridoo-fpc specification, section Time base). Each header therefore gets the result of the table rules for its own timestamp, as long as the timestamps in the block lie less than 2^31 cycles apart.
 
 Core reset alone in mid-traffic
    No header is taken and no result leaves from the first ``clk_core`` edge after ``rst_core_n`` falls. Headers taken before it and not yet answered get no result. After release, ``hdr_ready`` rises within 300 ``clk_core`` cycles. A header offered in the first cycle with ``hdr_ready`` high is taken and meets an empty table, so a parsed header gets NEW. A register request raised in the first ``clk_reg`` cycle after release is acknowledged after the sweep, reads the reset values and writes normally.

@@ -289,9 +289,9 @@ The scrub is an operation without a result and without a result credit. It visit
 
 At one window scale the scrub does not change a result, and it clears every valid way before the way is 16,384 windows old against an operation that reads it. Both rest on the time base (section Time base).
 
-It changes no result. A way that it clears is at least 12,288 windows old against the bank's ``now_window``. An operation whose window lags that ``now_window`` by at most 4,096 windows sees the way at least 8,192 windows old, beyond every IDLE_WINDOWS setting (at most 8,191), so the way is already stale for it. A bank takes a new window only while it has no operation queued or on its way, and at that time ``now`` is no later than the timestamps of the headers dispatched so far or the count of cycles since them, or it lies below the timestamp of a header that waits for the lead. Every operation that the bank issues afterwards belongs to a header transferred after those, so by the interface its timestamp lags the bank's window by at most the spread of the timestamps' delay, 4,096 windows.
+It changes no result. A way that it clears is at least 12,288 windows old against the bank's ``now_window``. An operation whose window lags that ``now_window`` by at most 4,096 windows sees the way at least 8,192 windows old, beyond every IDLE_WINDOWS setting (at most 8,191), so the way is already stale for it. A bank takes the window of a value of ``now`` only once every operation that was dispatched to it before ``now`` had that value has issued. That value is no later than the timestamps of the headers dispatched before it plus the cycles counted since them, or it lies below the timestamp of a header that waits for the limit. Every operation that the bank issues afterwards belongs to a header transferred after those, so by the interface its window lags the bank's by at most the spread of the timestamps' delay, 1,024 windows, and one window of rounding.
 
-It is complete. Within a period, ``now`` and so every bank's window lie between the base and the base plus 2,048 windows, and the base moves by at most 2,048 windows a period. A header is dispatched only once the base has come within 2,048 windows of its window, so an operation whose window is 16,384 or more above the start s of a way it reads comes after the base has passed s + 14,336. Some whole period then had its base between s + 12,288 and s + 14,335. In that period every bank's window lay between s + 12,288 and s + 16,383, and every bank's scrub visited every bucket, either by its forced scrubs, at most 256 cycles apart, in 66,048 cycles, or by its idle scrubs, one every second cycle, in 640 cycles in which the bank stood empty. The way was therefore cleared before the operation read it. After eight periods that end with a header waiting for the lead, the base has moved by 16,384 windows, and every way that was valid when they began has been cleared in the same way, whatever its start. The scrub only keeps the 15-bit window start from wrapping.
+It is complete. Take a way with start s and an operation with window W that reads it at cycle t. The bank's scrub visited the bucket in the 65,536 cycles before t, and a busy bank takes a new window within a few dozen cycles of the value of ``now`` that it stands for, because its operations issue within that time (section Bank pipeline). The sample under the limit at t was therefore taken before the value of ``now`` that the last visit judged against, and ``now``, so W too, lies less than 4,032 windows past it (section Time base). If the way survived that visit, it was less than 12,288 windows old there, so W - s is below 12,288 + 4,033 and the way is less than 16,384 windows old for the operation. After a pass, every bucket has been visited in its 640 cycles, during which ``now`` moved by at most 640 cycles and no header was dispatched, so the samples that take ``now`` at its end give the same bound with 640 cycles more, which the 63 windows between 4,032 and 4,095 hold at every code. Eight passes that end with a header waiting for the limit move ``now`` in seven steps of 4,032 windows, and each pass visits every bucket at one of the windows 0, 4,032, ..., 28,224 past the first. Every way of the present scale starts at most at the first window and was less than 16,384 windows old, so one of the first five passes found it 12,288 to 16,383 windows old and cleared it, whatever its start. The scrub only keeps the 15-bit window start from wrapping.
 
 Reset sweep
 ~~~~~~~~~~~
@@ -427,6 +427,14 @@ The header transfer edge E0 loads the front's input register. With no contention
 
 An unparsed header sets its tag's flag at dispatch and never visits a bank, so alone it takes 12 cycles from its transfer to the transfer of its result.
 
+The time base (section Time base) adds cycles at dispatch in three cases without contention:
+
+- A header that reaches dispatch straight from the front is dispatched in its first cycle there only when its timestamp lies in the block of 4,096 cycles of ``now`` or the next one. Any other header waits one cycle for the exact test, which makes 21 cycles for a parsed header and 13 for an unparsed one. With timestamps that follow the clock, this is a header stamped more than about 4,096 cycles before ``now``, which a delay that has grown since the last header gives.
+- After a dispatch that clears the table, the next header waits until the fifth cycle after it, up to four cycles more.
+- After a write of WINDOW_SHIFT, dispatch waits until every bank has issued the operations dispatched before the write, and then three cycles, so up to three cycles more with the banks empty.
+
+A header that has waited is tested exactly, so the cases do not add up, and a header without contention takes at most 24 cycles, or 16 when it is unparsed. A header at or past the limit of the time base waits for passes of the scrub, which only a long stall can bring (section Time base).
+
 The bench counts from the header transfer edge to the result transfer edge, as the table does, and reports the largest latency among its probes as ``idle_latency_cycles``. Besides isolated headers, its probes include a second header sent to the first one's bank one to eight cycles later. A second header whose earliest issue falls one or three cycles after the first one's issue waits a cycle for a legal slot (section Bank pipeline). The run gives 20 to 21 cycles, so the figure is measured 21 (bench test=latency).
 
 The bound is 26 cycles, which leaves six in reserve for stages that closure may need in the front, the spine or the reorder logic. The bank cannot take any, because its stages are fixed by the read and write slots.
@@ -452,13 +460,15 @@ The map is taken from the didgeridoo-fpc interface, section Registers, and the h
 Time base
 ---------
 
-``hdr_timestamp`` counts core cycles, because the MAC stamps frames with the core clock. The top's time register ``now`` (32 bits) follows the timestamps and never goes back. When a header is dispatched to its bank, ``now`` moves up to the header's timestamp if that is later. Between dispatches it counts one per core cycle while ``hdr_ready`` is high and no header waits at dispatch, and holds otherwise. Time therefore runs on while the link is quiet, and a stall of ``res_ready`` of any length cannot age the entries that waiting headers still refer to.
+``hdr_timestamp`` counts core cycles, because the MAC stamps frames with the core clock. The top's time register ``now`` (32 bits) follows the timestamps and never goes back. When a header is dispatched, ``now`` moves up to the header's timestamp if that is later. Between dispatches it counts one per core cycle while ``hdr_ready`` is high and no header waits at dispatch, and holds otherwise. Time therefore runs on while the link is quiet, and a stall of ``res_ready`` of any length cannot age the entries that waiting headers still refer to.
 
-A period of the time base ends once every bank's scrub has visited all 256 buckets within it: 66,048 cycles after every bank has taken a window of the period (below), or after 640 cycles in a row in which no bank has an operation queued or on its way. The time base is the value of ``now`` at the last period end, and ``now`` goes no further than the base plus a lead of 2,048 windows, where it stops counting.
+``now`` stays below a limit, and a header whose timestamp lies at or past the limit waits at dispatch. The limit is a sample of ``now`` plus 4,032 windows. The top samples ``now`` every 16,384 cycles, and 1,024 cycles after each sampling the limit takes the sample from four samplings earlier, so the sample under the limit is always 66,560 to 82,943 cycles old. That is longer than the 65,536 cycles in which a busy bank's scrub visits every bucket, so ``now`` moves by less than 4,032 windows between two visits to a bucket (section Scrub). After 640 cycles in a row in which no bank has an operation queued or on its way, no header is dispatched and ``now`` does not jump (a pass), every bank's idle scrubs, one every second cycle, have visited every bucket, and every sample takes ``now``. A change of the window scale loads every sample with ``now`` too.
 
-A header is dispatched only while its timestamp lies below the base plus the lead, or behind the base. A header further ahead, such as one transferred late in a long stall, waits at dispatch, and ``now`` moves to the top of the lead, so that each period moves the base on by 2,048 windows. The banks then stand empty, and a period lasts 640 cycles. After eight periods that end with the header waiting, every way that was valid when they began has been cleared (section Scrub), and the header is dispatched whatever its timestamp; ``now`` and the base then take its timestamp. Such a header waits about 5,200 cycles at most. The table is clear after a core reset too, so the first header after it is dispatched whatever its timestamp. After the base moves, the test of the lead is known again two cycles later. A header that reaches dispatch straight from the front, whose timestamp comes late in the cycle, is dispatched in its first cycle there only when its timestamp lies in the block of 4,096 cycles of ``now`` or the next one and the limit lies at least 8,192 cycles past ``now``; any other header waits one cycle for the exact test. One that reaches dispatch from the skid's register is tested exactly at once. At code 0 the lead spans 65,536 cycles, less than a period of busy banks, so a link that keeps the block busy at that code pauses for about 700 cycles in every 66,000. Timestamps are compared modulo 2^32 cycles, so one that lies 2^31 cycles (1.79 s) or more after the base is read as behind it.
+With timestamps that follow the clock, a header's timestamp lies at most 82,943 cycles and the interface's spread of 1,024 windows past the sample under the limit, which is less than 4,032 windows at every code, so such a header never waits for the limit. The margin is smallest at code 0, where the 82,943 cycles are 2,592 windows. A stall in which ``hdr_ready`` is low or a header waits at dispatch holds ``now`` while the samples go on, so a header can meet the limit only within 82,944 cycles after a stall longer than 3,008 windows less 82,944 cycles (416 windows at code 0, 2,927 at code 5). Such a header waits, and ``now`` moves to the limit. Each pass that ends with the header waiting then moves the limit on by 4,032 windows, and ``now`` follows. After eight such passes every way of the present scale that was valid when they began has been cleared (section Scrub), and the header is dispatched whatever its timestamp; ``now`` and every sample then take its timestamp. Such a header waits about 5,200 cycles at most. The table is clear after a core reset too, so the first header after it is dispatched whatever its timestamp. Timestamps are compared modulo 2^32 cycles, so one that lies 2^31 cycles (1.79 s) or more past the sample under the limit is read as behind it, and fits.
 
-The top registers ``now_window`` = (``now`` >> (code + 5))[14:0] once for each bank and sends it to that bank for the scrub. A bank's copy takes a new window only while the bank has no operation queued or on its way, so its scrub never judges against a time that passes the timestamps of the headers that it still has to issue by more than the interface's spread.
+The top registers ``now_window`` = (``now`` >> (code + 5))[14:0] once for each bank and sends it to that bank for the scrub. A bank's copy takes the window of a value of ``now`` once the operations dispatched to it before that value have issued, counted by the bank's queue credits as they come home, and then the next value in turn. Its scrub therefore never judges against a time that passes the timestamps of the operations that it still has to issue by more than the interface's spread. An idle bank's copy is two cycles behind ``now``.
+
+A write of WINDOW_SHIFT takes effect at dispatch once every bank has issued the operations dispatched before it. Dispatch waits until then, and every bank's copy of ``now_window`` and the limit change to the new scale together, so no scrub judges the ways of one scale against a window of the other.
 
 WINDOW_SHIFT takes codes 0 to 12, and a write of 13, 14 or 15 stores 12. The window index of code 12 is timestamp bits 31:17, so the index never runs past bit 31 of the timestamp and wraps together with the 15-bit window start.
 
@@ -656,7 +666,7 @@ This specification departs from the didgeridoo-fpc architecture plan in these po
 - The result buffers sit in the top beside the write arbiter, and the bank holds credits for them. The arbitration loop from grant to buffer pop then stays local, and no grant has to cross the spine.
 - Queue credits return from the bank's flip-flop straight to the dispatch counter, without a spine register, which gives the round trip of four cycles that the queue depth needs.
 - Stale ways count as misses, and the scrub clears only ways at least 12288 windows old, which are already stale for every operation (section Scrub).
-- The top keeps a time register for the scrub, so that time runs on while the link is quiet. It never goes back, moves up to each dispatched header's timestamp, holds while ``hdr_ready`` is low or a header waits at dispatch, and keeps within 2,048 windows of a base that moves once per full scrub pass; a header further ahead waits at dispatch while the base catches up (section Time base).
+- The top keeps a time register for the scrub, so that time runs on while the link is quiet. It never goes back, moves up to each dispatched header's timestamp, holds while ``hdr_ready`` is low or a header waits at dispatch, and keeps below a limit of 4,032 windows past a sample of itself that is older than one scrub pass. A header at or past the limit, which only a long stall can bring, waits at dispatch while passes of the idle scrub move the limit on (section Time base).
 - The shift mode leaves ``scan_en`` free instead of holding it at 1, so that ``scan_en``, which the test lowers for the capture cycles, is timed as data at the test clock together with the shift and capture paths. At the top, ``scan_en`` reaches chain 8 and its clock gate on ``clk_reg`` through a buffer and a net of its own, apart from the tree of the ``clk_core`` enables, and from the scan budget on ``clk_core`` it is held there to the register port's crossing bound of 833 ps. Those 62 paths miss the bound, since the budget's arrival, counted from the reference register's clock, already stands past the bound's required time. In this mode the resets come from their ports as data, and the tester drives them with the scan ports' budgets and holds them high for the whole test.
 - A window lasts 2^(code + 5) cycles, so WINDOW_SHIFT holds the shift less 5. The smallest window is then 32 cycles, which bounds the scrub's visit period against the wrap of the window start.
 - The length rule (section Header parsing, rule 6) is the rule against pseudowires without a control word. It needs no guess at the inner frame, because the IP header's own length must account for the frame.

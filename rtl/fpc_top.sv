@@ -106,46 +106,58 @@ module fpc_top
   logic                              result_transfer;
 
   // CONFIGURATION AND TIME
-  logic [SHIFT_CODE_BITS-1:0] window_shift;
-  logic [IDLE_BITS-1:0]       idle_windows;
-  logic [7:0][LIMIT_BITS-1:0] limits;
-  logic [15:0]                now_low;
-  logic [15:0]                now_high;
-  logic                       now_low_full;
-  logic [TIME_BITS-1:0]       now;
-  logic [WINDOW_BITS-1:0]     current_window;
-  logic [TIME_BITS-1:0]       time_base;
-  logic [TIME_BITS-1:0]       time_lead;
-  logic [TIME_BITS-1:0]       time_limit;
-  logic [TIME_BITS-1:0]       time_half;
-  logic                       limit_wraps;
-  logic                       now_below_top;
-  logic [TIME_BITS-1:0]       now_half;
-  logic                       head_moves_now;
-  logic                       base_moves;
-  logic                       base_moved;
-  logic [TIME_BITS-1:0]       limit_room;
-  logic [TIME_BITS-13:0]      now_block_next;
-  logic                       skid_fits_at_once;
-  logic                       skid_from_entry;
-  logic [TIME_BITS-1:0]       skid_entry_timestamp;
-  logic                       entry_fits;
-  logic                       head_stays;
-  logic                       held_fits;
-  logic                       lead_known_next;
-  logic                       lead_fits_next;
-  logic                       lead_blocked;
-  logic                       head_open;
-  logic                       head_held;
-  logic                       table_clear;
-  logic                       table_clear_next;
-  logic [2:0]                 catch_up;
-  logic                       period_end;
-  logic [16:0]                period_cycles;
-  logic [9:0]                 empty_cycles;
-  logic [BANKS-1:0]           bank_empty;
-  logic [BANKS-1:0]           window_taken;
-  logic                       all_banks_empty;
+  localparam int SAMPLES = 5;
+  localparam int CREDIT_BITS = $clog2(fpc_bank_pkg::BANK_QUEUE_DEPTH + 1);
+
+  logic [SHIFT_CODE_BITS-1:0]        window_shift;
+  logic [SHIFT_CODE_BITS-1:0]        active_shift;
+  logic                              shift_pending;
+  logic                              shift_switch;
+  logic [IDLE_BITS-1:0]              idle_windows;
+  logic [7:0][LIMIT_BITS-1:0]        limits;
+  logic [15:0]                       now_low;
+  logic [15:0]                       now_high;
+  logic                              now_low_full;
+  logic [TIME_BITS-1:0]              now;
+  logic [WINDOW_BITS-1:0]            current_window;
+  logic [13:0]                       sample_phase;
+  logic [SAMPLES-1:0][TIME_BITS-1:0] time_samples;
+  logic [TIME_BITS-1:0]              lead_base;
+  logic [TIME_BITS-1:0]              time_budget;
+  logic [TIME_BITS-1:0]              time_limit;
+  logic [TIME_BITS-1:0]              time_half;
+  logic                              limit_wraps;
+  logic                              now_below_top;
+  logic [TIME_BITS-1:0]              now_half;
+  logic                              head_moves_now;
+  logic                              now_to_limit;
+  logic                              limit_moves;
+  logic [1:0]                        limit_moved;
+  logic                              clear_taken;
+  logic [TIME_BITS-1:0]              limit_room;
+  logic [TIME_BITS-13:0]             now_block_next;
+  logic                              skid_fits_at_once;
+  logic                              skid_from_entry;
+  logic [TIME_BITS-1:0]              skid_entry_timestamp;
+  logic                              entry_fits;
+  logic                              head_stays;
+  logic                              held_fits;
+  logic                              lead_known_next;
+  logic                              lead_fits_next;
+  logic                              lead_blocked;
+  logic                              head_open;
+  logic                              head_held;
+  logic                              table_clear;
+  logic                              table_clear_next;
+  logic [2:0]                        catch_up;
+  logic                              pass_end;
+  logic [9:0]                        empty_cycles;
+  logic [BANKS-1:0]                  bank_empty;
+  logic                              all_banks_empty;
+  logic [BANKS-1:0][CREDIT_BITS-1:0] bank_unissued;
+  logic [BANKS-1:0][CREDIT_BITS-1:0] window_wait;
+  logic [BANKS-1:0]                  window_done;
+  logic [BANKS-1:0][WINDOW_BITS-1:0] window_next;
 
   // REGISTER PORT
   logic                  request;
@@ -288,7 +300,7 @@ module fpc_top
     .head_timestamp (head_timestamp),
     .head_bank      (head_bank),
     .head_bucket    (head_bucket),
-    .window_shift   (window_shift),
+    .window_shift   (active_shift),
     .idle_windows   (idle_windows),
     .limits         (limits),
     .tag_retire     (tag_retire),
@@ -305,7 +317,8 @@ module fpc_top
     .op_limit       (op_limit),
     .op_idle        (op_idle),
     .op_credit      (op_credit),
-    .bank_empty     (bank_empty)
+    .bank_empty     (bank_empty),
+    .bank_unissued  (bank_unissued)
   );
 
   // TIME
@@ -315,23 +328,18 @@ module fpc_top
   // - now never goes back. A dispatched header moves it up to its own
   //   timestamp, and between dispatches it counts while hdr_ready is high and
   //   no header waits at dispatch.
-  // - A period ends after a full scrub pass of every bank: 66,048 cycles
-  //   once every bank has taken a window of the period, or 640 cycles in
-  //   which every bank stood empty. The base is now at the last period end,
-  //   and now stays below the base plus the lead of 2,048 windows.
-  // - A header is dispatched only while its timestamp lies below the base
-  //   plus the lead. A header further ahead waits, and now moves to the top
-  //   of the lead, so that each period moves the base on by the lead. After
-  //   eight such periods every way that was valid has been cleared, and the
-  //   header is dispatched whatever its timestamp.
-  // - A bank takes a new window only while it has no operation queued or on
-  //   its way, so its scrub never judges against a time that passes the
-  //   headers that it has still to issue.
+  // - now stays below the limit, a sample of now taken 66,560 to 82,943
+  //   cycles earlier plus 4,032 windows, so it moves less than 4,096 windows
+  //   between two visits of the scrub to a bucket. A header at or past the
+  //   limit waits at dispatch.
+  // - After 640 cycles with every bank empty, every bucket has been visited,
+  //   and the samples take now. A waiting header then moves now to the limit,
+  //   and after eight such passes it is dispatched whatever its timestamp.
   // The counter is split in halves like the result counters, with a flag
   // that the low half is all ones.
-  localparam int TIME_LEAD_BITS = SHIFT_BASE + 11;        // 2,048 windows
-  localparam logic [16:0] PERIOD_FULL_LAST = 17'd66047;   // 256 forced scrubs at most 256 cycles apart, and a margin
-  localparam logic [9:0] PERIOD_EMPTY_LAST = 10'd639;     // 256 idle scrubs one every second cycle, and a margin
+  localparam logic [13:0] SAMPLE_USE = 14'd1024;
+  localparam logic [TIME_BITS-1:0] BUDGET_WINDOWS = 32'd4032;
+  localparam logic [9:0] PASS_EMPTY_LAST = 10'd639;       // 256 idle scrubs one every second cycle, and a margin
   localparam logic [2:0] CATCH_UP_LAST = 3'd7;
 
   always_ff @(posedge clk_core) begin
@@ -342,13 +350,25 @@ module fpc_top
     end
   end
 
+  // WINDOW SCALE
+  // A new WINDOW_SHIFT is taken once every bank has issued the operations
+  // dispatched before it, and dispatch waits until then, so that no scrub
+  // judges the ways of one scale against a window of the other.
+  assign shift_pending = window_shift != active_shift;
+  assign shift_switch = shift_pending & all_banks_empty & ~head_open;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n || shift_switch) begin
+      active_shift <= window_shift;
+    end
+  end
+
   // LEAD
-  // lead = 2^(code + 16) cycles; the stored code is at most 12. The limit is
-  // the base plus the lead, registered. A time at or past the limit and less
-  // than half the counter's range past the base is ahead of the lead; every
-  // other time fits, including one behind the base. The comparisons are
-  // trees of two-bit groups, because the next head's timestamp comes from the
-  // front's output late in the cycle.
+  // The limit is the sample under it plus 4,032 windows, registered. A time
+  // at or past the limit and less than half the counter's range past the
+  // sample is ahead of the lead; every other time fits, including one behind
+  // the sample. The comparisons are trees of two-bit groups, because the next
+  // head's timestamp comes from the front's output late in the cycle.
   function automatic logic time_less(logic [TIME_BITS-1:0] a, logic [TIME_BITS-1:0] b);
     logic [TIME_BITS-1:0] less;
     logic [TIME_BITS-1:0] equal;
@@ -369,13 +389,12 @@ module fpc_top
                  : (!time_less(value, limit) && time_less(value, half));
   endfunction
 
-  assign time_lead = TIME_BITS'(1) << (5'(window_shift) + 5'(TIME_LEAD_BITS));
-
   always_ff @(posedge clk_core) begin
-    time_limit <= time_base + time_lead;
+    time_budget <= BUDGET_WINDOWS << (5'(active_shift) + 5'(SHIFT_BASE));
+    time_limit <= lead_base + time_budget;
   end
 
-  assign time_half = {~time_base[TIME_BITS-1], time_base[TIME_BITS-2:0]};
+  assign time_half = {~lead_base[TIME_BITS-1], lead_base[TIME_BITS-2:0]};
   assign limit_wraps = time_less(time_half, time_limit);
   assign now_below_top = !time_ahead(now, time_limit, time_half, limit_wraps);
   // A dispatched head moves now up when its timestamp lies at or after now,
@@ -383,15 +402,17 @@ module fpc_top
   assign now_half = {~now[TIME_BITS-1], now[TIME_BITS-2:0]};
   assign head_moves_now = table_clear | time_ahead(head_timestamp, now, now_half, now[TIME_BITS-1]);
 
-  // The test for the next head is registered. The base moves at a period end
-  // and at a dispatch after the catch-up, and the limit follows a cycle
-  // later, so the test of the next two cycles is then not known. A head that
-  // stays is tested exactly. A new head's timestamp comes from the front late
-  // in the cycle, so it is tested only for fitting at once: its bits 31:12
-  // equal those of now or of now plus 4,096 cycles, and the limit lies at
-  // least 8,192 cycles past now. A new head that does not fit at once is
-  // tested exactly in its second cycle. A new head from the skid's entry
-  // register is tested exactly at once.
+  // The test for the next head is registered. The limit only rises, except
+  // after a dispatch that clears the table and at a change of the window
+  // scale. Its sample and scale then load a cycle later, and the limit
+  // follows two cycles after that, so the test is not known until four
+  // cycles after such a dispatch and three after the change. A stale test of a rising limit holds at most one head
+  // too long. A head that stays is tested exactly. A new head's timestamp
+  // comes from the front late in the cycle, so it is tested only for fitting
+  // at once: its bits 31:12 equal those of now or of now plus 4,096 cycles,
+  // and the limit lies at least 8,192 cycles past now. A new head that does
+  // not fit at once is tested exactly in its second cycle. A new head from
+  // the skid's entry register is tested exactly at once.
   assign held_fits = !time_ahead(head_timestamp, time_limit, time_half, limit_wraps);
   assign entry_fits = !time_ahead(skid_entry_timestamp, time_limit, time_half, limit_wraps);
   assign limit_room = time_limit - now;
@@ -401,28 +422,29 @@ module fpc_top
                              (skid_timestamp[TIME_BITS-1:12] == now[TIME_BITS-1:12] ||
                               skid_timestamp[TIME_BITS-1:12] == now_block_next);
   assign head_stays = head_valid & ~head_take;
-  assign base_moves = period_end | (head_take & table_clear);
+  assign limit_moves = clear_taken | shift_switch;
 
   // The dispatch's gate and the hold of a head that waits for the lead are
   // registered too, from the next values of the test and of the table's
   // state, so that only one register joins the dispatch decision.
-  assign lead_known_next = core_reset_n && !base_moves && !base_moved;
+  assign lead_known_next = core_reset_n && !(head_take && table_clear) && !limit_moves && !(|limit_moved) && !shift_pending;
   assign lead_fits_next = head_stays ? held_fits : (skid_valid & skid_fits_at_once);
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
-      base_moved <= 1'b1;
+      limit_moved <= '1;
     end else begin
-      base_moved <= base_moves;
+      limit_moved <= {limit_moved[0], limit_moves};
     end
   end
 
   always_ff @(posedge clk_core) begin
-    head_open <= table_clear_next | (lead_known_next & lead_fits_next);
+    head_open <= (table_clear_next & ~shift_pending) | (lead_known_next & lead_fits_next);
     lead_blocked <= head_stays & lead_known_next & ~held_fits & ~table_clear_next;
   end
 
   assign head_held = head_valid & lead_blocked;
+  assign now_to_limit = head_held & now_below_top;
 
   // TIME REGISTER
   always_ff @(posedge clk_core) begin
@@ -434,7 +456,7 @@ module fpc_top
       now_low <= head_timestamp[15:0];
       now_high <= head_timestamp[31:16];
       now_low_full <= head_timestamp[15:0] == 16'hffff;
-    end else if (head_held & now_below_top) begin
+    end else if (now_to_limit) begin
       now_low <= time_limit[15:0];
       now_high <= time_limit[31:16];
       now_low_full <= time_limit[15:0] == 16'hffff;
@@ -446,50 +468,99 @@ module fpc_top
   end
 
   assign now = {now_high, now_low};
-  assign current_window = WINDOW_BITS'((now >> SHIFT_BASE) >> window_shift);
+  assign current_window = WINDOW_BITS'((now >> SHIFT_BASE) >> active_shift);
 
-  // PERIODS
-  assign all_banks_empty = &bank_empty;
-  assign period_end = (period_cycles == PERIOD_FULL_LAST) | (empty_cycles == PERIOD_EMPTY_LAST);
+  // SAMPLES
+  // now is sampled every 16,384 cycles, and the sample taken four samples
+  // earlier goes under the limit 1,024 cycles after each. The cycle after a
+  // dispatch that clears the table, the end of a pass and a change of the
+  // window scale load every sample with now.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      sample_phase <= '0;
+      clear_taken <= 1'b0;
+    end else begin
+      sample_phase <= sample_phase + 1'b1;
+      clear_taken <= head_take & table_clear;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
-      time_base <= '0;
-      window_taken <= '0;
-      period_cycles <= '0;
+      time_samples <= '0;
+      lead_base <= '0;
+    end else if (clear_taken | pass_end | shift_switch) begin
+      time_samples <= {SAMPLES{now}};
+      lead_base <= now;
+    end else begin
+      if (sample_phase == '0) begin
+        time_samples <= {time_samples[SAMPLES-2:0], now};
+      end
+      if (sample_phase == SAMPLE_USE) begin
+        lead_base <= time_samples[SAMPLES-1];
+      end
+    end
+  end
+
+  // PASSES
+  // A pass is 640 cycles in a row in which no bank has an operation queued
+  // or on its way, no header is dispatched and now does not jump.
+  assign all_banks_empty = &bank_empty;
+  assign pass_end = empty_cycles == PASS_EMPTY_LAST;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n || pass_end || !all_banks_empty || head_take || now_to_limit || shift_switch) begin
       empty_cycles <= '0;
     end else begin
-      if (head_take & table_clear) begin
-        time_base <= head_timestamp;
-      end else if (period_end) begin
-        time_base <= now;
-      end
-      window_taken <= period_end ? bank_empty : (window_taken | bank_empty);
-      period_cycles <= (period_end | ~&window_taken) ? '0 : period_cycles + 1'b1;
-      empty_cycles <= (period_end | ~all_banks_empty) ? '0 : empty_cycles + 1'b1;
+      empty_cycles <= empty_cycles + 1'b1;
     end
   end
 
   // CATCH-UP
   // The table is clear after reset, whose sweep writes every way, and after
-  // eight periods that ended with the head held.
+  // eight passes that ended with the head held.
   assign table_clear_next = !core_reset_n || (!head_take && (table_clear ||
-                            (period_end && head_held && catch_up == CATCH_UP_LAST)));
+                            (pass_end && head_held && catch_up == CATCH_UP_LAST)));
 
   always_ff @(posedge clk_core) begin
     table_clear <= table_clear_next;
-    if (!core_reset_n || head_take || (period_end && !head_held)) begin
+    if (!core_reset_n || head_take || (pass_end && !head_held)) begin
       catch_up <= '0;
-    end else if (period_end && catch_up != CATCH_UP_LAST) begin
+    end else if (pass_end && catch_up != CATCH_UP_LAST) begin
       catch_up <= catch_up + 1'b1;
     end
   end
 
   // BANK WINDOWS
+  // A bank takes a window of now once every operation that was dispatched to
+  // it before now had that value has issued, so that its scrub never judges
+  // against a time that passes an operation it has still to issue by more
+  // than the spread of the timestamps' delay. Credits come home in issue
+  // order, and each one that comes home counts down the operations still to
+  // issue.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      window_done[b] = (window_wait[b] == '0) | ((window_wait[b] == CREDIT_BITS'(1)) & op_credit[b]);
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (bank_empty[b]) begin
-        now_window[b] <= current_window;
+      if (!core_reset_n) begin
+        window_wait[b] <= '0;
+      end else if (window_done[b]) begin
+        window_wait[b] <= bank_unissued[b];
+      end else begin
+        window_wait[b] <= window_wait[b] - CREDIT_BITS'(op_credit[b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (window_done[b]) begin
+        now_window[b] <= window_next[b];
+        window_next[b] <= current_window;
       end
     end
   end

@@ -75,6 +75,14 @@ module fpc_tb;
   );
 
   // BENCH STATE
+  typedef struct packed {
+    logic [1:0] valid;
+    logic [2*KEY_BITS-1:0] key;
+    logic [4*STACK_BITS-1:0] stack;
+    logic [2*WINDOW_BITS-1:0] start;
+    logic [2*COUNT_BITS-1:0] count;
+  } bucket_state_t;
+
   string test_name = "";
   real core_period_ns = 0.833;
   real reg_period_ns = 4.0;
@@ -107,8 +115,18 @@ module fpc_tb;
   int latency_min = 1000000;
   int latency_probes = 0;
   int verdict_count [4] = '{0, 0, 0, 0};
+  bit bound_on = 1'b0;           // every result held to the latency bound
+  int bound_results = 0;
+  int bound_over = 0;
+  int bound_worst = 0;
+  longint bound_worst_cycle = 0;
   int saturated_results = 0;
   logic [31:0] last_timestamp = '0;
+
+  // Headers not yet answered, with the bucket that each met, in case a window setting is written before its dispatch
+  item_t met_item [int];
+  logic [31:0] met_time [int];
+  bucket_state_t met_state [int];
 
   // result counters as the registers should hold them
   logic [31:0] count_results = '0;
@@ -140,6 +158,7 @@ module fpc_tb;
   realtime write_ack_time = 0.0;
   logic [7:0] write_address = '0;
   logic [31:0] write_data = '0;
+  bit shift_write_busy = 1'b0;
 
   // register port
   reg_request_t agent_requests [$];
@@ -371,6 +390,9 @@ module fpc_tb;
   function automatic void core_reset_model();
     table_clear();
     expect_queue.delete();
+    met_item.delete();
+    met_time.delete();
+    met_state.delete();
     result_waiting = 1'b0;
     count_results = '0;
     count_unparsed = '0;
@@ -391,14 +413,37 @@ module fpc_tb;
     end
   endfunction
 
-  function automatic void predict(input item_t item, input logic [31:0] timestamp,
-                                  output logic [RESULT_BITS-1:0] word, output logic [RESULT_BITS-1:0] mask,
-                                  output logic [15:0] count);
+  function automatic bucket_state_t bucket_state(int b, int k);
+    bucket_state_t state;
+    for (int w = 0; w < 2; w++) begin
+      state.valid[w] = table_valid[b][k][w];
+      state.key[KEY_BITS * w +: KEY_BITS] = table_key[b][k][w];
+      state.stack[STACK_BITS * (2 * w) +: STACK_BITS] = table_stack[b][k][w][0];
+      state.stack[STACK_BITS * (2 * w + 1) +: STACK_BITS] = table_stack[b][k][w][1];
+      state.start[WINDOW_BITS * w +: WINDOW_BITS] = table_start[b][k][w];
+      state.count[COUNT_BITS * w +: COUNT_BITS] = table_count[b][k][w];
+    end
+    return state;
+  endfunction
+
+  function automatic void bucket_restore(int b, int k, bucket_state_t state);
+    for (int w = 0; w < 2; w++) begin
+      table_valid[b][k][w] = state.valid[w];
+      table_key[b][k][w] = state.key[KEY_BITS * w +: KEY_BITS];
+      table_stack[b][k][w][0] = state.stack[STACK_BITS * (2 * w) +: STACK_BITS];
+      table_stack[b][k][w][1] = state.stack[STACK_BITS * (2 * w + 1) +: STACK_BITS];
+      table_start[b][k][w] = state.start[WINDOW_BITS * w +: WINDOW_BITS];
+      table_count[b][k][w] = state.count[COUNT_BITS * w +: COUNT_BITS];
+    end
+  endfunction
+
+  function automatic void table_rules(input item_t item, input logic [31:0] timestamp, input logic [3:0] shift_code,
+                                      input logic [12:0] idle, output logic [RESULT_BITS-1:0] word,
+                                      output logic [RESULT_BITS-1:0] mask, output logic [15:0] count);
     int b;
     int k;
     int way;
     int shift;
-    logic [12:0] idle;
     logic [15:0] limit;
     logic [15:0] other_limit;
     logic [WINDOW_BITS-1:0] window;
@@ -416,20 +461,10 @@ module fpc_tb;
 
     mask = '1;
     count = 16'd0;
-    if (!item.parse.parsed) begin
-      word = RESULT_UNPARSED;
-      return;
-    end
-    if (config_open[ADDR_WINDOW_SHIFT] || config_open[ADDR_IDLE_WINDOWS] ||
-        (write_pending && (write_address == ADDR_WINDOW_SHIFT || write_address == ADDR_IDLE_WINDOWS))) begin
-      fail("bench: a header was transferred while a window setting was being written");
-    end
-
     b = int'(item.bank);
     k = int'(item.bucket);
     traffic_class = item.parse.traffic_class;
-    shift = int'(config_value[ADDR_WINDOW_SHIFT][3:0]) + SHIFT_BASE;
-    idle = config_value[ADDR_IDLE_WINDOWS][12:0];
+    shift = int'(shift_code) + SHIFT_BASE;
     limit = config_value[ADDR_LIMIT0 + 8'(traffic_class)][15:0];
     other_limit = config_open[ADDR_LIMIT0 + 8'(traffic_class)] ? config_other[ADDR_LIMIT0 + 8'(traffic_class)][15:0] : limit;
     window = WINDOW_BITS'(timestamp >> shift);
@@ -484,6 +519,50 @@ module fpc_tb;
     if (over_limit != over_other) mask[RES_OVER_LIMIT] = 1'b0;
   endfunction
 
+  // A header transferred while a window setting is being written may use either value. Both are predicted, and the
+  // fields on which they differ are left free, but the case must be built so that both give one verdict and way.
+  function automatic void predict(input item_t item, input logic [31:0] timestamp,
+                                  output logic [RESULT_BITS-1:0] word, output logic [RESULT_BITS-1:0] mask,
+                                  output logic [15:0] count);
+    logic [3:0] shift_old;
+    logic [3:0] shift_new;
+    logic [12:0] idle_old;
+    logic [12:0] idle_new;
+    logic [RESULT_BITS-1:0] old_word;
+    logic [RESULT_BITS-1:0] old_mask;
+    logic [15:0] old_count;
+    bucket_state_t original;
+
+    mask = '1;
+    count = 16'd0;
+    if (!item.parse.parsed) begin
+      word = RESULT_UNPARSED;
+      return;
+    end
+
+    shift_old = config_value[ADDR_WINDOW_SHIFT][3:0];
+    idle_old = config_value[ADDR_IDLE_WINDOWS][12:0];
+    shift_new = config_open[ADDR_WINDOW_SHIFT] ? config_other[ADDR_WINDOW_SHIFT][3:0] : shift_old;
+    idle_new = config_open[ADDR_IDLE_WINDOWS] ? config_other[ADDR_IDLE_WINDOWS][12:0] : idle_old;
+    if (shift_new == shift_old && idle_new == idle_old) begin
+      table_rules(item, timestamp, shift_old, idle_old, word, mask, count);
+      return;
+    end
+
+    // old value on a copy of the bucket
+    original = bucket_state(int'(item.bank), int'(item.bucket));
+    table_rules(item, timestamp, shift_old, idle_old, old_word, old_mask, old_count);
+    bucket_restore(int'(item.bank), int'(item.bucket), original);
+
+    // new value, which the table keeps
+    table_rules(item, timestamp, shift_new, idle_new, word, mask, count);
+    if (word[RES_VERDICT_MSB:RES_VERDICT_LSB] != old_word[RES_VERDICT_MSB:RES_VERDICT_LSB] || word[RES_WAY] != old_word[RES_WAY]) begin
+      fail($sformatf("bench: '%s' gets %s with the old window setting and %s with the new one", item.name,
+                     describe_result(old_word), describe_result(word)));
+    end
+    mask = mask & old_mask & ~(word ^ old_word);
+  endfunction
+
   function automatic void accept_header();
     expect_t entry;
     logic [RESULT_BITS-1:0] word;
@@ -493,6 +572,11 @@ module fpc_tb;
     headers_accepted++;
     config_settle($realtime);
     last_timestamp = hdr_timestamp;
+    if (offer.parse.parsed) begin
+      met_item[serial] = offer;
+      met_time[serial] = hdr_timestamp;
+      met_state[serial] = bucket_state(int'(offer.bank), int'(offer.bucket));
+    end
     predict(offer, hdr_timestamp, word, mask, count);
     if (offer.intent >= 0 && word[1:0] != 2'(offer.intent)) begin
       fail($sformatf("bench: case '%s' was built for %s but the scoreboard predicts %s",
@@ -528,6 +612,11 @@ module fpc_tb;
       return;
     end
     entry = expect_queue.pop_front();
+    if (met_item.exists(entry.serial)) begin
+      met_item.delete(entry.serial);
+      met_time.delete(entry.serial);
+      met_state.delete(entry.serial);
+    end
     results_taken++;
     if (result_log_on) result_log.push_back(res_data);
     if ((res_data ^ entry.word) & entry.mask) begin
@@ -544,6 +633,18 @@ module fpc_tb;
     latency = int'(cycle - entry.accept_cycle);
     if (entry.exact_latency > 0 && latency != entry.exact_latency) begin
       fail($sformatf("result of header %0d (%s) took %0d cycles, expected %0d", entry.serial, entry.name, latency, entry.exact_latency));
+    end
+    if (bound_on) begin
+      bound_results++;
+      if (latency > LATENCY_BOUND) begin
+        bound_over++;
+        $display("latency: header %0d (%s), transferred at cycle %0d, took %0d cycles", entry.serial, entry.name,
+                 entry.accept_cycle, latency);
+      end
+      if (latency > bound_worst) begin
+        bound_worst = latency;
+        bound_worst_cycle = entry.accept_cycle;
+      end
     end
     if (entry.probe) begin
       latency_probes++;
@@ -598,6 +699,46 @@ module fpc_tb;
     return address >= ADDR_RESULTS_OUT && address <= ADDR_OVER_LIMIT_OUT;
   endfunction
 
+  // The header is predicted again from the bucket it met, once with each value. Each header is taken alone, which is
+  // exact only while no two outstanding headers share a bucket.
+  function automatic void reopen_outstanding(int index, logic [7:0] address, logic [31:0] data);
+    int serial;
+    int b;
+    int k;
+    logic [3:0] shift_old;
+    logic [3:0] shift_new;
+    logic [12:0] idle_old;
+    logic [12:0] idle_new;
+    logic [31:0] stored;
+    logic [RESULT_BITS-1:0] old_word;
+    logic [RESULT_BITS-1:0] new_word;
+    logic [RESULT_BITS-1:0] unused_mask;
+    logic [15:0] unused_count;
+    bucket_state_t live;
+
+    serial = expect_queue[index].serial;
+    b = int'(met_item[serial].bank);
+    k = int'(met_item[serial].bucket);
+    stored = config_stored(address, data);
+    shift_old = config_value[ADDR_WINDOW_SHIFT][3:0];
+    idle_old = config_value[ADDR_IDLE_WINDOWS][12:0];
+    shift_new = (address == ADDR_WINDOW_SHIFT) ? stored[3:0] : shift_old;
+    idle_new = (address == ADDR_IDLE_WINDOWS) ? stored[12:0] : idle_old;
+
+    live = bucket_state(b, k);
+    bucket_restore(b, k, met_state[serial]);
+    table_rules(met_item[serial], met_time[serial], shift_old, idle_old, old_word, unused_mask, unused_count);
+    bucket_restore(b, k, met_state[serial]);
+    table_rules(met_item[serial], met_time[serial], shift_new, idle_new, new_word, unused_mask, unused_count);
+    bucket_restore(b, k, live);
+
+    if (old_word[RES_VERDICT_MSB:RES_VERDICT_LSB] != new_word[RES_VERDICT_MSB:RES_VERDICT_LSB] || old_word[RES_WAY] != new_word[RES_WAY]) begin
+      fail($sformatf("bench: '%s', not yet answered, gets %s with the old window setting and %s with the new one",
+                     met_item[serial].name, describe_result(old_word), describe_result(new_word)));
+    end
+    expect_queue[index].mask = expect_queue[index].mask & ~(old_word ^ new_word);
+  endfunction
+
   function automatic void write_begin(logic [7:0] address, logic [31:0] data);
     write_pending = 1'b1;
     write_acked = 1'b0;
@@ -607,6 +748,13 @@ module fpc_tb;
     if (config_writable(address)) begin
       config_other[address] = config_stored(address, data);
       config_open[address] = 1'b1;
+    end
+
+    // Window settings are sampled at dispatch too
+    if (address == ADDR_WINDOW_SHIFT || address == ADDR_IDLE_WINDOWS) begin
+      foreach (expect_queue[i]) begin
+        if (met_item.exists(expect_queue[i].serial)) reopen_outstanding(i, address, data);
+      end
     end
 
     // Limits are sampled at dispatch, so a header not yet dispatched may see either value
@@ -1894,6 +2042,150 @@ module fpc_tb;
 
     check_counters();
     if (count_over == 0 || saturated_results < 5) fail("bench: window cases set no over_limit or too few saturated");
+
+    busy_bank_after_reset();
+    busy_bank_shift_write();
+  endtask
+
+  // TEST: WINDOW, BUSY BANK
+  localparam int BUSY_BANK = 2;
+  localparam int BUSY_ROUNDS = 4;
+  localparam int BUSY_FIRST_WINDOW = 18000;
+  localparam int BUSY_WRITE_CYCLES = 5000;
+  localparam int BUSY_SPREAD_MIN = 13000;
+  localparam int BUSY_SPREAD_MAX = 15000;
+
+  // One flow in every bucket of a bank, in bucket order
+  function automatic void bank_flows(input int bank, input string name, output item_t items [$]);
+    spec_t by_bucket [BUCKETS];
+    bit filled [BUCKETS];
+    spec_t s;
+    logic [31:0] crc;
+    int remaining;
+    for (int k = 0; k < BUCKETS; k++) filled[k] = 1'b0;
+    remaining = BUCKETS;
+    while (remaining > 0) begin
+      s = class_flow($urandom_range(0, 7));
+      crc = crc_bytewise(spec_key(s));
+      if (crc[1:0] == 2'(bank) && !filled[crc[9:2]]) begin
+        by_bucket[crc[9:2]] = s;
+        filled[crc[9:2]] = 1'b1;
+        remaining--;
+      end
+    end
+    items.delete();
+    for (int k = 0; k < BUCKETS; k++) begin
+      items.push_back(flow_item_of(by_bucket[k], 1'b0, 1'b1, $sformatf("%s of bucket %0d in bank %0d", name, k, bank)));
+    end
+  endfunction
+
+  function automatic item_t numbered_packet(item_t item, int round);
+    item_t packet;
+    packet = item;
+    packet.name = $sformatf("%s, packet %0d", item.name, round + 1);
+    return packet;
+  endfunction
+
+  // How far the window of the reset shift lies above the window of shift code 0
+  function automatic logic [WINDOW_BITS-1:0] scale_spread(logic [31:0] timestamp);
+    return WINDOW_BITS'((timestamp >> 10) - (timestamp >> 5));
+  endfunction
+
+  // The bank takes one header every second cycle, so offered one a cycle it is never empty after its first header
+  task automatic busy_bank_after_reset();
+    item_t items [$];
+    item_t first;
+    int sweep_cycles;
+    int transfers;
+    logic [31:0] first_time;
+
+    $display("window: bank %0d busy from the first header after a core reset, at window %0d", BUSY_BANK, BUSY_FIRST_WINDOW);
+    drain();
+    bank_flows(BUSY_BANK, "busy flow", items);
+    first = make_checked_item(unique_bank_flow(0, BUSY_BANK), 1'b0, 1'b1, "first header after the core reset");
+    sweep_cycles = int'(sweep_end_cycle - release_cycle);
+    transfers = sweep_end_transfers;
+
+    // reset, with the first header offered through the sweep
+    core_reset_pulse(0.4, 3, 0.3);
+    time_offset = 32'(BUSY_FIRST_WINDOW * 1024 + 512) - 32'(cycle + 1 + sweep_cycles);
+    send(first, 0, int'(VERDICT_NEW));
+    for (int round = 0; round < BUSY_ROUNDS; round++) begin
+      foreach (items[k]) send(numbered_packet(items[k], round), 0, (round == 0) ? int'(VERDICT_NEW) : int'(VERDICT_MATCH));
+    end
+    wait_for_sweep();
+
+    first_time = 32'(sweep_end_cycle) + time_offset;
+    if (sweep_end_transfers != transfers + 1) fail("bench: the first header was not taken as the sweep ended");
+    if ((first_time >> 10) != 32'(BUSY_FIRST_WINDOW)) fail($sformatf("bench: the first header was stamped in window %0d", first_time >> 10));
+    $display("window: first header taken at cycle %0d, stamped %0d", sweep_end_cycle, first_time);
+    drain();
+    check_counters();
+  endtask
+
+  // Flows stored at the reset shift, then new flows in the same buckets at shift code 0 written with the headers coming
+  task automatic busy_bank_shift_write();
+    item_t items [$];
+    item_t later [$];
+    logic [31:0] target;
+    longint start;
+    int position;
+
+    $display("window: bank %0d busy across a write of shift code 0", BUSY_BANK);
+    drain();
+    core_reset_pulse(0.4, 3, 0.3);
+    wait_for_sweep();
+    bank_flows(BUSY_BANK, "busy flow", items);
+    bank_flows(BUSY_BANK, "flow after the shift write", later);
+
+    // The stored windows lie about 14,000 above the new scale's at the write, where the step back gives age 0
+    target = 32'h0400_0000;
+    while (scale_spread(target) < 15'd13900 || scale_spread(target) > 15'd14100) target += 32'd32;
+    time_offset = target - 32'(cycle + 1 + BUSY_WRITE_CYCLES);
+
+    // one header elsewhere, then every bucket in turn
+    send(make_checked_item(unique_bank_flow(1, (BUSY_BANK + 1) % BANKS), 1'b0, 1'b1, "header of another bank"), 0,
+         int'(VERDICT_NEW));
+    start = cycle;
+    position = 0;
+    while (cycle - start < BUSY_WRITE_CYCLES) begin
+      while (send_queue.size() < 2) begin
+        send(numbered_packet(items[position % BUCKETS], position / BUCKETS), 0,
+             (position < BUCKETS) ? int'(VERDICT_NEW) : int'(VERDICT_MATCH));
+        position++;
+      end
+      @(posedge clk_core);
+    end
+
+    // shift code 0 with the headers still coming
+    shift_write_busy = 1'b1;
+    fork
+      begin
+        reg_write(ADDR_WINDOW_SHIFT, 32'd0);
+        shift_write_busy = 1'b0;
+      end
+    join_none
+    while (shift_write_busy && !(write_pending && write_acked)) begin
+      while (send_queue.size() < 2) begin
+        send(numbered_packet(items[position % BUCKETS], position / BUCKETS), 0, int'(VERDICT_MATCH));
+        position++;
+      end
+      @(posedge clk_core);
+    end
+    send_queue.delete();
+    $display("window: shift code 0 acknowledged at cycle %0d, stored windows %0d above the new scale's", cycle,
+             scale_spread(next_time()));
+    if (scale_spread(next_time()) < 15'(BUSY_SPREAD_MIN) || scale_spread(next_time()) > 15'(BUSY_SPREAD_MAX)) begin
+      fail($sformatf("bench: the stored windows lie %0d above the new scale's at the write", scale_spread(next_time())));
+    end
+
+    // new flows of the same buckets from the acknowledge on
+    for (int round = 0; round < BUSY_ROUNDS; round++) begin
+      foreach (later[k]) send(numbered_packet(later[k], round), 0, (round == 0) ? int'(VERDICT_NEW) : int'(VERDICT_MATCH));
+    end
+    drain();
+    while (shift_write_busy) @(posedge clk_core);
+    check_counters();
   endtask
 
   // TEST: REGS
@@ -2288,9 +2580,13 @@ module fpc_tb;
   endtask
 
   // TEST: WORKLOAD
+  localparam int CODE0_CYCLES = 140000;
+
   task automatic test_workload();
     longint start_cycle;
     longint start_count;
+    longint measured_headers;
+    longint measured_cycles;
     real rate;
 
     make_flows(1200, 10);
@@ -2305,6 +2601,27 @@ module fpc_tb;
     $display("workload: %0d new, %0d match, %0d full, %0d unparsed", verdict_count[0], verdict_count[1], verdict_count[2], verdict_count[3]);
     $display("FIGURE headers_per_cycle %0.4f", rate);
     if (rate < THROUGHPUT_BOUND) fail($sformatf("the workload took %0.4f headers per cycle, below %0.2f", rate, THROUGHPUT_BOUND));
+    check_counters();
+
+    // same traffic at shift code 0
+    reg_write(ADDR_WINDOW_SHIFT, 32'd0);
+    queue_random(2000, 0, 100);
+    wait_cycles(500);
+    start_cycle = cycle;
+    start_count = headers_accepted;
+    while (cycle - start_cycle < CODE0_CYCLES) begin
+      if (send_queue.size() < 1000) queue_random(1000, 0, 100);
+      @(posedge clk_core);
+    end
+    measured_headers = headers_accepted - start_count;
+    measured_cycles = cycle - start_cycle;
+    rate = real'(measured_headers) / real'(measured_cycles);
+    drain();
+    $display("workload: %0d headers in %0d cycles at shift code 0", measured_headers, measured_cycles);
+    $display("FIGURE headers_per_cycle_code0 %0.4f", rate);
+    if (rate < THROUGHPUT_BOUND) begin
+      fail($sformatf("the workload took %0.4f headers per cycle at shift code 0, below %0.2f", rate, THROUGHPUT_BOUND));
+    end
     check_counters();
   endtask
 
@@ -2398,6 +2715,128 @@ module fpc_tb;
     $display("FIGURE idle_latency_cycles %0d", latency_max);
     if (latency_probes == 0) fail("bench: no latency probe");
     if (latency_max > LATENCY_BOUND) fail($sformatf("idle latency %0d cycles exceeds %0d", latency_max, LATENCY_BOUND));
+
+    latency_shift_code0();
+    latency_late_stamps(4'd5, 32'(1000 * 1024));
+    latency_late_stamps(4'd0, 32'(1000 * 32));
+    latency_shift_write();
+  endtask
+
+  // LATENCY OVER TIME
+  task automatic bound_begin();
+    bound_on = 1'b1;
+    bound_results = 0;
+    bound_over = 0;
+    bound_worst = 0;
+    bound_worst_cycle = 0;
+  endtask
+
+  task automatic bound_end(string what);
+    drain();
+    bound_on = 1'b0;
+    $display("latency: %s, %0d results, longest %0d cycles", what, bound_results, bound_worst);
+    if (bound_results == 0) fail($sformatf("bench: no result %s", what));
+    if (bound_over > 0) begin
+      fail($sformatf("%0d of %0d results %s took more than %0d cycles, the longest %0d cycles for the header transferred at cycle %0d",
+                     bound_over, bound_results, what, LATENCY_BOUND, bound_worst, bound_worst_cycle));
+    end
+  endtask
+
+  task automatic latency_reset();
+    drain();
+    core_reset_pulse(0.4, 3, 0.3);
+    wait_for_sweep();
+  endtask
+
+  // Parsed headers one at a time, spaced from transfer to transfer. While a shift write is in flight only flows of empty
+  // buckets are sent, whose result is the same at both scales.
+  task automatic spaced_headers(input int cycles, input int spacing_min, input int spacing_max, inout item_t fresh [$]);
+    longint stop;
+    int f;
+    int gap;
+    stop = cycle + longint'(cycles);
+    while (cycle < stop) begin
+      gap = $urandom_range(spacing_min - 1, spacing_max - 1);
+      if (shift_write_busy) begin
+        if (fresh.size() == 0) begin
+          fail("bench: no flow of an empty bucket left for the shift write");
+          return;
+        end
+        send(fresh.pop_front(), gap, int'(VERDICT_NEW));
+      end else begin
+        f = $urandom_range(0, flow_count - 1);
+        while (!flow_good[f]) f = $urandom_range(0, flow_count - 1);
+        send(flow_item[f][$urandom_range(0, 1)], gap);
+      end
+      wait_sent();
+    end
+  endtask
+
+  // Isolated headers at shift code 0 for 150,000 cycles
+  task automatic latency_shift_code0();
+    item_t none [$];
+    latency_reset();
+    reg_write(ADDR_WINDOW_SHIFT, 32'd0);
+    bound_begin();
+    spaced_headers(150000, 90, 110, none);
+    bound_end("at shift code 0, one header every 90 to 110 cycles for 150,000 cycles");
+  endtask
+
+  // Stamps 1,000 windows behind the transfer, then on time
+  task automatic latency_late_stamps(logic [3:0] code, logic [31:0] lag);
+    item_t none [$];
+    logic [31:0] offset;
+    latency_reset();
+    if (code != 4'd5) reg_write(ADDR_WINDOW_SHIFT, 32'(code));
+    offset = time_offset;
+    bound_begin();
+    time_offset = offset - lag;
+    spaced_headers(5000, 40, 60, none);
+    time_offset = offset;
+    spaced_headers(5000, 40, 60, none);
+    bound_end($sformatf("at shift code %0d, stamped %0d cycles late and then on time", code, lag));
+  endtask
+
+  // Shift code 12 after a first header stamped 100,000 cycles late, then code 2 written with the headers coming
+  task automatic latency_shift_write();
+    item_t fresh [$];
+    bit used [BANKS * BUCKETS];
+    spec_t s;
+    logic [31:0] crc;
+    logic [31:0] offset;
+
+    // flows of buckets that no pool flow uses
+    for (int i = 0; i < BANKS * BUCKETS; i++) used[i] = 1'b0;
+    for (int f = 0; f < flow_count; f++) if (flow_good[f]) used[{flow_item[f][0].bucket, flow_item[f][0].bank}] = 1'b1;
+    while (fresh.size() < 40) begin
+      s = class_flow($urandom_range(0, 7));
+      crc = crc_bytewise(spec_key(s));
+      if (!used[crc[9:0]]) begin
+        used[crc[9:0]] = 1'b1;
+        fresh.push_back(flow_item_of(s, 1'(fresh.size() % 2), 1'b1, $sformatf("flow of an empty bucket %0d", fresh.size())));
+      end
+    end
+
+    latency_reset();
+    reg_write(ADDR_WINDOW_SHIFT, 32'd12);
+    offset = time_offset;
+    bound_begin();
+    time_offset = offset - 32'd100000;
+    spaced_headers(1, 15, 25, fresh);
+    time_offset = offset;
+    spaced_headers(20000, 15, 25, fresh);
+
+    // Only headers sent after this may meet the write, and they go to empty buckets
+    while (expect_queue.size() > 0) @(posedge clk_core);
+    shift_write_busy = 1'b1;
+    fork
+      begin
+        reg_write(ADDR_WINDOW_SHIFT, 32'd2);
+        shift_write_busy = 1'b0;
+      end
+    join_none
+    spaced_headers(5000, 15, 25, fresh);
+    bound_end("from shift code 12 to code 2 with the headers coming");
   endtask
 
   // TEST: HELD_QUIET
@@ -2639,7 +3078,7 @@ module fpc_tb;
   // TEST: HELD_LEAD
   localparam int LEAD_CLASS = 3;
   localparam int LEAD_HEADERS = 6;
-  localparam logic [31:0] LEAD_CYCLES = 32'h0001_0000;   // 2,048 windows of 32 cycles
+  localparam logic [31:0] LEAD_CYCLES = 32'h0001_f800;   // 4,032 windows of 32 cycles
   localparam logic [31:0] HALF_RANGE = 32'h8000_0000;
   localparam int EMPTY_PERIOD_CYCLES = 640;
   localparam int CATCH_UP_MIN = 7 * EMPTY_PERIOD_CYCLES;
@@ -2723,7 +3162,7 @@ module fpc_tb;
     end
     $display("held_lead: header at the limit after %0d cycles", waited);
 
-    // The period that let the header at the limit go ended with the time at the top of the lead
+    // The pass that let the header at the limit go ended with the time at the limit
     base = base + LEAD_CYCLES;
     items = {lead_item[5]};
     times = {base + HALF_RANGE};
@@ -2754,7 +3193,8 @@ module fpc_tb;
 
     case (test_name)
       "held_quiet": watchdog_us = 1200.0;
-      "window": watchdog_us = 600.0;
+      "window": watchdog_us = 700.0;
+      "latency", "workload": watchdog_us = 400.0;
       "reset_core", "reset_reg", "regs": watchdog_us = 300.0;
       default: watchdog_us = 150.0;
     endcase

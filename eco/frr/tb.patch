@@ -1,8 +1,7 @@
 diff --git a/tb/fpc_tb.sv b/tb/fpc_tb.sv
-index 9176c31..8f1c3a8 100644
 --- a/tb/fpc_tb.sv
 +++ b/tb/fpc_tb.sv
-@@ -15,6 +15,7 @@ module fpc_tb;
+@@ -15,6 +15,7 @@
    localparam int UNPARSED_LATENCY = 12;
    localparam int HELD_HEADERS_MIN = 73;
    localparam int HELD_HEADERS_MAX = 78;
@@ -10,15 +9,15 @@ index 9176c31..8f1c3a8 100644
  
    localparam logic [7:0] ADDR_ID = 8'h00;
    localparam logic [7:0] ADDR_WINDOW_SHIFT = 8'h01;
-@@ -104,6 +105,7 @@ module fpc_tb;
+@@ -114,6 +115,7 @@
    int latency_max = 0;
    int latency_min = 1000000;
    int latency_probes = 0;
 +  int path_changes = 0;
    int verdict_count [4] = '{0, 0, 0, 0};
-   int saturated_results = 0;
-   logic [31:0] last_timestamp = '0;
-@@ -408,6 +410,7 @@ module fpc_tb;
+   bit bound_on = 1'b0;           // every result held to the latency bound
+   int bound_results = 0;
+@@ -455,6 +457,7 @@
      bit over_limit;
      bit over_other;
      bit learned;
@@ -26,7 +25,7 @@ index 9176c31..8f1c3a8 100644
      bit restart;
      logic [STACK_BITS-1:0] opposite;
      logic [2:0] traffic_class;
-@@ -443,6 +446,7 @@ module fpc_tb;
+@@ -480,6 +483,7 @@
        way = match[0] ? 0 : 1;
        later = difference[way] >= 15'd1 && difference[way] < 15'd16384;
        learned = table_stack[b][k][way][item.dir][43:40] == DEPTH_UNSEEN;
@@ -34,7 +33,7 @@ index 9176c31..8f1c3a8 100644
        opposite = table_stack[b][k][way][!item.dir];
        if (later) begin
          table_start[b][k][way] = window;
-@@ -458,6 +462,7 @@ module fpc_tb;
+@@ -495,6 +499,7 @@
        over_other = count > other_limit;
        word = result_word(VERDICT_MATCH, over_limit, count == 16'hffff, restart, item.parse.ipv6, learned,
                           item.dir, way[0], item.bank, traffic_class, opposite);
@@ -42,7 +41,7 @@ index 9176c31..8f1c3a8 100644
      end else if (!live[0] || !live[1]) begin
        way = !live[0] ? 0 : 1;
        table_valid[b][k][way] = 1'b1;
-@@ -538,6 +543,7 @@ module fpc_tb;
+@@ -630,6 +635,7 @@
      if (res_data[1:0] == VERDICT_FULL) count_full++;
      if (res_data[RES_OVER_LIMIT]) count_over++;
      if (res_data[RES_SATURATED]) saturated_results++;
@@ -50,7 +49,7 @@ index 9176c31..8f1c3a8 100644
      latency = int'(cycle - entry.accept_cycle);
      if (entry.exact_latency > 0 && latency != entry.exact_latency) begin
        fail($sformatf("result of header %0d (%s) took %0d cycles, expected %0d", entry.serial, entry.name, latency, entry.exact_latency));
-@@ -1418,7 +1424,9 @@ module fpc_tb;
+@@ -1569,7 +1575,9 @@
      string header_file;
      string result_file;
      header_file = "tests/cases/model_headers.hex";
@@ -61,7 +60,7 @@ index 9176c31..8f1c3a8 100644
      file = $fopen(header_file, "r");
      if (file == 0) begin
        fail($sformatf("vectors: %s cannot be read", header_file));
-@@ -1465,6 +1473,7 @@ module fpc_tb;
+@@ -1616,6 +1624,7 @@
      if (records == 0) fail("vectors: the header file holds no record");
      $display("vectors: %0d records", records);
      drain(40000);
@@ -69,7 +68,7 @@ index 9176c31..8f1c3a8 100644
    endtask
  
    // TEST: BUCKET
-@@ -1488,6 +1497,80 @@ module fpc_tb;
+@@ -1639,6 +1648,80 @@
      bucket_claims[{bucket, bank}] += count;
    endtask
  
@@ -150,7 +149,7 @@ index 9176c31..8f1c3a8 100644
    task automatic near_keys_in_one_bucket();
      logic [KEY_BITS-1:0] key;
      logic [KEY_BITS-1:0] near [3];
-@@ -1657,6 +1740,8 @@ module fpc_tb;
+@@ -1808,6 +1891,8 @@
      for (int i = 0; i < 4 * 3 * 300; i++) send(hot[i % 4][((i / 4) % 3 == 2) ? 1 : 0], (i == 0) ? 40 : 0);
      drain();
  

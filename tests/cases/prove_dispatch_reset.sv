@@ -33,7 +33,8 @@ module dispatch_reset_view
   output logic [BANKS-1:0][LIMIT_BITS-1:0]              op_limit,
   output logic [BANKS-1:0][IDLE_BITS-1:0]               op_idle,
   input  logic [BANKS-1:0]                              op_credit,
-  output logic [BANKS-1:0]                              bank_empty
+  output logic [BANKS-1:0]                              bank_empty,
+  output logic [BANKS-1:0][$clog2(BANK_QUEUE_DEPTH+1)-1:0] bank_unissued
 );
 
   logic [BANKS-1:0] op_valid;
@@ -77,7 +78,8 @@ module dispatch_reset_view
     .op_limit       (op_limit),
     .op_idle        (op_idle),
     .op_credit      (op_credit),
-    .bank_empty     (bank_empty)
+    .bank_empty     (bank_empty),
+    .bank_unissued  (bank_unissued)
   );
 
   assign op_valid_seen = op_valid & {BANKS{reset_seen}};
