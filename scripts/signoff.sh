@@ -92,7 +92,8 @@ signoff_wait() {
 # runs/signoff.csv, which a release run cannot write: the record is written by a run of its own (signoff run --record).
 # The bank (eight threads) and the front (six) build side by side. The top needs both partitions' views, and the
 # fast-reroute revision needs the routed bank, so those two follow side by side. Each level's sign-off starts as soon
-# as its layout is written; the top's check of levels needs the partitions' own runs, so the tops go last.
+# as its layout is written; the top's check of levels needs the partitions' own runs, so the tops go last. The revised
+# bank is signed off even when one of its own checks stopped its build, so that every miss of its layout is listed.
 # The kit's Liberty is unpacked once, ahead of the builds that share it.
 step "make liberty" make build/lib/.unpacked
 build bank make bank-final bank-views
@@ -105,7 +106,8 @@ wait_build top
 signoff_wait fpc_front
 signoff_wait fpc_bank
 signoff_start fpc_top 6
-wait_build frr_bank && signoff_start fpc_bank_frr 4
+wait_build frr_bank
+signoff_start fpc_bank_frr 4
 signoff_wait fpc_bank_frr
 step "make eco-frr-top" make eco-frr-top
 signoff_wait fpc_top
