@@ -291,7 +291,7 @@ At one window scale the scrub does not change a result, and it clears every vali
 
 It changes no result. A way that it clears is at least 12,288 windows old against the bank's ``now_window``. An operation whose window lags that ``now_window`` by at most 4,096 windows sees the way at least 8,192 windows old, beyond every IDLE_WINDOWS setting (at most 8,191), so the way is already stale for it. A bank takes the window of a value of ``now`` only once every operation that was dispatched to it before ``now`` had that value has issued. That value is no later than the timestamps of the headers dispatched before it plus the cycles counted since them, or it lies below the timestamp of a header that waits for the limit. Every operation that the bank issues afterwards belongs to a header transferred after those, so by the interface its window lags the bank's by at most the spread of the timestamps' delay, 1,024 windows, and one window of rounding.
 
-It is complete. Take a way with start s and an operation with window W that reads it at cycle t. The bank's scrub visited the bucket in the 65,536 cycles before t, and a busy bank takes a new window within a few dozen cycles of the value of ``now`` that it stands for, because its operations issue within that time (section Bank pipeline). The sample under the limit at t was therefore taken before the value of ``now`` that the last visit judged against, and ``now``, so W too, lies less than 4,032 windows past it (section Time base). If the way survived that visit, it was less than 12,288 windows old there, so W - s is below 12,288 + 4,033 and the way is less than 16,384 windows old for the operation. After a pass, every bucket has been visited in its 640 cycles, during which ``now`` moved by at most 640 cycles and no header was dispatched, so the samples that take ``now`` at its end give the same bound with 640 cycles more, which the 63 windows between 4,032 and 4,095 hold at every code. Eight passes that end with a header waiting for the limit move ``now`` in seven steps of 4,032 windows, and each pass visits every bucket at one of the windows 0, 4,032, ..., 28,224 past the first. Every way of the present scale starts at most at the first window and was less than 16,384 windows old, so one of the first five passes found it 12,288 to 16,383 windows old and cleared it, whatever its start. The scrub only keeps the 15-bit window start from wrapping.
+It is complete. Take a way with start s and an operation with window W that reads it at cycle t. The bank's scrub visited the bucket in the 65,536 cycles before t, and a busy bank takes a new window within a few dozen cycles of the value of ``now`` that it stands for, because its operations issue within that time (section Bank pipeline). The sample under the limit at t was therefore taken before the value of ``now`` that the last visit judged against, and ``now``, so W too, lies less than 4,032 windows past it (section Time base). If the way survived that visit, it was less than 12,288 windows old there, so W - s is below 12,288 + 4,033 and the way is less than 16,384 windows old for the operation. After a pass, every bucket has been visited in its 640 cycles, during which ``now`` moved by at most 640 cycles, so the samples that take ``now`` at its end give the same bound with 640 cycles more, which the 63 windows between 4,032 and 4,095 hold at every code. Eight passes that end with a header waiting for the limit move ``now`` in seven steps of 4,032 windows, and each pass visits every bucket at one of the windows 0, 4,032, ..., 28,224 past the first. Every way of the present scale starts at most at the first window and was less than 16,384 windows old, so one of the first five passes found it 12,288 to 16,383 windows old and cleared it, whatever its start. The scrub only keeps the 15-bit window start from wrapping.
 
 Reset sweep
 ~~~~~~~~~~~
@@ -462,11 +462,11 @@ Time base
 
 ``hdr_timestamp`` counts core cycles, because the MAC stamps frames with the core clock. The top's time register ``now`` (32 bits) follows the timestamps and never goes back. When a header is dispatched, ``now`` moves up to the header's timestamp if that is later. Between dispatches it counts one per core cycle while ``hdr_ready`` is high and no header waits at dispatch, and holds otherwise. Time therefore runs on while the link is quiet, and a stall of ``res_ready`` of any length cannot age the entries that waiting headers still refer to.
 
-``now`` stays below a limit, and a header whose timestamp lies at or past the limit waits at dispatch. The limit is a sample of ``now`` plus 4,032 windows. The top samples ``now`` every 16,384 cycles, and 1,024 cycles after each sampling the limit takes the sample from four samplings earlier, so the sample under the limit is always 66,560 to 82,943 cycles old. That is longer than the 65,536 cycles in which a busy bank's scrub visits every bucket, so ``now`` moves by less than 4,032 windows between two visits to a bucket (section Scrub). After 640 cycles in a row in which no bank has an operation queued or on its way, no header is dispatched and ``now`` does not jump (a pass), every bank's idle scrubs, one every second cycle, have visited every bucket, and every sample takes ``now``. A change of the window scale loads every sample with ``now`` too.
+``now`` stays below a limit, and a header whose timestamp lies at or past the limit waits at dispatch. The limit is a sample of ``now`` plus 4,032 windows. The top samples ``now`` every 16,384 cycles, and 1,024 cycles after each sampling the limit takes the sample from four samplings earlier, so the sample under the limit is always 66,560 to 82,943 cycles old. That is longer than the 65,536 cycles in which a busy bank's scrub visits every bucket, so ``now`` moves by less than 4,032 windows between two visits to a bucket (section Scrub). After 640 cycles in a row in which no bank has an operation queued or on its way and ``now`` does not jump (a pass), every bank's idle scrubs, one every second cycle, have visited every bucket, and every sample takes ``now``. A change of the window scale loads every sample with ``now`` too.
 
 With timestamps that follow the clock, a header's timestamp lies at most 82,943 cycles and the interface's spread of 1,024 windows past the sample under the limit, which is less than 4,032 windows at every code, so such a header never waits for the limit. The margin is smallest at code 0, where the 82,943 cycles are 2,592 windows. A stall in which ``hdr_ready`` is low or a header waits at dispatch holds ``now`` while the samples go on, so a header can meet the limit only within 82,944 cycles after a stall longer than 3,008 windows less 82,944 cycles (416 windows at code 0, 2,927 at code 5). Such a header waits, and ``now`` moves to the limit. Each pass that ends with the header waiting then moves the limit on by 4,032 windows, and ``now`` follows. After eight such passes every way of the present scale that was valid when they began has been cleared (section Scrub), and the header is dispatched whatever its timestamp; ``now`` and every sample then take its timestamp. Such a header waits about 5,200 cycles at most. The table is clear after a core reset too, so the first header after it is dispatched whatever its timestamp. Timestamps are compared modulo 2^32 cycles, so one that lies 2^31 cycles (1.79 s) or more past the sample under the limit is read as behind it, and fits.
 
-The top registers ``now_window`` = (``now`` >> (code + 5))[14:0] once for each bank and sends it to that bank for the scrub. A bank's copy takes the window of a value of ``now`` once the operations dispatched to it before that value have issued, counted by the bank's queue credits as they come home, and then the next value in turn. Its scrub therefore never judges against a time that passes the timestamps of the operations that it still has to issue by more than the interface's spread. An idle bank's copy is two cycles behind ``now``.
+The top registers ``now_window`` = (``now`` >> (code + 5))[14:0] once for each bank and sends it to that bank for the scrub. A bank's copy takes the window of a value of ``now`` once the operations dispatched to it before that value have issued, counted by the bank's queue credits as they come home, and then the next value in turn. Its scrub therefore never judges against a time that passes the timestamps of the operations that it still has to issue by more than the interface's spread. An idle bank's copy is two cycles behind ``now``, and a busy bank's copy follows within a few dozen cycles.
 
 A write of WINDOW_SHIFT takes effect at dispatch once every bank has issued the operations dispatched before it. Dispatch waits until then, and every bank's copy of ``now_window`` and the limit change to the new scale together, so no scrub judges the ways of one scale against a window of the other.
 

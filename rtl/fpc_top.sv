@@ -152,10 +152,12 @@ module fpc_top
   logic [2:0]                        catch_up;
   logic                              pass_end;
   logic [9:0]                        empty_cycles;
+  logic                              now_jumped;
   logic [BANKS-1:0]                  bank_empty;
   logic                              all_banks_empty;
-  logic [BANKS-1:0][CREDIT_BITS-1:0] bank_unissued;
+  logic [BANKS-1:0][CREDIT_BITS-1:0] credits_away;
   logic [BANKS-1:0][CREDIT_BITS-1:0] window_wait;
+  logic [BANKS-1:0]                  credit_seen;
   logic [BANKS-1:0]                  window_done;
   logic [BANKS-1:0][WINDOW_BITS-1:0] window_next;
 
@@ -318,7 +320,7 @@ module fpc_top
     .op_idle        (op_idle),
     .op_credit      (op_credit),
     .bank_empty     (bank_empty),
-    .bank_unissued  (bank_unissued)
+    .credits_away   (credits_away)
   );
 
   // TIME
@@ -504,12 +506,21 @@ module fpc_top
 
   // PASSES
   // A pass is 640 cycles in a row in which no bank has an operation queued
-  // or on its way, no header is dispatched and now does not jump.
+  // or on its way and now does not jump. A dispatch that moves now is seen
+  // a cycle later, to keep it off the dispatch decision's path.
   assign all_banks_empty = &bank_empty;
-  assign pass_end = empty_cycles == PASS_EMPTY_LAST;
+  assign pass_end = (empty_cycles == PASS_EMPTY_LAST) & ~now_jumped;
 
   always_ff @(posedge clk_core) begin
-    if (!core_reset_n || pass_end || !all_banks_empty || head_take || now_to_limit || shift_switch) begin
+    if (!core_reset_n) begin
+      now_jumped <= 1'b0;
+    end else begin
+      now_jumped <= head_take & head_moves_now;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n || pass_end || !all_banks_empty || now_jumped || now_to_limit || shift_switch) begin
       empty_cycles <= '0;
     end else begin
       empty_cycles <= empty_cycles + 1'b1;
@@ -537,10 +548,19 @@ module fpc_top
   // against a time that passes an operation it has still to issue by more
   // than the spread of the timestamps' delay. Credits come home in issue
   // order, and each one that comes home counts down the operations still to
-  // issue.
+  // issue. The count starts from the credits that are not home and follows
+  // the credit pulses a cycle late, which keeps the pulses' load small.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      credit_seen <= '0;
+    end else begin
+      credit_seen <= op_credit;
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      window_done[b] = (window_wait[b] == '0) | ((window_wait[b] == CREDIT_BITS'(1)) & op_credit[b]);
+      window_done[b] = (window_wait[b] == '0) | ((window_wait[b] == CREDIT_BITS'(1)) & credit_seen[b]);
     end
   end
 
@@ -549,9 +569,9 @@ module fpc_top
       if (!core_reset_n) begin
         window_wait[b] <= '0;
       end else if (window_done[b]) begin
-        window_wait[b] <= bank_unissued[b];
+        window_wait[b] <= credits_away[b];
       end else begin
-        window_wait[b] <= window_wait[b] - CREDIT_BITS'(op_credit[b]);
+        window_wait[b] <= window_wait[b] - CREDIT_BITS'(credit_seen[b]);
       end
     end
   end

@@ -38,7 +38,7 @@ module fpc_top_dispatch
   output logic [BANKS-1:0][IDLE_BITS-1:0]   op_idle,
   input  logic [BANKS-1:0]                  op_credit,
   output logic [BANKS-1:0]                  bank_empty,
-  output logic [BANKS-1:0][$clog2(BANK_QUEUE_DEPTH+1)-1:0] bank_unissued
+  output logic [BANKS-1:0][$clog2(BANK_QUEUE_DEPTH+1)-1:0] credits_away
 );
 
   localparam int CREDIT_BITS = $clog2(BANK_QUEUE_DEPTH + 1);
@@ -94,12 +94,10 @@ module fpc_top_dispatch
   end
 
   // A bank whose credits are all home has no operation queued or on its way.
-  // A credit that comes home this cycle belongs to an operation that has
-  // issued.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_empty[b] = credits[b] == CREDIT_BITS'(BANK_QUEUE_DEPTH);
-      bank_unissued[b] = CREDIT_BITS'(BANK_QUEUE_DEPTH) - credits[b] - CREDIT_BITS'(op_credit[b]);
+      credits_away[b] = CREDIT_BITS'(BANK_QUEUE_DEPTH) - credits[b];
     end
   end
 

@@ -2716,6 +2716,7 @@ module fpc_tb;
     if (latency_probes == 0) fail("bench: no latency probe");
     if (latency_max > LATENCY_BOUND) fail($sformatf("idle latency %0d cycles exceeds %0d", latency_max, LATENCY_BOUND));
 
+    latency_time_jumps();
     latency_shift_code0();
     latency_late_stamps(4'd5, 32'(1000 * 1024));
     latency_late_stamps(4'd0, 32'(1000 * 32));
@@ -2770,6 +2771,56 @@ module fpc_tb;
       end
       wait_sent();
     end
+  endtask
+
+  // Parsed flow with a set latency
+  function automatic item_t good_flow_item(int exact);
+    item_t item;
+    int f;
+    f = $urandom_range(0, flow_count - 1);
+    while (!flow_good[f]) f = $urandom_range(0, flow_count - 1);
+    item = flow_item[f][$urandom_range(0, 1)];
+    item.exact_latency = exact;
+    return item;
+  endfunction
+
+  // Next stamp at a place in its 4,096-cycle block
+  task automatic wait_block_place(logic [11:0] place);
+    while (next_time() % 32'd4096 != 32'(place)) @(posedge clk_core);
+  endtask
+
+  // Stamps that move the time ahead, each followed by a header that must find it moved
+  task automatic latency_time_jumps();
+    logic [31:0] offset;
+    offset = time_offset;
+
+    // Time below 2^31, stamps from block 3 to block 12 of one 65,536-cycle span
+    latency_reset();
+    time_offset = 32'h1234_3000 - 32'(cycle + 1);
+    send(good_flow_item(0));
+    wait_sent();
+    wait_cycles(100);
+    time_offset = time_offset + 32'h9000;
+    send(good_flow_item(IDLE_LATENCY + 1));
+    wait_sent();
+    wait_cycles(40);
+    send(good_flow_item(IDLE_LATENCY));
+    drain();
+
+    // Time above 2^31, a step of 200 cycles within one 256-cycle span. The next header comes while only the moved time
+    // has crossed into the next block, and is stamped in the block after that.
+    latency_reset();
+    time_offset = 32'h9876_4e00 - 32'(cycle + 1);
+    send(good_flow_item(0));
+    wait_sent();
+    wait_block_place(12'hf10);
+    send_at(good_flow_item(IDLE_LATENCY), next_time() + 32'd200);
+    wait_sent();
+    wait_block_place(12'hf9c);
+    send_at(good_flow_item(IDLE_LATENCY), next_time() + 32'd4296);
+    drain();
+
+    time_offset = offset;
   endtask
 
   // Isolated headers at shift code 0 for 150,000 cycles
@@ -3077,7 +3128,7 @@ module fpc_tb;
 
   // TEST: HELD_LEAD
   localparam int LEAD_CLASS = 3;
-  localparam int LEAD_HEADERS = 6;
+  localparam int LEAD_HEADERS = 9;
   localparam logic [31:0] LEAD_CYCLES = 32'h0001_f800;   // 4,032 windows of 32 cycles
   localparam logic [31:0] HALF_RANGE = 32'h8000_0000;
   localparam int EMPTY_PERIOD_CYCLES = 640;
@@ -3122,6 +3173,7 @@ module fpc_tb;
     longint accepted [$];
     longint returned [$];
     logic [31:0] base;
+    logic [31:0] time_now;
     longint waited;
 
     // 32-cycle windows, one bucket per header
@@ -3172,6 +3224,30 @@ module fpc_tb;
     if (waited > LATENCY_BOUND) begin
       fail($sformatf("held_lead: a header half the range past the base took %0d cycles, expected at most %0d", waited, LATENCY_BOUND));
     end
+
+    // The quiet link's passes bring the base up to the time, which lies above 2^31
+    wait_cycles(2 * EMPTY_PERIOD_CYCLES);
+    time_now = times[0] + 32'(cycle - accepted[0]);
+
+    // A catch-up to a base above 2^31, and behind it one header that fits and one that reaches dispatch from the skid's
+    // entry between one and two leads past the limit. Against the limit, bits 31 to 20 of the last timestamp are equal,
+    // bits 19 and 18 higher, bits 17 and 16 equal and bits 15 to 0 lower.
+    base = ((time_now + 32'h0100_0000) & ~32'h000f_ffff) | 32'h0001_4000;
+    items = {lead_item[6], lead_item[7], lead_item[8]};
+    times = {base, base + 32'd100, (base & ~32'h000f_ffff) | 32'h0007_0000};
+    lead_headers(items, times, accepted, returned);
+    if (returned.size() < 3) return;
+    check_catch_up("a header about 2^24 cycles ahead of a base above 2^31", returned[0] - accepted[0]);
+    waited = returned[1] - returned[0];
+    if (waited > LATENCY_BOUND) begin
+      fail($sformatf("held_lead: the header behind a catch-up left %0d cycles after it, expected at most %0d", waited, LATENCY_BOUND));
+    end
+    waited = returned[2] - returned[1];
+    if (waited < 2 * EMPTY_PERIOD_CYCLES || waited > 2 * EMPTY_PERIOD_CYCLES + 2 * LATENCY_BOUND) begin
+      fail($sformatf("held_lead: a header past the limit from the skid's entry left %0d cycles after the one before it, expected two passes, %0d to %0d",
+                     waited, 2 * EMPTY_PERIOD_CYCLES, 2 * EMPTY_PERIOD_CYCLES + 2 * LATENCY_BOUND));
+    end
+    $display("held_lead: header past the limit behind a catch-up after %0d cycles", waited);
   endtask
 
   // RUN

@@ -34,7 +34,7 @@ module dispatch_reset_view
   output logic [BANKS-1:0][IDLE_BITS-1:0]               op_idle,
   input  logic [BANKS-1:0]                              op_credit,
   output logic [BANKS-1:0]                              bank_empty,
-  output logic [BANKS-1:0][$clog2(BANK_QUEUE_DEPTH+1)-1:0] bank_unissued
+  output logic [BANKS-1:0][$clog2(BANK_QUEUE_DEPTH+1)-1:0] credits_away
 );
 
   logic [BANKS-1:0] op_valid;
@@ -79,7 +79,7 @@ module dispatch_reset_view
     .op_idle        (op_idle),
     .op_credit      (op_credit),
     .bank_empty     (bank_empty),
-    .bank_unissued  (bank_unissued)
+    .credits_away   (credits_away)
   );
 
   assign op_valid_seen = op_valid & {BANKS{reset_seen}};
