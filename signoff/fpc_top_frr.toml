@@ -87,7 +87,7 @@ reason = "the core holds the read data from its acknowledge until the request dr
 [[crossing]]
 scheme = "qualified"
 from = ["request_address", "request_we", "request_wdata"]
-to = ["idle_windows", "limits", "read_data", "u_dispatch.window_shift"]
+to = ["idle_windows", "limits", "read_data", "u_regs.window_shift"]
 reason = "the register side holds address, write enable and write data while the request is high, and the core uses them on the synchronized request"
 
 [[allow]]
