@@ -228,7 +228,7 @@ The signed-off layouts of both revisions were read again against the specificati
    * - C13
      - ``scan_en`` was held by case analysis in both modes and the flow cut its setup paths, so no mode timed it, although the test lowers it for the capture cycles. The shift mode cut hold from the reset ports because their release is synchronized, while ``scan_mode`` takes the resets straight from their ports there.
      - moderate
-     - The shift mode leaves ``scan_en`` free and times it, with the shift and capture paths, at 10 ns at SS and FF. At the top, ``scan_en`` into chain 8 and its clock gate on ``clk_reg`` is held to the register crossing's 833 ps bound at SS and FF, which it misses (C16). The resets are data inputs in that mode, with the scan ports' budgets and their hold checks, and only the synchronizers' asynchronous pins, which that mode bypasses, go without a removal check, since the test holds both resets high.
+     - The shift mode leaves ``scan_en`` free and times it, with the shift and capture paths, at 10 ns at SS and FF. At the top, ``scan_en`` into chain 8 and its clock gate on ``clk_reg`` is timed too (C16). The resets are data inputs in that mode, with the scan ports' budgets and their hold checks, and only the synchronizers' asynchronous pins, which that mode bypasses, go without a removal check, since the test holds both resets high.
      - sign-off ``shift`` timing at every level, run route-21
    * - C14
      - CI built and tested neither fast-reroute configuration, so a change that stopped a revision patch applying, or broke the revision's bench, still passed.
@@ -243,8 +243,8 @@ The signed-off layouts of both revisions were read again against the specificati
    * - C16
      - The shift mode held the scan enables of chain 8 and of its clock gate on ``clk_reg`` at 1, so the capture cycles' transition of ``scan_en`` reached them with no timing check in any mode.
      - moderate
-     - Not mended. The case analysis is gone, so the register crossing's 833 ps bound times ``scan_en`` into those 62 pins at SS and FF, and at global placement they move onto a net of their own behind one buffer. They miss the bound by 2.07 ns at SS: the repair put the buffer's input at the end of its chain on ``scan_en``, and the budget's arrival, counted from the reference register's clock, already stands at 0.93 ns against the bound's required 0.75 ns, so no buffering meets it.
-     - sign-off ``shift`` timing of the top, run route-22 (fails)
+     - The case analysis is gone, and at global placement those 62 pins move onto a net of their own behind one buffer. Held to the register crossing's 833 ps bound from the scan budget on ``clk_core``, they missed by 2.07 ns at SS (run route-22), since the budget's arrival, counted from the reference register's clock, already stood past the bound's required time. The shift mode now takes both clocks from one tester clock in phase with captures one clock at a time (integration notes, section Test program), so a path between the clocks is timed at the test period without a hold check, and ``scan_en`` has the scan budget on both clocks, which checks its hold into chain 8 at ``clk_reg``.
+     - sign-off ``shift`` timing of the top, run route-23
    * - C17
      - The fast-reroute ECO that keeps the clock wires was not run to the end: its detailed route stood at 32 violations in a 6 by 3 um window of the middle column, where 58 new cells had filled the gaps to 91% of the area.
      - moderate

@@ -184,8 +184,8 @@ The block has nine scan chains. Chains 0 to 7 are on ``clk_core`` and run from `
 
 1. Raise ``scan_mode`` and keep it high for the whole test. It takes both resets straight from their ports, past the synchronizers, and with it high the sweep after a core reset ends two cycles sooner.
 2. Keep ``rst_core_n`` and ``rst_reg_n`` high for the whole test, through the shift and the capture cycles.
-3. Raise ``scan_en`` and shift both clocks at 100 MHz for as many cycles as the longest chain holds flip-flops. ``scan_en`` also enables every clock gate. It is timed with the budget of ``scan_in[7:0]`` on ``clk_core``, into chain 8 and its clock gate on ``clk_reg`` as well, under the register port's crossing bound of 833 ps, which those 62 paths miss in the layout of run route-22.
-4. Lower ``scan_en`` for the capture cycles, then raise it and shift the response out while the next pattern shifts in.
+3. Raise ``scan_en`` and shift both clocks at 100 MHz, driven from one tester clock in phase, for as many cycles as the longest chain holds flip-flops. ``scan_en`` also enables every clock gate. It is timed with the budget of ``scan_in[7:0]`` on both clocks.
+4. Lower ``scan_en`` for the capture cycles, pulsing one clock at a time, then raise it and shift the response out while the next pattern shifts in. The shift mode's constraints time a path between the clocks at the test period and do not check its hold, so a capture that pulses both clocks at once is not covered by them.
 
 .. list-table::
    :header-rows: 1

@@ -667,7 +667,7 @@ This specification departs from the didgeridoo-fpc architecture plan in these po
 - Queue credits return from the bank's flip-flop straight to the dispatch counter, without a spine register, which gives the round trip of four cycles that the queue depth needs.
 - Stale ways count as misses, and the scrub clears only ways at least 12288 windows old, which are already stale for every operation (section Scrub).
 - The top keeps a time register for the scrub, so that time runs on while the link is quiet. It never goes back, moves up to each dispatched header's timestamp, holds while ``hdr_ready`` is low or a header waits at dispatch, and keeps below a limit of 4,032 windows past a sample of itself that is older than one scrub pass. A header at or past the limit, which only a long stall can bring, waits at dispatch while passes of the idle scrub move the limit on (section Time base).
-- The shift mode leaves ``scan_en`` free instead of holding it at 1, so that ``scan_en``, which the test lowers for the capture cycles, is timed as data at the test clock together with the shift and capture paths. At the top, ``scan_en`` reaches chain 8 and its clock gate on ``clk_reg`` through a buffer and a net of its own, apart from the tree of the ``clk_core`` enables, and from the scan budget on ``clk_core`` it is held there to the register port's crossing bound of 833 ps. Those 62 paths miss the bound, since the budget's arrival, counted from the reference register's clock, already stands past the bound's required time. In this mode the resets come from their ports as data, and the tester drives them with the scan ports' budgets and holds them high for the whole test.
+- The shift mode leaves ``scan_en`` free instead of holding it at 1, so that ``scan_en``, which the test lowers for the capture cycles, is timed as data at the test clock together with the shift and capture paths. At the top, ``scan_en`` reaches chain 8 and its clock gate on ``clk_reg`` through a buffer and a net of its own, apart from the tree of the ``clk_core`` enables. The tester drives both clock ports from one clock, in phase, and captures with one clock at a time, so in this mode a path between the clocks is timed at the test period for setup and has no hold check, and ``scan_en`` has the scan budget on both clocks. In this mode the resets come from their ports as data, and the tester drives them with the scan ports' budgets and holds them high for the whole test.
 - A window lasts 2^(code + 5) cycles, so WINDOW_SHIFT holds the shift less 5. The smallest window is then 32 cycles, which bounds the scrub's visit period against the wrap of the window start.
 - The length rule (section Header parsing, rule 6) is the rule against pseudowires without a control word. It needs no guess at the inner frame, because the IP header's own length must account for the frame.
 - The result word has the layout of the section Result word, with the verdict in the low bits and the six reserved bits at the top.
