@@ -1,5 +1,6 @@
 name,figure,value
 fpc_bank,bench_headers_per_cycle,1
+fpc_bank,bench_headers_per_cycle_code0,1
 fpc_bank,bench_idle_latency_cycles,21
 fpc_bank,bench_reverse_headers_per_cycle,0.9972
 fpc_bank,cell_area_um2,3136.22
@@ -9,7 +10,7 @@ fpc_bank,excepted_endpoints,0
 fpc_bank,exceptions,1
 fpc_bank,hold_slack_ns,0.002066
 fpc_bank,period_ns,0.833
-fpc_bank,power_mw,88.9695
+fpc_bank,power_mw,89.3029
 fpc_bank,setup_slack_ns,0.009803
 fpc_bank,synth_cells,12542
 fpc_bank,timed_endpoints,22151
@@ -31,6 +32,7 @@ fpc_bank_frr,synth_cells,12911
 fpc_bank_frr,timed_endpoints,18054
 fpc_bank_frr,wire_length_um,269277
 fpc_front,bench_headers_per_cycle,1
+fpc_front,bench_headers_per_cycle_code0,1
 fpc_front,bench_idle_latency_cycles,21
 fpc_front,bench_reverse_headers_per_cycle,0.9972
 fpc_front,cell_area_um2,3562.01
@@ -40,7 +42,7 @@ fpc_front,excepted_endpoints,0
 fpc_front,exceptions,1
 fpc_front,hold_slack_ns,0.004345
 fpc_front,period_ns,0.833
-fpc_front,power_mw,22.5139
+fpc_front,power_mw,24.1897
 fpc_front,setup_slack_ns,0.004681
 fpc_front,synth_cells,17400
 fpc_front,timed_endpoints,26408

@@ -384,6 +384,11 @@ if {[info exists eco_slew_repeater_cell]} {
   }
   set by_net [dict create]
   foreach name $slew_pins {
+    # A port over the limit has its own buffer at the pin and gets no repeater.
+    if {[llength [get_pins -quiet $name]] == 0 && [$block findBTerm $name] ne "NULL"} {
+      puts "Routed ECO: port $name gets no repeater"
+      continue
+    }
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco_routed: slew pin $name has no net"
@@ -490,6 +495,11 @@ set forced_nets [dict create]
 if {[info exists eco_slew_reroute] && $eco_slew_reroute} {
   set channel [open $out_dir/5_4_eco_slew_pins.txt]
   foreach name [lsearch -all -inline -not [split [read $channel] \n] {}] {
+    set bterm [$block findBTerm $name]
+    if {[llength [get_pins -quiet $name]] == 0 && $bterm ne "NULL"} {
+      dict set forced_nets [[$bterm getNet] getName] 1
+      continue
+    }
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco_routed: slew pin $name has no net"
