@@ -144,9 +144,15 @@ $(FLOW_BUILD)/fpc_top/5_6_edge.odb: $(FLOW_BUILD)/%/5_6_edge.odb: $(FLOW_BUILD)/
     flow/scripts/edge_fpc_top.tcl flow/scripts/route_changed.tcl $(FLOW_COMMON)
 	$(call flow_run,5_6_edge,$(OPENROAD) -exit -no_init flow/scripts/edge_fpc_top.tcl)
 
-$(FLOW_BUILD)/fpc_top/6_final.odb: $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_6_edge.odb \
+# The last setup and hold misses at SS are closed on the routed database (flow/scripts/close_fpc_top.tcl).
+$(FLOW_BUILD)/fpc_top/5_7_close.odb: $(FLOW_BUILD)/%/5_7_close.odb: $(FLOW_BUILD)/%/5_6_edge.odb \
+    flow/scripts/close_fpc_top.tcl flow/scripts/route_changed.tcl flow/settings/%.tcl $(FLOW_COMMON)
+	$(call flow_run,5_7_close_extract,CLOSE_PASS=extract $(OPENROAD) -exit -no_init flow/scripts/close_fpc_top.tcl)
+	$(call flow_run,5_7_close,$(OPENROAD) -exit -no_init flow/scripts/close_fpc_top.tcl)
+
+$(FLOW_BUILD)/fpc_top/6_final.odb: $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_7_close.odb \
     flow/scripts/final.tcl flow/scripts/final_report.tcl $(FLOW_COMMON)
-	$(call flow_run,6_final,FINAL_SOURCE=5_6_edge $(OPENROAD) -exit -no_init flow/scripts/final.tcl)
+	$(call flow_run,6_final,FINAL_SOURCE=5_7_close $(OPENROAD) -exit -no_init flow/scripts/final.tcl)
 	$(call flow_run,6_report_SS,CORNER=SS $(OPENROAD) -exit -no_init flow/scripts/final_report.tcl)
 	$(call flow_run,6_report_FF,CORNER=FF $(OPENROAD) -exit -no_init flow/scripts/final_report.tcl)
 
@@ -219,7 +225,7 @@ $(foreach level,bank front top,$(eval $(call flow_level_targets,$(level))))
 .PRECIOUS: $(FLOW_BUILD)/%/1_synth.v $(FLOW_BUILD)/%/2_1_floorplan.odb $(FLOW_BUILD)/%/2_2_scan.odb \
   $(FLOW_BUILD)/%/2_3_pdn.odb $(FLOW_BUILD)/%/3_1_global_place.odb $(FLOW_BUILD)/%/3_place.odb $(FLOW_BUILD)/%/4_1_cts.odb $(FLOW_BUILD)/%/4_cts.odb \
   $(FLOW_BUILD)/%/5_1_global_route.odb $(FLOW_BUILD)/%/5_route.odb $(FLOW_BUILD)/%/5_3_repair.odb $(FLOW_BUILD)/%/5_4_eco.odb \
-  $(FLOW_BUILD)/%/5_5_swap.odb $(FLOW_BUILD)/%/6_final.odb \
+  $(FLOW_BUILD)/%/5_5_swap.odb $(FLOW_BUILD)/%/5_7_close.odb $(FLOW_BUILD)/%/6_final.odb \
   $(FLOW_BUILD)/%/6_final.gds $(FLOW_BUILD)/%/views/written
 
 # BUMP FEED POINTS

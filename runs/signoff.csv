@@ -16,21 +16,22 @@ fpc_bank,synth_cells,12542
 fpc_bank,timed_endpoints,22151
 fpc_bank,wire_length_um,268891
 fpc_bank_frr,bench_headers_per_cycle,1
+fpc_bank_frr,bench_headers_per_cycle_code0,1
 fpc_bank_frr,bench_idle_latency_cycles,21
 fpc_bank_frr,bench_reverse_headers_per_cycle,0.9972
-fpc_bank_frr,cell_area_um2,3182.46
+fpc_bank_frr,cell_area_um2,3182.38
 fpc_bank_frr,core_area_um2,13471.7
 fpc_bank_frr,die_area_um2,13729.8
-fpc_bank_frr,eco_cells,294
+fpc_bank_frr,eco_cells,290
 fpc_bank_frr,excepted_endpoints,0
-fpc_bank_frr,exceptions,2
-fpc_bank_frr,hold_slack_ns,0.00098
+fpc_bank_frr,exceptions,1
+fpc_bank_frr,hold_slack_ns,0.003278
 fpc_bank_frr,period_ns,0.833
-fpc_bank_frr,power_mw,89.038
-fpc_bank_frr,setup_slack_ns,0.010691
+fpc_bank_frr,power_mw,89.3677
+fpc_bank_frr,setup_slack_ns,0.009421
 fpc_bank_frr,synth_cells,12911
-fpc_bank_frr,timed_endpoints,18054
-fpc_bank_frr,wire_length_um,269277
+fpc_bank_frr,timed_endpoints,22168
+fpc_bank_frr,wire_length_um,269268
 fpc_front,bench_headers_per_cycle,1
 fpc_front,bench_headers_per_cycle_code0,1
 fpc_front,bench_idle_latency_cycles,21

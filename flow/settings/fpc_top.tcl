@@ -197,3 +197,10 @@ set eco_routing_adjustment 0.0
 # uncertainty, op_valid[2] into bank 2 still missed by 2.1 ps in the revision's flat timing, so the margin is 75 ps.
 set swap_partition_uncertainty_ps 100
 set swap_hold_margin_ps 5
+
+# LAST VIOLATIONS
+# After the edge stage the final report read -0.4 ps of setup at SS from res_ready into two result registers and
+# -3.0 ps of hold at SS on a scan path (run route-23). A stage on the routed database closes them at SS with margins.
+set close_hold_margin_ps 4
+set close_hold_cell HB1xp67_ASAP7_75t_L
+set close_setup_margin_ps 3
