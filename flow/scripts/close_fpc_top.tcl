@@ -27,11 +27,45 @@ proc report_close {label} {
 report_close "before"
 global_route -start_incremental
 
+# PORT BUFFERS
+# The reset ports met the reset synchronizers' logic straight from their pins once the repair left no buffer on their
+# nets (run route-23). Each listed port without one gets the port buffer beside its pin.
+set changed_insts {}
+set port_master [[ord::get_db] findMaster $port_buffer_cell]
+foreach name $close_port_buffers {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_master port_$name]
+  set buffered_net [odb::dbNet_create $block port_net_$name]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$port_master getWidth], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$port_master getHeight], [$box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend changed_insts $buffer
+  puts "Close: port_$name buffers port $name"
+}
+
 # HOLD AT SS
 # The routed ECO repairs hold at FF, where it is short on most paths, and at SS a scan path with no cell between a
 # port register's QN and the next SI pin missed by 3.0 ps (run route-23). Each endpoint under the margin at SS gets a
-# hold buffer at its pin, kept only while its setup slack stays positive.
-set changed_insts {}
+# hold buffer at its pin.
 set hold_ends {}
 foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $close_hold_margin_ps] {
   lappend hold_ends [get_full_name [[$end path] pin]]
