@@ -12,6 +12,7 @@ fail() {
 # latency run checks every unparsed header at its own 12 cycles and prints no figure for them.
 targets="
 headers_per_cycle         test=workload min 0.99
+headers_per_cycle_code0   test=workload min 0.99
 reverse_headers_per_cycle test=reverse  none -
 idle_latency_cycles       test=latency  max 26
 "

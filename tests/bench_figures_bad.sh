@@ -1,5 +1,5 @@
 #!/bin/sh
-# The figure check must pass a run that meets every target and fail runs with a slow workload, a missing latency
+# The figure check must pass a run that meets every target and fail runs with slow workloads, a missing latency
 # figure, an unparsed figure and a failed run.
 scratch=build/checks/bench_figures_bad
 rm -rf $scratch
@@ -7,7 +7,8 @@ mkdir -p $scratch/good/bench $scratch/bad/bench $scratch/bare/bench
 failures=0
 
 # GOOD RUN
-printf 'workload: 4000 new\nFIGURE headers_per_cycle 0.9950\nBENCH PASS\n' > "$scratch/good/bench/run.test=workload.log"
+printf 'workload: 4000 new\nFIGURE headers_per_cycle 0.9950\nFIGURE headers_per_cycle_code0 0.9950\nBENCH PASS\n' > \
+  "$scratch/good/bench/run.test=workload.log"
 printf 'FIGURE reverse_headers_per_cycle 0.9700\nBENCH PASS\n' > "$scratch/good/bench/run.test=reverse.log"
 printf 'FIGURE idle_latency_cycles 26\nBENCH PASS\n' > "$scratch/good/bench/run.test=latency.log"
 if ! sh scripts/bench_figures.sh $scratch/good > $scratch/good.log 2>&1; then
@@ -17,7 +18,7 @@ if ! sh scripts/bench_figures.sh $scratch/good > $scratch/good.log 2>&1; then
 fi
 
 # BAD RUN
-printf 'FIGURE headers_per_cycle 0.9899\nBENCH PASS\n' > "$scratch/bad/bench/run.test=workload.log"
+printf 'FIGURE headers_per_cycle 0.9899\nFIGURE headers_per_cycle_code0 0.9600\nBENCH PASS\n' > "$scratch/bad/bench/run.test=workload.log"
 printf 'FIGURE reverse_headers_per_cycle 0.9700\nBENCH FAIL: result mismatch\n' > "$scratch/bad/bench/run.test=reverse.log"
 printf 'FIGURE idle_latency_cycles twenty\nBENCH PASS\n' > "$scratch/bad/bench/run.test=latency.log"
 cp $scratch/good/bench/run.test=workload.log $scratch/good/bench/run.test=reverse.log $scratch/bare/bench/
@@ -26,7 +27,7 @@ if sh scripts/bench_figures.sh $scratch/bad $scratch/bare > $scratch/bad.log 2>&
   echo "bench_figures_bad: FAIL (bench_figures passed the bad run)"
   failures=$((failures + 1))
 fi
-for pattern in "^FAIL: .*: headers_per_cycle 0.9899 (at least 0.99" "^FAIL: .*: the test=reverse run did not pass" \
+for pattern in "^FAIL: .*: headers_per_cycle 0.9899 (at least 0.99" "^FAIL: .*: headers_per_cycle_code0 0.9600 (at least 0.99" "^FAIL: .*: the test=reverse run did not pass" \
     "^FAIL: .*: 0 lines of FIGURE idle_latency_cycles" "^FAIL: .*: unparsed line 'FIGURE idle_latency_cycles twenty'"; do
   grep -q "$pattern" $scratch/bad.log || {
     echo "bench_figures_bad: FAIL (no line matching '$pattern')"
