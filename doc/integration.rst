@@ -193,46 +193,46 @@ The block has nine scan chains. Chains 0 to 7 are on ``clk_core`` and run from `
 
    * - Chain
      - Clock
-     - Flip-flops and inversion, base (run route-22)
+     - Flip-flops and inversion, base (run route-23)
      - Flip-flops and inversion, fast-reroute (run release-1.1)
    * - 0
      - ``clk_core``
-     - 3,317, inverted
+     - 3,350, not inverted
      - 3,297, inverted
    * - 1
      - ``clk_core``
-     - 3,322, not inverted
+     - 3,355, inverted
      - 3,302, not inverted
    * - 2
      - ``clk_core``
-     - 3,318, not inverted
+     - 3,350, not inverted
      - 3,297, inverted
    * - 3
      - ``clk_core``
-     - 3,323, inverted
+     - 3,356, not inverted
      - 3,303, inverted
    * - 4
      - ``clk_core``
-     - 3,317, inverted
+     - 3,350, not inverted
      - 3,301, inverted
    * - 5
      - ``clk_core``
-     - 3,322, not inverted
+     - 3,355, inverted
      - 3,310, not inverted
    * - 6
      - ``clk_core``
-     - 3,318, not inverted
+     - 3,350, not inverted
      - 3,297, inverted
    * - 7
      - ``clk_core``
-     - 3,323, inverted
+     - 3,356, not inverted
      - 3,303, inverted
    * - 8
      - ``clk_reg``
      - 61, inverted
      - 61, inverted
 
-The base figures come from the scan shift simulation of the final netlists of run route-22, whose top adds the time base's registers to chains 0 to 7, and the fast-reroute figures from those of run release-1.1, the last revision built to the end, on the earlier top. The fast-reroute revision adds three flip-flops to each bank, one on the bank's chain 4 and two on its chain 5, so chains 4 and 5 of that block are 4 and 8 flip-flops longer than its base.
+The base figures come from the scan shift simulation of the final netlists of run route-23, whose top adds the time base's registers to chains 0 to 7, and the fast-reroute figures from those of run release-1.1, the last revision signed off, on the earlier top. The fast-reroute revision adds three flip-flops to each bank, one on the bank's chain 4 and two on its chain 5, so chains 4 and 5 of that block are 4 and 8 flip-flops longer than its base.
 
 Power
 -----

@@ -573,6 +573,46 @@ this table.
      - not read
      - 10
      - not read
+   * - trial-23
+     - 0a2304f (before the registered budget)
+     - fpc_top
+     - from synthesis on route-22's partitions; final report only
+     - -33.4
+     - -87.8
+     - +5.8 (FF +2.0)
+     - not read
+     - 0 (router)
+     - not read
+   * - route-23
+     - b9c8443
+     - fpc_bank, fpc_front
+     - layouts of route-22 (GDS equal to release-1.1's); release sign-off (PASS)
+     - +9.8, +4.7
+     - 0
+     - +18.3 (FF +2.1), +23.9 (FF +4.3)
+     - not read
+     - 0
+     - 3,136.2, 3,562.0 (sign-off's figures)
+   * - route-23
+     - dc12835, 56dd7de
+     - fpc_top
+     - from synthesis on those partitions, through the close stage; sign-off with ``--record`` (FAIL on ``ir`` and ``clocks``)
+     - +0.4 (sign-off)
+     - 0
+     - +4.5 (FF +1.7)
+     - not read
+     - 0 (router)
+     - 4,429.3 (sign-off's figure)
+   * - route-23
+     - b9c8443
+     - fpc_bank (fast-reroute revision)
+     - the ECO of route-22 with the clock wires kept; sign-off (FAIL on routing, lvs, electrical)
+     - +9.4
+     - 0
+     - +3.3 (FF)
+     - not read
+     - 5 shorts
+     - 3,182.4 (sign-off's figure)
 
 Records:
 
@@ -622,3 +662,7 @@ Records:
   the way to closing its functional timing, its sign-off misses (``scan_en`` into chain 8, static drop at the bottom
   edge); the bank and front signed off in a ``make signoff`` from a fresh clone; and four attempts at the revision's
   ECO with the clock wires kept, which end at 10 violations.
+- ``route_23.rst``: the time base's limit from a sampled time register and the banks' window hand-over, each fault
+  shown on the RTL of route-22; a trial layout of the top and the paths it missed; the shift mode's single tester
+  clock for ``scan_en`` into chain 8; the routed ECO's port names; the close stage on the routed top; and the
+  partitions', top's and revision's sign-off runs.

@@ -49,21 +49,22 @@ fpc_front,synth_cells,17400
 fpc_front,timed_endpoints,26408
 fpc_front,wire_length_um,177925
 fpc_top,bench_headers_per_cycle,1
+fpc_top,bench_headers_per_cycle_code0,1
 fpc_top,bench_idle_latency_cycles,21
 fpc_top,bench_reverse_headers_per_cycle,0.9972
-fpc_top,cell_area_um2,3932.56
+fpc_top,cell_area_um2,4429.26
 fpc_top,core_area_um2,92474.4
 fpc_top,die_area_um2,93165.3
-fpc_top,excepted_endpoints,860
-fpc_top,exceptions,17
-fpc_top,hold_slack_ns,0.000373
+fpc_top,excepted_endpoints,6754
+fpc_top,exceptions,14
+fpc_top,hold_slack_ns,0.001673
 fpc_top,max_delays_ns,0.833
 fpc_top,period_ns,0.833
-fpc_top,power_mw,405.349
-fpc_top,setup_slack_ns,0.010117
-fpc_top,synth_cells,16983
-fpc_top,timed_endpoints,33819
-fpc_top,wire_length_um,290436
+fpc_top,power_mw,411.893
+fpc_top,setup_slack_ns,0.00035
+fpc_top,synth_cells,19179
+fpc_top,timed_endpoints,35931
+fpc_top,wire_length_um,307092
 fpc_top_frr,bench_headers_per_cycle,1
 fpc_top_frr,bench_idle_latency_cycles,21
 fpc_top_frr,bench_reverse_headers_per_cycle,0.9972
