@@ -462,7 +462,7 @@ Time base
 
 ``hdr_timestamp`` counts core cycles, because the MAC stamps frames with the core clock. The top's time register ``now`` (32 bits) follows the timestamps and never goes back. When a header is dispatched, ``now`` moves up to the header's timestamp if that is later. Between dispatches it counts one per core cycle while ``hdr_ready`` is high and no header waits at dispatch, and holds otherwise. Time therefore runs on while the link is quiet, and a stall of ``res_ready`` of any length cannot age the entries that waiting headers still refer to.
 
-``now`` stays below a limit, and a header whose timestamp lies at or past the limit waits at dispatch. The limit is a sample of ``now`` plus 4,032 windows. The top samples ``now`` every 16,384 cycles, and 1,024 cycles after each sampling the limit takes the sample from four samplings earlier, so the sample under the limit is always 66,560 to 82,943 cycles old. That is longer than the 65,536 cycles in which a busy bank's scrub visits every bucket, so ``now`` moves by less than 4,032 windows between two visits to a bucket (section Scrub). After 640 cycles in a row in which no bank has an operation queued or on its way and ``now`` does not jump (a pass), every bank's idle scrubs, one every second cycle, have visited every bucket, and every sample takes ``now``. A change of the window scale loads every sample with ``now`` too.
+``now`` stays below a limit, and a header whose timestamp lies at or past the limit waits at dispatch. The limit is a sample of ``now`` plus 4,032 windows. The top samples ``now`` every 16,384 cycles, and 1,024 cycles after each sampling the limit takes the sample from four samplings earlier, so between the events below that load every sample the sample under the limit is 66,560 to 82,943 cycles old. That is longer than the 65,536 cycles in which a busy bank's scrub visits every bucket, so ``now`` moves by less than 4,032 windows between two visits to a bucket (section Scrub). After 640 cycles in a row in which no bank has an operation queued or on its way and ``now`` does not jump (a pass), every bank's idle scrubs, one every second cycle, have visited every bucket, and every sample takes ``now``. A change of the window scale loads every sample with ``now`` too.
 
 With timestamps that follow the clock, a header's timestamp lies at most 82,943 cycles and the interface's spread of 1,024 windows past the sample under the limit, which is less than 4,032 windows at every code, so such a header never waits for the limit. The margin is smallest at code 0, where the 82,943 cycles are 2,592 windows. A stall in which ``hdr_ready`` is low or a header waits at dispatch holds ``now`` while the samples go on, so a header can meet the limit only within 82,944 cycles after a stall longer than 3,008 windows less 82,944 cycles (416 windows at code 0, 2,927 at code 5). Such a header waits, and ``now`` moves to the limit. Each pass that ends with the header waiting then moves the limit on by 4,032 windows, and ``now`` follows. After eight such passes every way of the present scale that was valid when they began has been cleared (section Scrub), and the header is dispatched whatever its timestamp; ``now`` and every sample then take its timestamp. Such a header waits about 5,200 cycles at most. The table is clear after a core reset too, so the first header after it is dispatched whatever its timestamp. Timestamps are compared modulo 2^32 cycles, so one that lies 2^31 cycles (1.79 s) or more past the sample under the limit is read as behind it, and fits.
 
