@@ -144,10 +144,13 @@ $(FLOW_BUILD)/fpc_top/5_6_edge.odb: $(FLOW_BUILD)/%/5_6_edge.odb: $(FLOW_BUILD)/
     flow/scripts/edge_fpc_top.tcl flow/scripts/route_changed.tcl $(FLOW_COMMON)
 	$(call flow_run,5_6_edge,$(OPENROAD) -exit -no_init flow/scripts/edge_fpc_top.tcl)
 
-# The last setup and hold misses at SS are closed on the routed database (flow/scripts/close_fpc_top.tcl).
+# The port registers' clock drivers take their last threshold steps at FF, and the last setup and hold misses at SS are
+# closed, on the routed database (flow/scripts/clock_ports_fpc_top.tcl, flow/scripts/close_fpc_top.tcl).
 $(FLOW_BUILD)/fpc_top/5_7_close.odb: $(FLOW_BUILD)/%/5_7_close.odb: $(FLOW_BUILD)/%/5_6_edge.odb \
-    flow/scripts/close_fpc_top.tcl flow/scripts/route_changed.tcl flow/settings/%.tcl $(FLOW_COMMON)
+    flow/scripts/close_fpc_top.tcl flow/scripts/clock_ports_fpc_top.tcl flow/scripts/route_changed.tcl \
+    flow/settings/%.tcl $(FLOW_COMMON)
 	$(call flow_run,5_7_close_extract,CLOSE_PASS=extract $(OPENROAD) -exit -no_init flow/scripts/close_fpc_top.tcl)
+	$(call flow_run,5_7_close_ports,CLOCK_PORTS_STAGE=close $(OPENROAD) -exit -no_init flow/scripts/clock_ports_fpc_top.tcl)
 	$(call flow_run,5_7_close,$(OPENROAD) -exit -no_init flow/scripts/close_fpc_top.tcl)
 
 $(FLOW_BUILD)/fpc_top/6_final.odb: $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_7_close.odb \

@@ -1,8 +1,17 @@
 set flow_corners {FF}
 source flow/scripts/open.tcl
-read_db $out_dir/5_3_repair.odb
-set ::clock_tree_built 1
-read_spef $out_dir/5_3_repair.spef
+# After the routed repair (5_3) the stage steps the leaf drivers. The close stage runs it again on the final wires
+# (CLOCK_PORTS_STAGE=close), where it may step the drivers above a leaf too.
+set close_pass [expr {[info exists ::env(CLOCK_PORTS_STAGE)] && $::env(CLOCK_PORTS_STAGE) eq "close"}]
+if {$close_pass} {
+  read_db $out_dir/5_6_edge.odb
+  set ::clock_tree_built 1
+  read_spef $out_dir/5_7_close_input.spef
+} else {
+  read_db $out_dir/5_3_repair.odb
+  set ::clock_tree_built 1
+  read_spef $out_dir/5_3_repair.spef
+}
 read_constraints 0
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -122,13 +131,249 @@ dict for {driver names} $leaves {
       $driver $stem[lindex $flavors $index] [llength $names] $worst]
   }
 }
+
+# DRIVERS ABOVE THE LEAVES
+# A leaf at the fastest threshold can move no further. The reorder memory's output registers hang on long clock wires
+# from the spine, whose delay stays at FF while the cells' shrinks: after the leaves' steps their port registers stood
+# up to 43.3 ps after the mean at FF (run route-23). In the close pass, the driver above each such leaf steps in its
+# place, and then the one above that, while every port register below the driver stays within the bar on the other
+# side too. Registers below the driver that are not port registers move with it, and the close stage's hold and
+# setup repair follows.
+proc subtree_registers {inst} {
+  set found {}
+  set front [list $inst]
+  while {[llength $front]} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set other [$load getInst]
+          if {[[$other getMaster] isSequential] && ![string match ICG* [[$other getMaster] getName]]} {
+            lappend found [$other getName]
+          } elseif {![[$other getMaster] isBlock]} {
+            lappend next $other
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [lsort -unique $found]
+}
+proc driver_above {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          return [$other getInst]
+        }
+      }
+    }
+  }
+  return ""
+}
+set driver_steps 0
+if {$close_pass} {
+  # A step moves every register below the driver, so it stays only while the worst hold slack at FF, which no later
+  # stage repairs, stays at the close stage's margin or above its value before the steps.
+  set hold_floor [expr {min([sta::worst_slack_cmd min], $close_hold_margin_ps * 1e-12)}]
+  puts [format "Port registers at FF: hold %.1f ps before the drivers' steps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  dict for {leaf names} $leaves {
+    # A clock gate's own clock pin stands early by design; only registers count here.
+    set names [lmap name $names {expr {[string match ICG* [[[$block findInst $name] getMaster] getName]] ? [continue] : $name}}]
+    if {[llength $names] == 0} {
+      continue
+    }
+    set driver [$block findInst $leaf]
+    for {set level 0} {$level < 3} {incr level} {
+      set worst 0.0
+      foreach name $names {
+        set offset [register_offset $name $mean]
+        if {abs($offset) > abs($worst)} {
+          set worst $offset
+        }
+      }
+      if {abs($worst) <= $limit} {
+        break
+      }
+      set driver [driver_above $driver]
+      if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+        break
+      }
+      set below {}
+      foreach name [subtree_registers $driver] {
+        if {[dict exists $port_registers $name]} {
+          lappend below $name
+        }
+      }
+      while {1} {
+        set cell [[$driver getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $cell -> stem flavor]} {
+          break
+        }
+        set index [expr {[lsearch $flavors $flavor] + ($worst > 0 ? 1 : -1)}]
+        if {$index < 0 || $index >= [llength $flavors]} {
+          break
+        }
+        replace_cell [$driver getName] $stem[lindex $flavors $index]
+        set far 0.0
+        set near 0.0
+        foreach name $below {
+          set offset [register_offset $name $mean]
+          if {$offset ne "" && abs($offset) > abs($far)} {
+            set far $offset
+          }
+          if {$offset ne "" && $offset * $worst < 0 && abs($offset) > $limit} {
+            set near $offset
+          }
+        }
+        if {$near != 0.0} {
+          replace_cell [$driver getName] $cell
+          puts [format "Port registers at FF: %s kept as %s, a step would put a port register %.1f ps from the mean" \
+            [$driver getName] $cell $near]
+          break
+        }
+        set hold [sta::worst_slack_cmd min]
+        if {$hold < $hold_floor} {
+          replace_cell [$driver getName] $cell
+          puts [format "Port registers at FF: %s kept as %s, a step would leave %.1f ps of hold at FF" \
+            [$driver getName] $cell [expr {$hold * 1e12}]]
+          break
+        }
+        incr driver_steps
+        puts [format "Port registers at FF: %s to %s above %s, worst of its %d port registers now %.1f ps from the mean" \
+          [$driver getName] $stem[lindex $flavors $index] $leaf [llength $below] $far]
+        set worst 0.0
+        foreach name $names {
+          set offset [register_offset $name $mean]
+          if {abs($offset) > abs($worst)} {
+            set worst $offset
+          }
+        }
+        if {abs($worst) <= $limit} {
+          break
+        }
+      }
+    }
+  }
+}
+
+set beyond 0
+set mean [mean_clock_arrival $scan_core_clock]
 dict for {driver names} $leaves {
   foreach name $names {
     set offset [register_offset $name $mean]
     if {abs($offset) > 0.05 * $clock_period_ps} {
       puts [format "Port registers at FF: %s still %.1f ps from the mean" $name $offset]
+      incr beyond
     }
   }
 }
-puts "Port registers at FF: $steps threshold steps"
-write_db $out_dir/5_3_repair.odb
+if {$close_pass} {
+  puts [format "Port registers at FF: hold %.1f ps after the steps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+puts "Port registers at FF: $steps threshold steps of leaves, $driver_steps of drivers above them, $beyond port registers\
+  beyond [format %.2f [expr {0.05 * $clock_period_ps}]] ps"
+if {$close_pass} {
+  # ROOM AT FF
+  # The close stage's edit pass times SS alone. For each register it gets the clock offset from the port registers'
+  # mean and the worst hold slack of its data and scan inputs at FF, and the FF hold endpoints under its margin.
+  set channel [open $out_dir/5_7_close_room.tcl w]
+  puts $channel "# Written by flow/scripts/clock_ports_fpc_top.tcl in the close stage: per register, whether it is a port\
+    register, its clock offset from the mean and its worst input hold slack at FF (ps)."
+  puts $channel "set ff_room \[dict create\]"
+  set registers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set offset [register_offset $name $mean]
+    if {$offset eq ""} {
+      continue
+    }
+    set hold 1e6
+    foreach term {D SI} {
+      set pin [sta::find_pin $name/$term]
+      if {$pin ne "NULL"} {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $hold} {
+          set hold $slack
+        }
+      }
+    }
+    puts $channel [list dict set ff_room $name [list [dict exists $port_registers $name] $offset $hold]]
+    incr registers
+  }
+  # A slower threshold adds less delay at FF than at SS. For the drivers of the port registers' clock leaves and the
+  # two drivers above each, the delay that each slower step adds at FF is measured here, and the edit pass holds it
+  # against the room.
+  set step_drivers {}
+  dict for {name flag} $port_registers {
+    set inst [$block findInst $name]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set driver [leaf_driver $name]
+    for {set level 0} {$level < 3 && $driver ne ""} {incr level} {
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        break
+      }
+      if {[lsearch -exact $step_drivers $driver] < 0} {
+        lappend step_drivers $driver
+      }
+      set driver [driver_above $driver]
+    }
+  }
+  puts $channel "set ff_steps \[dict create\]"
+  foreach driver $step_drivers {
+    set cell [[$driver getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $cell -> stem flavor]} {
+      continue
+    }
+    set below [subtree_registers $driver]
+    if {[llength $below] == 0} {
+      continue
+    }
+    set probe ""
+    foreach name $below {
+      if {[register_offset $name 0.0] ne ""} {
+        set probe $name
+        break
+      }
+    }
+    if {$probe eq ""} {
+      continue
+    }
+    set before [register_offset $probe 0.0]
+    set steps {}
+    for {set index [expr {[lsearch $flavors $flavor] - 1}]} {$index >= 0} {incr index -1} {
+      replace_cell [$driver getName] $stem[lindex $flavors $index]
+      lappend steps [lindex $flavors $index] [expr {[register_offset $probe 0.0] - $before}]
+    }
+    replace_cell [$driver getName] $cell
+    if {[llength $steps]} {
+      puts $channel [list dict set ff_steps [$driver getName] $steps]
+    }
+  }
+  set hold_ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $close_hold_margin_ps] {
+    set pin [[$end path] pin]
+    lappend hold_ends [get_full_name $pin] [get_property $pin slack_min]
+  }
+  puts $channel [list set ff_hold_ends $hold_ends]
+  close $channel
+  puts "Port registers at FF: room of $registers registers and [expr {[llength $hold_ends] / 2}] hold endpoints under\
+    $close_hold_margin_ps ps written"
+  write_db $out_dir/5_7_close_ports.odb
+} else {
+  write_db $out_dir/5_3_repair.odb
+}

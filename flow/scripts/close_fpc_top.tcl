@@ -1,14 +1,17 @@
 set flow_corners {SS}
 source flow/scripts/open.tcl
 source flow/scripts/route_changed.tcl
-read_db $out_dir/5_6_edge.odb
+set extract_pass [expr {[info exists ::env(CLOSE_PASS)] && $::env(CLOSE_PASS) eq "extract"}]
+# Between the extraction and this pass, the port registers' clock drivers take their last threshold steps at FF
+# (flow/scripts/clock_ports_fpc_top.tcl, CLOCK_PORTS_STAGE=close), which keep every wire.
+read_db $out_dir/[expr {$extract_pass ? "5_6_edge" : "5_7_close_ports"}].odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 
 # EXTRACTION
 # The wires as routed, at the slow corner alone, as in the final report. Extraction drops the router's patches, so it
 # runs in a session of its own, and the repair reads its result on the database as routed.
-if {[info exists ::env(CLOSE_PASS)] && $::env(CLOSE_PASS) eq "extract"} {
+if {$extract_pass} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/5_7_close_input.spef
@@ -61,6 +64,175 @@ foreach name $close_port_buffers {
   lappend changed_insts $buffer
   puts "Close: port_$name buffers port $name"
 }
+
+# USEFUL SKEW AT SS
+# The result registers' inputs from res_ready meet setup at SS only while their clock comes late enough there, and the
+# same registers must stand within 41.65 ps of the port registers' mean at FF, where their long clock wires count for
+# more. A step to a slower threshold adds more delay at SS than at FF. For each endpoint under the setup margin, the
+# driver of its register's clock leaf, or one of the two drivers above it, steps slower while the endpoint gains, no
+# other path falls under the margins at SS, and the delay that the step adds at FF, as the FF pass measured it, stays
+# within the room that the FF pass left: the bar less a margin for each port register below the driver, and the hold
+# slack at FF less the hold margin for every register below it.
+source $out_dir/5_7_close_room.tcl
+set port_bar_ps [expr {0.05 * $clock_period_ps - $close_skew_port_margin_ps}]
+set flavours {R L SL}
+proc clock_arrival_ps {pin_name} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times $::scan_core_clock]} {
+    return ""
+  }
+  return [sta::time_sta_ui [lindex [dict values [dict get $times $::scan_core_clock]] 0]]
+}
+proc clock_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          return [$other getInst]
+        }
+      }
+    }
+  }
+  return ""
+}
+proc registers_below {inst} {
+  set found {}
+  set front [list $inst]
+  while {[llength $front]} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set other [$load getInst]
+          if {[[$other getMaster] isBlock]} {
+            continue
+          }
+          if {[[$other getMaster] isSequential] && ![string match ICG* [[$other getMaster] getName]]} {
+            lappend found [$other getName]
+          } else {
+            lappend next $other
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [lsort -unique $found]
+}
+proc skew_room {names} {
+  global ff_room port_bar_ps close_hold_margin_ps
+  set room 1e6
+  foreach name $names {
+    if {![dict exists $ff_room $name]} {
+      return 0
+    }
+    lassign [dict get $ff_room $name] port offset hold
+    if {$port} {
+      set room [expr {min($room, $port_bar_ps - $offset)}]
+    }
+    set room [expr {min($room, $hold - $close_hold_margin_ps)}]
+  }
+  return $room
+}
+set skew_ends {}
+foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $close_setup_margin_ps] {
+  lappend skew_ends [get_full_name [[$end path] pin]]
+}
+set skew_steps 0
+foreach end_name [lsort -unique $skew_ends] {
+  set end_pin [get_pins $end_name]
+  set register [sta::sta_to_db_inst [$end_pin instance]]
+  if {$register eq "NULL" || ![[$register getMaster] isSequential]
+      || [string match ICG* [[$register getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$register getName]/CLK
+  set driver [clock_driver $register]
+  for {set level 0} {$level < 3 && $driver ne ""} {incr level} {
+    while {[get_property $end_pin slack_max] < $close_setup_margin_ps} {
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]
+          || $flavour eq [lindex $flavours 0]} {
+        break
+      }
+      set names [registers_below $driver]
+      set room [skew_room $names]
+      set slower_flavour [lindex $flavours [expr {[lsearch $flavours $flavour] - 1}]]
+      if {![dict exists $ff_steps [$driver getName]] || ![dict exists [dict get $ff_steps [$driver getName]] $slower_flavour]} {
+        puts "Close: no step at FF measured for [$driver getName] to $slower_flavour"
+        break
+      }
+      # The FF pass gives each slower threshold's delay from the driver's threshold at that pass.
+      set measured [dict get $ff_steps [$driver getName]]
+      set ff_delta [expr {[dict get $measured $slower_flavour] - ([dict exists $measured $flavour] ? [dict get $measured $flavour] : 0.0)}]
+      set before [clock_arrival_ps $clock_pin]
+      set slack_before [get_property $end_pin slack_max]
+      set setup_floor [expr {min([sta::worst_slack_cmd max], $close_setup_margin_ps * 1e-12)}]
+      set hold_floor [expr {min([sta::worst_slack_cmd min], $close_hold_margin_ps * 1e-12)}]
+      set slower $stem$slower_flavour
+      replace_cell [$driver getName] $slower
+      set delta [expr {[clock_arrival_ps $clock_pin] - $before}]
+      set slack [get_property $end_pin slack_max]
+      if {$ff_delta > $room || $slack <= $slack_before || [sta::worst_slack_cmd max] < $setup_floor
+          || [sta::worst_slack_cmd min] < $hold_floor} {
+        replace_cell [$driver getName] $master
+        puts [format "Close: %s kept as %s for %s (adds %.1f ps at SS and %.1f at FF, room %.1f ps, slack %.1f to %.1f ps)" \
+          [$driver getName] $master $end_name $delta $ff_delta $room $slack_before $slack]
+        break
+      }
+      foreach name $names {
+        lassign [dict get $ff_room $name] port offset hold
+        dict set ff_room $name [list $port [expr {$offset + $ff_delta}] [expr {$hold - $ff_delta}]]
+      }
+      # A threshold step keeps the cell's footprint and every wire.
+      incr skew_steps
+      puts [format "Close: %s from %s to %s, %d registers %.1f ps later at SS and %.1f at FF, setup at %s from %.1f to %.1f ps" \
+        [$driver getName] $master $slower [llength $names] $delta $ff_delta $end_name $slack_before $slack]
+    }
+    if {[get_property $end_pin slack_max] >= $close_setup_margin_ps} {
+      break
+    }
+    set driver [clock_driver $driver]
+  }
+}
+report_close "useful skew ($skew_steps steps)"
+
+# HOLD AT FF
+# The FF pass lists the hold endpoints under the margin at FF, where no later stage repairs. Each gets a hold buffer
+# at its pin where its setup slack at SS leaves room for the buffer's delay there.
+set ff_hold_cells 0
+foreach {name slack} $ff_hold_ends {
+  set pin [get_pins $name]
+  if {[get_property $pin slack_max] < $close_ff_hold_setup_ps} {
+    puts [format "Close: no hold buffer at %s for FF (hold %.1f ps there, setup %.1f ps at SS)" $name $slack \
+      [get_property $pin slack_max]]
+    continue
+  }
+  insert_buffer -buffer_cell $close_hold_cell -load_pins $pin -buffer_name close_ff_hold_$ff_hold_cells \
+    -net_name close_ff_hold_net_$ff_hold_cells
+  set inst ""
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set inst [$iterm getInst]
+    }
+  }
+  if {$inst eq "" || [[$inst getMaster] getName] ne $close_hold_cell} {
+    error "close: no hold buffer drives $name"
+  }
+  lappend changed_insts $inst
+  puts [format "Close: close_ff_hold_%d at %s, hold %.1f ps at FF, setup %.1f ps at SS" $ff_hold_cells $name $slack \
+    [get_property $pin slack_max]]
+  incr ff_hold_cells
+}
+report_close "FF hold buffers ($ff_hold_cells)"
 
 # HOLD AT SS
 # The routed ECO repairs hold at FF, where it is short on most paths, and at SS a scan path with no cell between a

@@ -206,3 +206,8 @@ set close_port_buffers {rst_core_n rst_reg_n}
 set close_hold_margin_ps 4
 set close_hold_cell HB1xp67_ASAP7_75t_L
 set close_setup_margin_ps 3
+# The useful skew at SS keeps each port register this far within the bar at FF. The flow's offsets read 0.4 ps above
+# sign-off's on the reorder memory's skid registers at FF (run route-23).
+set close_skew_port_margin_ps 1.5
+# An FF hold endpoint gets its buffer only where SS setup has this much slack for it.
+set close_ff_hold_setup_ps 40
