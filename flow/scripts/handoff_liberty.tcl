@@ -196,16 +196,60 @@ foreach port $inputs {
     foreach check {max min} type {setup_rising hold_rising} {
       foreach {clock end} [same_clock_ends [list -${edge}_from $port -path_delay $check]] {
         set slack [sta::time_sta_ui [$end slack]]
-        set driver [port_load_arrival $port $check $edge]
         lassign [dict get $clock_drivers $clock] clock_early clock_late
-        set value [expr {$check eq "max" ? [get_property [get_clocks $clock] period] - $slack - $driver + $clock_early \
-          : $driver - $slack - $clock_late}]
+        set value [expr {$check eq "max" ? [get_property [get_clocks $clock] period] - $slack + $clock_early \
+          : -$slack - $clock_late}]
         set key [list $name $clock $type $edge]
         if {![dict exists $arcs $key] || $value > [dict get $arcs $key]} {
           dict set arcs $key $value
         }
       }
     }
+  }
+}
+
+# INPUT DRIVERS
+# The chip's session drives each input pin from the specification's driver into the pin's capacitance in the model,
+# lumped and without the block's derates, so that delay alone is taken out of the arcs. The arrival over the extracted
+# wire would take out the wire from the pin to its first cell as well. In run route-23, reg_addr[5] runs 57 um on M2 to
+# its first cell, which its derated arrival reaches at 50.3 ps at SS, against 40.5 ps for the lumped driver.
+set channel [open $raw_model r]
+set model_lines [split [read $channel] "\n"]
+close $channel
+# A bus's own capacitance of 0 follows the last pin of the bus before it, so each pin keeps its first figure.
+set pin ""
+set capacitances [dict create]
+foreach line $model_lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {[regexp {^\s*capacitance : ([0-9.eE+-]+);} $line -> capacitance] && ![dict exists $capacitances $pin]} {
+    dict set capacitances $pin $capacitance
+  }
+}
+unset_timing_derate
+set input_ports [dict create]
+foreach port $inputs {
+  set name [get_full_name $port]
+  if {![dict exists $capacitances $name]} {
+    error "handoff: no capacitance of $name in $raw_model"
+  }
+  dict set input_ports $name $port
+  sta::set_pi_model $port 0 0 [dict get $capacitances $name]
+  set port_pin [sta::get_port_pin_error port $port]
+  set connected [$port_pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {$other ne $port_pin && [$other is_load]} {
+      sta::set_elmore $port $other 0
+    }
+  }
+  $connected finish
+}
+dict for {key value} $arcs {
+  lassign $key name clock type edge
+  if {$type eq "setup_rising"} {
+    dict set arcs $key [expr {$value - [port_load_arrival [dict get $input_ports $name] max $edge]}]
+  } elseif {$type eq "hold_rising"} {
+    dict set arcs $key [expr {$value + [port_load_arrival [dict get $input_ports $name] min $edge]}]
   }
 }
 
@@ -220,9 +264,6 @@ proc table_value {indices values load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-set channel [open $raw_model r]
-set model_lines [split [read $channel] "\n"]
-close $channel
 set pin ""
 set related ""
 set type ""
