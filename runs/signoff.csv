@@ -52,33 +52,34 @@ fpc_top,bench_headers_per_cycle,1
 fpc_top,bench_headers_per_cycle_code0,1
 fpc_top,bench_idle_latency_cycles,21
 fpc_top,bench_reverse_headers_per_cycle,0.9972
-fpc_top,cell_area_um2,4429.26
+fpc_top,cell_area_um2,4429.72
 fpc_top,core_area_um2,92474.4
 fpc_top,die_area_um2,93165.3
 fpc_top,excepted_endpoints,6754
 fpc_top,exceptions,14
-fpc_top,hold_slack_ns,0.001673
+fpc_top,hold_slack_ns,0.004304
 fpc_top,max_delays_ns,0.833
 fpc_top,period_ns,0.833
-fpc_top,power_mw,411.893
-fpc_top,setup_slack_ns,0.00035
+fpc_top,power_mw,411.931
+fpc_top,setup_slack_ns,0.001004
 fpc_top,synth_cells,19179
 fpc_top,timed_endpoints,35931
-fpc_top,wire_length_um,307092
+fpc_top,wire_length_um,307110
 fpc_top_frr,bench_headers_per_cycle,1
+fpc_top_frr,bench_headers_per_cycle_code0,1
 fpc_top_frr,bench_idle_latency_cycles,21
 fpc_top_frr,bench_reverse_headers_per_cycle,0.9972
-fpc_top_frr,cell_area_um2,4002.6
+fpc_top_frr,cell_area_um2,4429.72
 fpc_top_frr,core_area_um2,92474.4
 fpc_top_frr,die_area_um2,93165.3
-fpc_top_frr,excepted_endpoints,2016
-fpc_top_frr,exceptions,18
-fpc_top_frr,hold_slack_ns,0.00446
+fpc_top_frr,excepted_endpoints,6754
+fpc_top_frr,exceptions,14
+fpc_top_frr,hold_slack_ns,0.004304
 fpc_top_frr,max_delays_ns,0.833
 fpc_top_frr,period_ns,0.833
-fpc_top_frr,power_mw,405.428
-fpc_top_frr,setup_slack_ns,0.011892
-fpc_top_frr,synth_cells,16947
-fpc_top_frr,timed_endpoints,28178
+fpc_top_frr,power_mw,412.184
+fpc_top_frr,setup_slack_ns,0.001004
+fpc_top_frr,synth_cells,19179
+fpc_top_frr,timed_endpoints,35979
 fpc_top_frr,top_cells_changed,0
-fpc_top_frr,wire_length_um,296228
+fpc_top_frr,wire_length_um,307110
