@@ -248,8 +248,8 @@ The signed-off layouts of both revisions were read again against the specificati
    * - C17
      - The fast-reroute ECO that keeps the clock wires was not run to the end: its detailed route stood at 32 violations in a 6 by 3 um window of the middle column, where 58 new cells had filled the gaps to 91% of the area.
      - moderate
-     - Not mended. With two free sites on either side of each new logic cell the first route ends at 10 violations instead of 30, but 10 remain in that band after the second route and after a third in which the two clock nets among their sources are released.
-     - run route-22
+     - Not mended. With two free sites on either side of each new logic cell the first route ends at 10 violations instead of 30, but 10 remain in that band after the second route and after a third in which the two clock nets among their sources are released. Read in run route-24: four of the five M2 shorts at sign-off are already in the patched database, before any route: three XOR2x1 ``frr_difference_*`` cells, whose A and B pins lie on M2, stand under M2 stubs of clock leaves that the ECO holds fixed, and the router, which lists no short between two fixed shapes, never reports them. XOR2x2 has its pins on M1. The slew misses sit on three nets whose repeaters the routed ECO added and whose second route runs 3 to 4 times the span of their pins (``slew_net_21``: 257 um of wire for a 62.7 um span), and ``_17763_/B`` got no repeater (no place off the macros). A trial patch with XOR2x2 and a check for kept clock wires under new cells found no such short before the route; its routed ECO and sign-off were not run.
+     - runs route-22 and route-24
    * - C18
      - A bank that stayed busy kept the ``now_window`` that it had before ``now`` jumped or WINDOW_SHIFT changed. After a core reset, a first header stamped at window 18,000 of WINDOW_SHIFT 5 and then 256 flows of one bank, one a cycle, got NEW on their second packets within about 840 cycles. After a write of WINDOW_SHIFT 0 during such traffic, a new flow's second packet got NEW about 840 cycles after the write. The bank's forced scrubs judged the ways it wrote against the old window, 12,288 to 16,383 windows behind, and cleared them.
      - serious

@@ -63,45 +63,45 @@ The block builds its own clock tree from each clock pin. The port budgets below 
    * - base
      - ``clk_core``
      - SS
-     - 492.8, 577.1
-     - 460.7, 606.3
+     - 524.5, 611.3
+     - 489.2, 633.2
    * - base
      - ``clk_core``
      - FF
-     - 300.3, 347.2
-     - 284.8, 398.2
+     - 317.4, 365.5
+     - 315.6, 426.5
    * - base
      - ``clk_reg``
      - SS
-     - 216.4, 251.1
-     - 193.2, 234.8
+     - 223.3, 256.2
+     - 146.9, 204.6
    * - base
      - ``clk_reg``
      - FF
-     - 131.1, 150.4
-     - 122.1, 149.2
+     - 129.0, 147.8
+     - 105.4, 147.2
    * - fast-reroute
      - ``clk_core``
      - SS
-     - 492.8, 577.1
-     - 442.8, 609.4
+     - 524.5, 611.3
+     - 486.0, 625.8
    * - fast-reroute
      - ``clk_core``
      - FF
-     - 300.3, 347.2
-     - 281.1, 382.2
+     - 317.4, 365.5
+     - 315.6, 427.5
    * - fast-reroute
      - ``clk_reg``
      - SS
-     - 216.4, 251.1
-     - 193.2, 234.8
+     - 223.3, 256.2
+     - 146.9, 204.6
    * - fast-reroute
      - ``clk_reg``
      - FF
-     - 131.1, 150.4
-     - 122.1, 149.2
+     - 129.0, 147.8
+     - 105.4, 147.2
 
-Each reading of the views reports these figures in ``reports/readback_SS.rpt`` and ``reports/readback_FF.rpt`` of its revision, and fails where a minimum stands above its maximum. The figures are from run handoff-1, on the databases of release 1.1. Both revisions name the same reference registers, ``u_skid.entry0[223]`` and ``request_address[6]``, at the same arrivals. The insertion of ``clk_core`` differs between the revisions because the revised bank's own tree reaches its earliest register 14 ps sooner at FF. ``write_timing_model`` as installed picks the earliest and latest sinks with the partitions' own trees counted but writes their arrivals without them, so views written before commit e4905d7, those of releases 1.0 and 1.1 among them, give for ``clk_core`` only the top's tree to a partition pin (284.8 ps minimum against 150.2 ps maximum at FF in the base). Take the views of a later commit.
+Each reading of the views reports these figures in ``reports/readback_SS.rpt`` and ``reports/readback_FF.rpt`` of its revision, and fails where a minimum stands above its maximum. The figures are from the hand-off of run route-24 (commit 2ee0806, on that run's layouts; the fast-reroute revision's bank is the ECO of route-23, which is not signed off). Both revisions name the same reference registers, ``u_skid.entry0[223]`` and ``reg_rdata[29]``, at the same arrivals. The insertion of ``clk_core`` differs slightly between the revisions because the revised bank's own tree differs. ``write_timing_model`` as installed picks the earliest and latest sinks with the partitions' own trees counted but writes their arrivals without them, so views written before commit e4905d7, those of releases 1.0 and 1.1 among them, give for ``clk_core`` only the top's tree to a partition pin (284.8 ps minimum against 150.2 ps maximum at FF in the base). Take the views of a later commit.
 
 ``rst_core_n`` and ``rst_reg_n`` are active low, may be asserted asynchronously and alone at any time, and are synchronized inside. The chip needs no order between them.
 
@@ -254,29 +254,29 @@ Our analysis feeds the top at the bump sites, not over all its straps. It takes 
      - Run
    * - top, base
      - 1.2%
-     - 1.07%
-     - 0.875%
-     - release-1.1
+     - 1.08%
+     - 0.94%
+     - route-24
    * - top, fast-reroute
      - 1.2%
-     - 1.07%
-     - 0.875%
-     - release-1.1
+     - 1.08%
+     - 0.94%
+     - route-24
    * - bank, base
      - 0.8%
      - 0.50%
      - 0.74%
-     - release-1.1
+     - route-24 (layout of release-1.1)
    * - bank, fast-reroute
      - 0.8%
-     - 0.46%
-     - 0.71%
-     - release-1.1
+     - 0.52%
+     - 0.74%
+     - route-24 (ECO of route-23, not signed off)
    * - front
      - 0.8%
-     - 0.60%
-     - 0.54%
-     - release-1.1
+     - 0.65%
+     - 0.58%
+     - route-24 (layout of release-1.1)
 
 The worst instance of each rail is named in ``reports/ir.rpt`` of each revision.
 

@@ -613,6 +613,16 @@ this table.
      - not read
      - 5 shorts
      - 3,182.4 (sign-off's figure)
+   * - route-24
+     - 10b01bf, 2ee0806
+     - fpc_top
+     - route-23's routed top through the new edge and close stages; sign-off with ``--record``, then ``--release`` (PASS)
+     - +1.0 (sign-off)
+     - 0
+     - +4.7 (FF +4.3)
+     - not read
+     - 0 (router)
+     - 4,429.7 (sign-off's figure)
 
 Records:
 
@@ -666,3 +676,7 @@ Records:
   shown on the RTL of route-22; a trial layout of the top and the paths it missed; the shift mode's single tester
   clock for ``scan_en`` into chain 8; the routed ECO's port names; the close stage on the routed top; and the
   partitions', top's and revision's sign-off runs.
+- ``route_24.rst``: the top's static drop at the rail ends beside the partitions and its port skew at FF, read on
+  route-23's routed top; the edge stage's rail-end zones, the close stage's FF pass and useful skew at SS; the top's
+  SIGNOFF PASS under the release bars, the revision's top failing ``levels`` alone, the hand-off read-back fix, and
+  the causes found for the revised bank's shorts and slew misses.
