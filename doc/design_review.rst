@@ -260,3 +260,8 @@ The signed-off layouts of both revisions were read again against the specificati
      - serious
      - The base and its periods are gone. The limit is a sample of ``now`` taken 66,560 to 82,943 cycles earlier plus 4,032 windows, which moves on every 16,384 cycles and at every pass of the idle scrub, so timestamps that follow the clock within the spread, now narrowed to 1,024 windows, never meet it at any code. Only a long stall can bring a header to the limit (specification, sections Time base and Scrub).
      - test=latency and test=workload at WINDOW_SHIFT 0 (both fail on the RTL of run route-22)
+   * - C20
+     - At WINDOW_SHIFT 0 and IDLE_WINDOWS 8191, 40 flows stamped 1,000 windows before their transfer, a stall of ``res_ready`` that left a header waiting for the limit about 64,000 cycles after the drain, and the flows' return from the other endpoint about 7,840 windows after their first packets (their own timestamps) gave NEW with ``window_restart`` and ``dir_learned`` where the table rules give MATCH. At the end of a pass the limit rose two cycles after the samples took ``now``, while the hold of the waiting header, decided against the old limit, still stood. ``now`` moved to the new limit, about 4,032 windows past the header that it released, every bank's window followed, and the scrub cleared entries that the returning flows found live.
+     - serious
+     - A hold counts only in a cycle whose limit equals the one it was decided against, so ``now`` moves to a limit only while a header is held by that limit, at every rise of the limit (a pass end or a new sample). The dispatch gate is unchanged (specification, section Time base).
+     - test=pass_release, which fails on the RTL before the mend

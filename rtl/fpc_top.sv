@@ -124,7 +124,9 @@ module fpc_top
   logic [SAMPLES-1:0][TIME_BITS-1:0] time_samples;
   logic [TIME_BITS-1:0]              lead_base;
   logic [TIME_BITS-1:0]              time_budget;
+  logic [TIME_BITS-1:0]              limit_next;
   logic [TIME_BITS-1:0]              time_limit;
+  logic                              limit_steady;
   logic [TIME_BITS-1:0]              time_half;
   logic                              limit_wraps;
   logic                              now_below_top;
@@ -391,9 +393,12 @@ module fpc_top
                  : (!time_less(value, limit) && time_less(value, half));
   endfunction
 
+  assign limit_next = lead_base + time_budget;
+
   always_ff @(posedge clk_core) begin
     time_budget <= BUDGET_WINDOWS << (5'(active_shift) + 5'(SHIFT_BASE));
-    time_limit <= lead_base + time_budget;
+    time_limit <= limit_next;
+    limit_steady <= limit_next == time_limit;
   end
 
   assign time_half = {~lead_base[TIME_BITS-1], lead_base[TIME_BITS-2:0]};
@@ -445,7 +450,11 @@ module fpc_top
     lead_blocked <= head_stays & lead_known_next & ~held_fits & ~table_clear_next;
   end
 
-  assign head_held = head_valid & lead_blocked;
+  // A hold decided against the limit of the cycle before counts only while
+  // the limit stands, because a risen limit can release the head. Moving now
+  // to the new limit on the old decision would carry it past the released
+  // header's timestamp by up to the rise.
+  assign head_held = head_valid & lead_blocked & limit_steady;
   assign now_to_limit = head_held & now_below_top;
 
   // TIME REGISTER

@@ -3250,6 +3250,163 @@ module fpc_tb;
     $display("held_lead: header past the limit behind a catch-up after %0d cycles", waited);
   endtask
 
+  // TEST: PASS_RELEASE
+  localparam int RELEASE_FLOWS = 40;
+  localparam int RELEASE_OTHERS = 64;
+  localparam int RELEASE_CLASS = 6;
+  localparam int RELEASE_OTHER_CLASS = 1;
+  localparam int RELEASE_SPACING = 100;
+  localparam int RELEASE_LEADING = 20;
+  localparam int RELEASE_AGING_CYCLES = 148500;
+  localparam int RELEASE_HELD = 70;
+  localparam int RELEASE_STALL_CYCLES = 33000;
+
+  // The sample of the held time meets the stamps on time about 97,100 cycles after res_ready fell, where a header can
+  // wait for the limit until a pass ends. The flows return 3,000 cycles later.
+  localparam int RELEASE_RETURN_CYCLES = 100200;
+  localparam logic [31:0] LATE_CYCLES = 32'd32000;  // 1,000 windows of 32 cycles
+
+  // One header of the pool every 100 cycles, from transfer to transfer
+  task automatic other_headers(input item_t others [$], input int count);
+    for (int i = 0; i < count; i++) begin
+      send(others[$urandom_range(0, others.size() - 1)], RELEASE_SPACING - 1);
+      wait_sent();
+    end
+  endtask
+
+  task automatic test_pass_release();
+    spec_t s;
+    item_t first [RELEASE_FLOWS];
+    item_t second [RELEASE_FLOWS];
+    item_t others [$];
+    logic [31:0] offset;
+    longint fall;
+    longint start;
+    longint returned;
+    logic [RESULT_BITS-1:0] word;
+
+    // reset, 32-cycle windows and the longest idle setting
+    latency_reset();
+    reg_write(ADDR_WINDOW_SHIFT, 32'd0);
+    reg_write(ADDR_IDLE_WINDOWS, 32'd8191);
+
+    // one bucket per flow, so no other flow meets a returning one
+    for (int f = 0; f < RELEASE_FLOWS; f++) begin
+      s = unique_class_flow(RELEASE_CLASS);
+      first[f] = flow_item_of(s, 1'b0, 1'b1, $sformatf("returning flow %0d", f));
+      s = reverse_spec(s, 28000 + 16 * f, RELEASE_CLASS);
+      second[f] = flow_item_of(s, 1'b1, 1'b1, $sformatf("returning flow %0d reverse", f));
+    end
+    for (int f = 0; f < RELEASE_OTHERS; f++) begin
+      s = unique_class_flow(RELEASE_OTHER_CLASS);
+      others.push_back(flow_item_of(s, 1'(f % 2), 1'b1, $sformatf("other flow %0d", f)));
+    end
+
+    // first packets among other flows, stamped 1,000 windows late
+    offset = time_offset;
+    time_offset = offset - LATE_CYCLES;
+    $display("pass_release: %0d first packets among other flows, stamped %0d cycles late", RELEASE_FLOWS, LATE_CYCLES);
+    other_headers(others, RELEASE_LEADING);
+    foreach (first[f]) begin
+      send(first[f], RELEASE_SPACING - 1, int'(VERDICT_NEW));
+      wait_sent();
+    end
+    other_headers(others, RELEASE_AGING_CYCLES / RELEASE_SPACING);
+
+    // held results until a header waits at dispatch
+    $display("pass_release: %0d headers with res_ready low for %0d cycles", RELEASE_HELD, RELEASE_STALL_CYCLES);
+    ready_mode = 2;
+    fall = cycle;
+    for (int i = 0; i < RELEASE_HELD; i++) send(others[i % RELEASE_OTHERS], 0);
+    wait_sent(1000);
+    wait_cycles(RELEASE_STALL_CYCLES - int'(cycle - fall));
+    ready_mode = 0;
+    drain();
+
+    // stamps on time
+    $display("pass_release: other flows stamped on time");
+    time_offset = offset;
+    bound_begin();
+    while (cycle - fall < longint'(RELEASE_RETURN_CYCLES)) other_headers(others, 1);
+    while (expect_queue.size() > 0) @(posedge clk_core);
+    bound_on = 1'b0;
+    $display("pass_release: longest result %0d cycles, for the header transferred %0d cycles after the fall",
+             bound_worst, bound_worst_cycle - fall);
+
+    // returning flows, stamped 1,000 windows late again
+    $display("pass_release: %0d flows return in direction 1", RELEASE_FLOWS);
+    time_offset = offset - LATE_CYCLES;
+    result_log.delete();
+    result_log_on = 1'b1;
+    returned = results_taken;
+    foreach (second[f]) begin
+      send(second[f], RELEASE_SPACING - 1, int'(VERDICT_MATCH));
+      wait_sent();
+      start = cycle;
+      while (results_taken == returned && cycle - start < 1000) @(posedge clk_core);
+      returned = results_taken;
+      if (result_log.size() != f + 1) begin
+        fail($sformatf("pass_release: %0d results of returning flows after %0d headers", result_log.size(), f + 1));
+        break;
+      end
+
+      // Each entry is less than 8,192 windows old by the flow's own timestamps
+      word = result_log[f];
+      if (word[RES_VERDICT_MSB:RES_VERDICT_LSB] != VERDICT_MATCH || !word[RES_DIR_LEARNED] || word[RES_WAY] ||
+          word[RES_OPP_MSB:RES_OPP_LSB] !== first[f].parse.stack) begin
+        fail($sformatf("pass_release: %s got %s, expected MATCH in way 0 with opposite %011h",
+                       second[f].name, describe_result(word), first[f].parse.stack));
+      end
+    end
+    drain();
+    result_log_on = 1'b0;
+    time_offset = offset;
+  endtask
+
+  // TEST: STALL_GAP
+  localparam int GAP_LEADING = 200;
+  localparam int GAP_HELD = 70;
+  localparam int GAP_AFTER_CYCLES = 130000;
+
+  // Headers alone in the block after a stall shorter than 2,048 windows
+  task automatic stall_gap(string what, logic [31:0] lag, int stall_cycles);
+    item_t none [$];
+    logic [31:0] offset;
+    longint fall;
+
+    latency_reset();
+    reg_write(ADDR_WINDOW_SHIFT, 32'd0);
+    offset = time_offset;
+    time_offset = offset - lag;
+
+    // leading headers
+    for (int i = 0; i < GAP_LEADING; i++) begin
+      send(good_flow_item(0), $urandom_range(89, 109));
+      wait_sent();
+    end
+
+    // held results until a header waits at dispatch
+    ready_mode = 2;
+    fall = cycle;
+    for (int i = 0; i < GAP_HELD; i++) send(good_flow_item(0), 0);
+    wait_sent(1000);
+    wait_cycles(stall_cycles - int'(cycle - fall));
+    ready_mode = 0;
+    drain();
+
+    // headers alone, stamped on time
+    time_offset = offset;
+    bound_begin();
+    spaced_headers(GAP_AFTER_CYCLES, 90, 110, none);
+    bound_end(what);
+  endtask
+
+  task automatic test_stall_gap();
+    make_flows(200, 10);
+    stall_gap("after a stall of 33,000 cycles that follows stamps 1,000 windows late", LATE_CYCLES, 33000);
+    stall_gap("after a stall of 64,000 cycles with stamps on time", 32'd0, 64000);
+  endtask
+
   // RUN
   initial begin
     int seed;
@@ -3268,9 +3425,11 @@ module fpc_tb;
     end
 
     case (test_name)
-      "held_quiet": watchdog_us = 1200.0;
+      "held_quiet": watchdog_us = 1500.0;
+      "latency": watchdog_us = 800.0;
       "window": watchdog_us = 700.0;
-      "latency", "workload": watchdog_us = 400.0;
+      "stall_gap": watchdog_us = 500.0;
+      "workload", "pass_release": watchdog_us = 400.0;
       "reset_core", "reset_reg", "regs": watchdog_us = 300.0;
       default: watchdog_us = 150.0;
     endcase
@@ -3294,7 +3453,11 @@ module fpc_tb;
       "backpressure": test_backpressure();
       "workload": test_workload();
       "reverse": test_reverse();
-      "latency": test_latency();
+      "latency": begin
+        test_latency();
+        $display("stall_gap: headers alone after a stall of results");
+        test_stall_gap();
+      end
       "held_quiet": begin
         $display("held_quiet: results held through a quiet link");
         test_held_quiet();
@@ -3302,7 +3465,11 @@ module fpc_tb;
         test_held_aging();
         $display("held_lead: headers at the lead and at half the time range");
         test_held_lead();
+        $display("pass_release: entries that return after a header waited for the limit");
+        test_pass_release();
       end
+      "pass_release": test_pass_release();
+      "stall_gap": test_stall_gap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
