@@ -264,4 +264,9 @@ The signed-off layouts of both revisions were read again against the specificati
      - At WINDOW_SHIFT 0 and IDLE_WINDOWS 8191, 40 flows stamped 1,000 windows before their transfer, a stall of ``res_ready`` that left a header waiting for the limit about 64,000 cycles after the drain, and the flows' return from the other endpoint about 7,840 windows after their first packets (their own timestamps) gave NEW with ``window_restart`` and ``dir_learned`` where the table rules give MATCH. At the end of a pass the limit rose two cycles after the samples took ``now``, while the hold of the waiting header, decided against the old limit, still stood. ``now`` moved to the new limit, about 4,032 windows past the header that it released, every bank's window followed, and the scrub cleared entries that the returning flows found live.
      - serious
      - A hold counts only in a cycle whose limit equals the one it was decided against, so ``now`` moves to a limit only while a header is held by that limit, at every rise of the limit (a pass end or a new sample). The dispatch gate is unchanged (specification, section Time base).
-     - test=pass_release, which fails on the RTL before the mend
+     - test=pass_release: the sequence above fails on the RTL before the mend, and a second one, with a stall of 170,000 cycles that makes a header wait for the limit under the mended time base of C21, fails on that RTL without this mend
+   * - C21
+     - At WINDOW_SHIFT 0, a stall of ``res_ready`` of 33,000 cycles (about 1,030 windows) with a header waiting at dispatch, after headers stamped 1,000 windows before their transfer, and then one header every 90 to 110 cycles stamped with its own cycle: about 64,000 cycles after the drain one header waited at dispatch and took 560 to 574 cycles. A stall of 64,000 cycles with every header stamped with its own cycle did the same. ``now`` held through the stall while the samples went on, so a sample taken late in it went under the limit when the timestamps had moved on by the stall as well.
+     - serious
+     - While a header waits at dispatch, ``now`` counts on until it lies 2,048 windows past that header's timestamp, so a stall shorter than 2,464 windows at code 0 (5,055 at code 12) leaves no header waiting for the limit, and the scrub still never judges against a time more than 3,073 windows past an operation that its bank has to issue. After a longer stall the time base catches up within a few passes: a pass now counts the idle scrubs of every bank across short idle runs and gives the samples the value of ``now`` at its start, and a second register, ``clock``, which never stops, lets ``now`` catch up in the limit's steps once no header is at dispatch (specification, sections Time base and Scrub).
+     - test=stall_gap: both sequences fail on the RTL before the mend, and stalls of 100,000 and 130,000 cycles and one of 192,000 cycles followed by a quiet link leave no lone header over 26 cycles; ``scripts/pass_check_sim.sh`` checks every pass's scrub visits in RTL simulation (fails on short passes, ``tests/pass_check_bad.sh``)

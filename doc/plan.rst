@@ -289,9 +289,9 @@ The scrub is an operation without a result and without a result credit. It visit
 
 At one window scale the scrub does not change a result, and it clears every valid way before the way is 16,384 windows old against an operation that reads it. Both rest on the time base (section Time base).
 
-It changes no result. A way that it clears is at least 12,288 windows old against the bank's ``now_window``. An operation whose window lags that ``now_window`` by at most 4,096 windows sees the way at least 8,192 windows old, beyond every IDLE_WINDOWS setting (at most 8,191), so the way is already stale for it. A bank takes the window of a value of ``now`` only once every operation that was dispatched to it before ``now`` had that value has issued. That value is no later than the timestamps of the headers dispatched before it plus the cycles counted since them, or it lies below the timestamp of a header that waits for the limit. Every operation that the bank issues afterwards belongs to a header transferred after those, so by the interface its window lags the bank's by at most the spread of the timestamps' delay, 1,024 windows, and one window of rounding.
+It changes no result. A way that it clears is at least 12,288 windows old against the bank's ``now_window``. An operation whose window lags that ``now_window`` by at most 4,096 windows sees the way at least 8,192 windows old, beyond every IDLE_WINDOWS setting (at most 8,191), so the way is already stale for it. A bank takes the window of a value of ``now`` only once every operation that was dispatched to it before ``now`` had that value has issued. That value is no later than the timestamp of a header dispatched before it plus the cycles since then, and when ``now`` catches up with ``clock`` the only headers still in the block are those taken in the last few cycles. It lies at most 2,048 windows past the timestamp of a header that waits at dispatch, or below it when the header waits for the limit. Every operation that the bank issues afterwards belongs to a header transferred after those, so by the interface its window lags the bank's by at most 2,048 windows, the spread of the timestamps' delay of 1,024 windows and one window of rounding, 3,073 windows in all.
 
-It is complete. Take a way with start s and an operation with window W that reads it at cycle t. The bank's scrub visited the bucket in the 65,536 cycles before t, and a busy bank takes a new window within a few dozen cycles of the value of ``now`` that it stands for, because its operations issue within that time (section Bank pipeline). The sample under the limit at t was therefore taken before the value of ``now`` that the last visit judged against, and ``now``, so W too, lies less than 4,032 windows past it (section Time base). If the way survived that visit, it was less than 12,288 windows old there, so W - s is below 12,288 + 4,033 and the way is less than 16,384 windows old for the operation. After a pass, every bucket has been visited in its 640 cycles, during which ``now`` moved by at most 640 cycles, so the samples that take ``now`` at its end give the same bound with 640 cycles more, which the 63 windows between 4,032 and 4,095 hold at every code. Eight passes that end with a header waiting for the limit move ``now`` in seven steps of 4,032 windows, and each pass visits every bucket at one of the windows 0, 4,032, ..., 28,224 past the first. Every way of the present scale starts at most at the first window and was less than 16,384 windows old, so one of the first five passes found it 12,288 to 16,383 windows old and cleared it, whatever its start. The scrub only keeps the 15-bit window start from wrapping.
+It is complete. Take a way with start s and an operation with window W that reads it at cycle t. The bank's scrub visited the bucket in the 65,536 cycles before t, and a busy bank takes a new window within a few dozen cycles of the value of ``now`` that it stands for, because its operations issue within that time (section Bank pipeline). The sample under the limit at t was therefore taken before the value of ``now`` that the last visit judged against, and ``now``, so W too, lies less than 4,032 windows past it (section Time base). If the way survived that visit, it was less than 12,288 windows old there, so W - s is below 12,288 + 4,033 and the way is less than 16,384 windows old for the operation. After a pass, every bucket has been visited against the pass's base or later, so the samples that take the base give the same bound. Eight passes that end with ``now`` held at the limit move ``now`` in seven steps of 4,032 windows. Each of them starts when ``now`` reaches the limit, so its base is that limit, and it visits every bucket at one of the windows 0, 4,032, ..., 28,224 past the first. Every way of the present scale starts at most at the first window and was less than 16,384 windows old, so one of the first five passes found it 12,288 to 16,383 windows old and cleared it, whatever its start. The scrub only keeps the 15-bit window start from wrapping.
 
 Reset sweep
 ~~~~~~~~~~~
@@ -460,13 +460,17 @@ The map is taken from the didgeridoo-fpc interface, section Registers, and the h
 Time base
 ---------
 
-``hdr_timestamp`` counts core cycles, because the MAC stamps frames with the core clock. The top's time register ``now`` (32 bits) follows the timestamps and never goes back. When a header is dispatched, ``now`` moves up to the header's timestamp if that is later. Between dispatches it counts one per core cycle while ``hdr_ready`` is high and no header waits at dispatch, and holds otherwise. Time therefore runs on while the link is quiet, and a stall of ``res_ready`` of any length cannot age the entries that waiting headers still refer to.
+``hdr_timestamp`` counts core cycles, because the MAC stamps frames with the core clock. The top's time register ``now`` (32 bits) follows the timestamps and never goes back. When a header is dispatched, ``now`` moves up to the header's timestamp if that is later. Between dispatches it counts one per core cycle, except that it stops while a header that waits at dispatch lies 2,048 windows behind it, so a stall of ``res_ready`` of any length cannot age the entries that waiting headers still refer to (section Scrub). A second register, ``clock``, counts every cycle and moves up to each dispatched timestamp, so it holds what ``now`` would hold had it never stopped. Once no header has been at dispatch or in the key skid for eight cycles, every header still in the front was taken within the front's latency, and ``now`` catches up with ``clock`` as far as the limit below allows.
 
-``now`` stays below a limit, and a header whose timestamp lies at or past the limit waits at dispatch. The limit is a sample of ``now`` plus 4,032 windows. The top samples ``now`` every 16,384 cycles, and 1,024 cycles after each sampling the limit takes the sample from four samplings earlier, so between the events below that load every sample the sample under the limit is 66,560 to 82,943 cycles old. That is longer than the 65,536 cycles in which a busy bank's scrub visits every bucket, so ``now`` moves by less than 4,032 windows between two visits to a bucket (section Scrub). After 640 cycles in a row in which no bank has an operation queued or on its way and ``now`` does not jump (a pass), every bank's idle scrubs, one every second cycle, have visited every bucket, and every sample takes ``now``. A change of the window scale loads every sample with ``now`` too.
+``now`` stays below a limit, and a header whose timestamp lies at or past the limit waits at dispatch. The limit is a sample of ``now`` plus 4,032 windows. The top samples ``now`` every 16,384 cycles, and 1,024 cycles after each sampling the limit takes the sample from four samplings earlier, so between the events below that load every sample the sample under the limit is 66,560 to 82,943 cycles old. That is longer than the 65,536 cycles in which a busy bank's scrub visits every bucket, so ``now`` moves by less than 4,032 windows between two visits to a bucket (section Scrub).
 
-With timestamps that follow the clock, a header's timestamp lies at most 82,943 cycles and the interface's spread of 1,024 windows past the sample under the limit, which is less than 4,032 windows at every code, so such a header never waits for the limit. The margin is smallest at code 0, where the 82,943 cycles are 2,592 windows. A stall in which ``hdr_ready`` is low or a header waits at dispatch holds ``now`` while the samples go on, so a header can meet the limit only within 82,944 cycles after a stall longer than 3,008 windows less 82,944 cycles (416 windows at code 0, 2,927 at code 5). Such a header waits, and ``now`` moves to the limit. Each pass that ends with the header waiting then moves the limit on by 4,032 windows, and ``now`` follows. After eight such passes every way of the present scale that was valid when they began has been cleared (section Scrub), and the header is dispatched whatever its timestamp; ``now`` and every sample then take its timestamp. Such a header waits about 5,200 cycles at most. The table is clear after a core reset too, so the first header after it is dispatched whatever its timestamp. Timestamps are compared modulo 2^32 cycles, so one that lies 2^31 cycles (1.79 s) or more past the sample under the limit is read as behind it, and fits.
+A pass proves every bucket visited sooner, whenever the banks are often idle. It counts one idle scrub for every two cycles in which all four banks are empty, from the ninth such cycle in a row, when every bank's window has caught up with ``now``, and takes one back when such a run ends, because the operation that ends it can cancel a bank's last scrub. An idle bank scrubs every second cycle, so when the count reaches 316 every bucket has been visited against the value that ``now`` had when the pass began, or a later one. The pass then ends, and every sample takes that value, the pass's base. A pass starts again when it ends, when ``now`` reaches the limit, at a dispatch that clears the table and at a change of the window scale, which both load every sample with ``now``, and after 65,535 cycles, which keeps its base at or above the sample under the limit. With the banks idle a pass takes 640 cycles, and with a lone header every 90 to 110 cycles about 750.
 
-The top registers ``now_window`` = (``now`` >> (code + 5))[14:0] once for each bank and sends it to that bank for the scrub. A bank's copy takes the window of a value of ``now`` once the operations dispatched to it before that value have issued, counted by the bank's queue credits as they come home, and then the next value in turn. Its scrub therefore never judges against a time that passes the timestamps of the operations that it still has to issue by more than the interface's spread. An idle bank's copy is two cycles behind ``now``, and a busy bank's copy follows within a few dozen cycles.
+With timestamps that follow the clock, a header's timestamp lies at most 82,943 cycles and the interface's spread of 1,024 windows past the sample under the limit, which is less than 4,032 windows at every code, so such a header never waits for the limit. The margin is smallest at code 0, where the 82,943 cycles are 2,592 windows. ``now`` falls behind the timestamps only while it stops for a waiting header, which can happen as early as 1,024 windows into a stall, when that header's delay is the longest that the spread allows. A header can therefore meet the limit only after a stall in which a header waited at dispatch for more than 5,056 windows less 82,944 cycles (2,464 windows at code 0, 3,760 at code 1, 5,055 at code 12), and only until the time base has caught up. That takes two passes once the stall has drained, or at most eight if a header waits for the limit meanwhile, about 5,200 cycles with the banks idle. While headers keep the banks busy without a break of a few hundred cycles, no pass ends, and the wait can come up to 82,944 cycles after the stall.
+
+A header at or past the limit waits, and ``now`` moves to the limit. Each pass that ends with the header waiting then moves the limit on by 4,032 windows, and ``now`` follows once the new limit stands. A hold decided against the limit before it rose never moves ``now``, since the new limit may release the header. With no header waiting, ``now`` catches up with ``clock`` in the same steps. After eight passes that end with ``now`` held at the limit, by a header or by ``clock``, every way of the present scale that was valid when they began has been cleared (section Scrub), and the next header is dispatched whatever its timestamp; ``now`` and every sample then take its timestamp. Such a header waits about 5,200 cycles at most. The table is clear after a core reset too, so the first header after it is dispatched whatever its timestamp. Timestamps are compared modulo 2^32 cycles, so one that lies 2^31 cycles (1.79 s) or more past the sample under the limit is read as behind it, and fits.
+
+The top registers ``now_window`` = (``now`` >> (code + 5))[14:0] once for each bank and sends it to that bank for the scrub. A bank's copy takes the window of a value of ``now`` once the operations dispatched to it before that value have issued, counted by the bank's queue credits as they come home, and then the next value in turn. Its scrub therefore never judges against a time that passes the timestamps of the operations that it still has to issue by more than 3,073 windows (section Scrub). An idle bank's copy is two cycles behind ``now``, and a busy bank's copy follows within a few dozen cycles.
 
 A write of WINDOW_SHIFT takes effect at dispatch once every bank has issued the operations dispatched before it. Dispatch waits until then, and every bank's copy of ``now_window`` and the limit change to the new scale together, so no scrub judges the ways of one scale against a window of the other.
 
@@ -666,7 +670,7 @@ This specification departs from the didgeridoo-fpc architecture plan in these po
 - The result buffers sit in the top beside the write arbiter, and the bank holds credits for them. The arbitration loop from grant to buffer pop then stays local, and no grant has to cross the spine.
 - Queue credits return from the bank's flip-flop straight to the dispatch counter, without a spine register, which gives the round trip of four cycles that the queue depth needs.
 - Stale ways count as misses, and the scrub clears only ways at least 12288 windows old, which are already stale for every operation (section Scrub).
-- The top keeps a time register for the scrub, so that time runs on while the link is quiet. It never goes back, moves up to each dispatched header's timestamp, holds while ``hdr_ready`` is low or a header waits at dispatch, and keeps below a limit of 4,032 windows past a sample of itself that is older than one scrub pass. A header at or past the limit, which only a long stall can bring, waits at dispatch while passes of the idle scrub move the limit on (section Time base).
+- The top keeps a time register for the scrub, so that time runs on while the link is quiet. It never goes back, moves up to each dispatched header's timestamp, stops once it lies 2,048 windows past the timestamp of a header that waits at dispatch, and keeps below a limit of 4,032 windows past a sample of itself that is older than one scrub pass. A header at or past the limit, which only a long stall can bring, waits at dispatch while passes of the idle scrub move the limit on (section Time base).
 - The shift mode leaves ``scan_en`` free instead of holding it at 1, so that ``scan_en``, which the test lowers for the capture cycles, is timed as data at the test clock together with the shift and capture paths. At the top, ``scan_en`` reaches chain 8 and its clock gate on ``clk_reg`` through a buffer and a net of its own, apart from the tree of the ``clk_core`` enables. The tester drives both clock ports from one clock, in phase, and captures with one clock at a time, so in this mode a path between the clocks is timed at the test period for setup and has no hold check, and ``scan_en`` has the scan budget on both clocks. In this mode the resets come from their ports as data, and the tester drives them with the scan ports' budgets and holds them high for the whole test.
 - A window lasts 2^(code + 5) cycles, so WINDOW_SHIFT holds the shift less 5. The smallest window is then 32 cycles, which bounds the scrub's visit period against the wrap of the window start.
 - The length rule (section Header parsing, rule 6) is the rule against pseudowires without a control word. It needs no guess at the inner frame, because the IP header's own length must account for the frame.

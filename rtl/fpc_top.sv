@@ -133,6 +133,9 @@ module fpc_top
   logic [TIME_BITS-1:0]              now_half;
   logic                              head_moves_now;
   logic                              now_to_limit;
+  logic [TIME_BITS-1:0]              head_lead;
+  logic [TIME_BITS-1:0]              hold_mask;
+  logic                              now_room;
   logic                              limit_moves;
   logic [1:0]                        limit_moved;
   logic                              clear_taken;
@@ -153,8 +156,28 @@ module fpc_top
   logic                              table_clear_next;
   logic [2:0]                        catch_up;
   logic                              pass_end;
-  logic [9:0]                        empty_cycles;
-  logic                              now_jumped;
+  logic                              pass_restart;
+  logic [TIME_BITS-1:0]              pass_base;
+  logic [8:0]                        pass_visits;
+  logic [3:0]                        run_cycles;
+  logic                              run_settled;
+  logic                              run_phase;
+  logic [15:0]                       pass_age;
+  logic                              now_was_below;
+  logic                              limit_reached;
+  logic [15:0]                       clock_low;
+  logic [15:0]                       clock_high;
+  logic                              clock_low_full;
+  logic [TIME_BITS-1:0]              clock;
+  logic [TIME_BITS-1:0]              clock_half;
+  logic [TIME_BITS-1:0]              clock_next;
+  logic                              head_moves_clock;
+  logic                              clock_ahead;
+  logic                              clock_below_top;
+  logic [3:0]                        quiet_cycles;
+  logic                              time_quiet;
+  logic                              now_catches_up;
+  logic                              time_held;
   logic [BANKS-1:0]                  bank_empty;
   logic                              all_banks_empty;
   logic [BANKS-1:0][CREDIT_BITS-1:0] credits_away;
@@ -330,21 +353,25 @@ module fpc_top
   // and every bank's scrub judges its ways against the window of now
   // (specification, section Time base):
   // - now never goes back. A dispatched header moves it up to its own
-  //   timestamp, and between dispatches it counts while hdr_ready is high and
-  //   no header waits at dispatch.
+  //   timestamp, and between dispatches it counts every cycle, except while a
+  //   header that waits at dispatch lies 2,048 windows behind it.
   // - now stays below the limit, a sample of now taken 66,560 to 82,943
   //   cycles earlier plus 4,032 windows, so it moves less than 4,096 windows
   //   between two visits of the scrub to a bucket. A header at or past the
   //   limit waits at dispatch.
-  // - After 640 cycles with every bank empty, every bucket has been visited,
-  //   and the samples take now. A waiting header then moves now to the limit,
-  //   and after eight such passes it is dispatched whatever its timestamp.
+  // - A pass ends once every bank's idle scrubs have visited every bucket,
+  //   and the samples take the value of now at its start. While a header
+  //   waits at the limit, or clock stands past it, now moves to the limit,
+  //   and after eight such passes the table is clear.
   // The counter is split in halves like the result counters, with a flag
   // that the low half is all ones.
   localparam logic [13:0] SAMPLE_USE = 14'd1024;
   localparam logic [TIME_BITS-1:0] BUDGET_WINDOWS = 32'd4032;
-  localparam logic [9:0] PASS_EMPTY_LAST = 10'd639;       // 256 idle scrubs one every second cycle, and a margin
+  localparam logic [3:0] RUN_SETTLE = 4'd8;
+  localparam logic [8:0] PASS_VISITS_LAST = 9'd315;       // 256 idle scrubs and a margin
+  localparam logic [3:0] QUIET_SETTLE = 4'd8;
   localparam logic [2:0] CATCH_UP_LAST = 3'd7;
+  localparam int HOLD_WINDOW_BITS = 11;
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
@@ -457,6 +484,58 @@ module fpc_top
   assign head_held = head_valid & lead_blocked & limit_steady;
   assign now_to_limit = head_held & now_below_top;
 
+  // CLOCK
+  // clock reads what now would read had it never stopped. It counts every
+  // cycle and moves up to each dispatched header's timestamp. Once no header
+  // has been at dispatch or in the skid for eight cycles, every header still
+  // in the front was taken within its latency, and now catches up with clock
+  // as far as the limit allows.
+  assign clock = {clock_high, clock_low};
+  assign clock_half = {~clock[TIME_BITS-1], clock[TIME_BITS-2:0]};
+  assign clock_next = {clock_high + 16'(clock_low_full), clock_low + 1'b1};
+  assign head_moves_clock = table_clear | time_ahead(head_timestamp, clock, clock_half, clock[TIME_BITS-1]);
+  assign clock_ahead = time_ahead(clock, now, now_half, now[TIME_BITS-1]);
+  assign clock_below_top = !time_ahead(clock, time_limit, time_half, limit_wraps);
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      clock_low <= '0;
+      clock_high <= '0;
+      clock_low_full <= 1'b0;
+    end else if (head_take & head_moves_clock) begin
+      clock_low <= head_timestamp[15:0];
+      clock_high <= head_timestamp[31:16];
+      clock_low_full <= head_timestamp[15:0] == 16'hffff;
+    end else begin
+      clock_low <= clock_low + 1'b1;
+      clock_high <= clock_high + 16'(clock_low_full);
+      clock_low_full <= clock_low == 16'hfffe;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n || head_valid || skid_valid) begin
+      quiet_cycles <= '0;
+    end else if (!time_quiet) begin
+      quiet_cycles <= quiet_cycles + 1'b1;
+    end
+  end
+
+  assign time_quiet = quiet_cycles == QUIET_SETTLE;
+  assign now_catches_up = time_quiet & now_below_top & clock_ahead;
+
+  // HOLD
+  // While a header waits at dispatch, now runs on until it lies 2,048 windows
+  // past the header's timestamp, so a short stall leaves no lag behind the
+  // timestamps that follow it. The test is registered, so it stops one cycle
+  // short to leave room for the cycle that now counts meanwhile.
+  assign head_lead = now - head_timestamp;
+  assign hold_mask = ~(TIME_BITS'('1) << (5'(active_shift) + 5'(SHIFT_BASE) + 5'(HOLD_WINDOW_BITS)));
+
+  always_ff @(posedge clk_core) begin
+    now_room <= head_lead[TIME_BITS-1] | (((head_lead & ~hold_mask) == '0) & ((head_lead & hold_mask) != hold_mask));
+  end
+
   // TIME REGISTER
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
@@ -467,11 +546,15 @@ module fpc_top
       now_low <= head_timestamp[15:0];
       now_high <= head_timestamp[31:16];
       now_low_full <= head_timestamp[15:0] == 16'hffff;
-    end else if (now_to_limit) begin
+    end else if (now_to_limit || (now_catches_up && !clock_below_top)) begin
       now_low <= time_limit[15:0];
       now_high <= time_limit[31:16];
       now_low_full <= time_limit[15:0] == 16'hffff;
-    end else if (hdr_ready & ~dispatch_waiting & now_below_top) begin
+    end else if (now_catches_up) begin
+      now_low <= clock_next[15:0];
+      now_high <= clock_next[31:16];
+      now_low_full <= clock_next[15:0] == 16'hffff;
+    end else if (now_below_top & (~dispatch_waiting | now_room)) begin
       now_low <= now_low + 1'b1;
       now_high <= now_high + 16'(now_low_full);
       now_low_full <= now_low == 16'hfffe;
@@ -484,8 +567,8 @@ module fpc_top
   // SAMPLES
   // now is sampled every 16,384 cycles, and the sample taken four samples
   // earlier goes under the limit 1,024 cycles after each. The cycle after a
-  // dispatch that clears the table, the end of a pass and a change of the
-  // window scale load every sample with now.
+  // dispatch that clears the table and a change of the window scale load
+  // every sample with now, and the end of a pass with the pass's base.
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       sample_phase <= '0;
@@ -500,7 +583,10 @@ module fpc_top
     if (!core_reset_n) begin
       time_samples <= '0;
       lead_base <= '0;
-    end else if (clear_taken | pass_end | shift_switch) begin
+    end else if (pass_end) begin
+      time_samples <= {SAMPLES{pass_base}};
+      lead_base <= pass_base;
+    end else if (clear_taken | shift_switch) begin
       time_samples <= {SAMPLES{now}};
       lead_base <= now;
     end else begin
@@ -514,37 +600,61 @@ module fpc_top
   end
 
   // PASSES
-  // A pass is 640 cycles in a row in which no bank has an operation queued
-  // or on its way and now does not jump. A dispatch that moves now is seen
-  // a cycle later, to keep it off the dispatch decision's path.
+  // A pass ends once every bank has made 316 idle scrubs since it began,
+  // enough to visit every bucket. An idle bank scrubs every second cycle, so
+  // the count takes one scrub for every two cycles in which all banks are
+  // empty, from the ninth such cycle in a row, when their windows have caught
+  // up with now. It gives one back when the run ends, since the operation that
+  // ends it can cancel a bank's last scrub. Every counted scrub judged against
+  // the pass's base or later, and the samples take the base at the end.
+  // A pass starts again when now reaches the limit, at the other events that
+  // load the samples, and after 65,535 cycles, which keeps its base no older
+  // than the sample under the limit.
   assign all_banks_empty = &bank_empty;
-  assign pass_end = (empty_cycles == PASS_EMPTY_LAST) & ~now_jumped;
+  assign run_settled = run_cycles == RUN_SETTLE;
+  assign pass_end = all_banks_empty & run_settled & run_phase & (pass_visits == PASS_VISITS_LAST);
+  assign limit_reached = now_was_below & ~now_below_top;
+  assign pass_restart = pass_end | clear_taken | shift_switch | limit_reached | (pass_age == '1);
 
   always_ff @(posedge clk_core) begin
-    if (!core_reset_n) begin
-      now_jumped <= 1'b0;
-    end else begin
-      now_jumped <= head_take & head_moves_now;
-    end
+    now_was_below <= now_below_top;
   end
 
   always_ff @(posedge clk_core) begin
-    if (!core_reset_n || pass_end || !all_banks_empty || now_jumped || now_to_limit || shift_switch) begin
-      empty_cycles <= '0;
+    if (!core_reset_n || pass_restart) begin
+      pass_base <= now;
+      pass_visits <= '0;
+      run_cycles <= '0;
+      run_phase <= 1'b0;
+      pass_age <= '0;
     end else begin
-      empty_cycles <= empty_cycles + 1'b1;
+      pass_age <= pass_age + 1'b1;
+      if (!all_banks_empty) begin
+        run_cycles <= '0;
+        run_phase <= 1'b0;
+        if (run_settled && pass_visits != '0) begin
+          pass_visits <= pass_visits - 1'b1;
+        end
+      end else if (!run_settled) begin
+        run_cycles <= run_cycles + 1'b1;
+      end else begin
+        run_phase <= ~run_phase;
+        pass_visits <= pass_visits + 9'(run_phase);
+      end
     end
   end
 
   // CATCH-UP
   // The table is clear after reset, whose sweep writes every way, and after
-  // eight passes that ended with the head held.
+  // eight passes that ended with now held at the limit, by the head or by
+  // clock.
+  assign time_held = head_held | ~clock_below_top;
   assign table_clear_next = !core_reset_n || (!head_take && (table_clear ||
-                            (pass_end && head_held && catch_up == CATCH_UP_LAST)));
+                            (pass_end && time_held && catch_up == CATCH_UP_LAST)));
 
   always_ff @(posedge clk_core) begin
     table_clear <= table_clear_next;
-    if (!core_reset_n || head_take || (pass_end && !head_held)) begin
+    if (!core_reset_n || head_take || (pass_end && !time_held)) begin
       catch_up <= '0;
     end else if (pass_end && catch_up != CATCH_UP_LAST) begin
       catch_up <= catch_up + 1'b1;

@@ -50,6 +50,8 @@ step "bench figure check fails on bad runs" sh tests/bench_figures_bad.sh
 step "model self-test" python3 model/fpc_model.py --self-test
 step "four-state simulation" sh scripts/xprop_sim.sh
 step "four-state simulation fails on a bad design" sh tests/xprop_sim_bad.sh
+step "scrub pass check" sh scripts/pass_check_sim.sh
+step "scrub pass check fails on short passes" sh tests/pass_check_bad.sh
 
 # SIGN-OFF SCRIPT
 step "sign-off verdicts other than SIGNOFF PASS fail" sh tests/signoff_verdict_bad.sh

@@ -32,7 +32,7 @@ step() {
   "$@" > $log 2>&1
   local status=$?
   # A step that fails without a result line shows the end of its log.
-  if ! grep -E '^(PASS|FAIL|NOTE|FLAT|CHECK TARGETS|scan_shift_sim|xprop|bench_figures|prove|fpc_[a-z]+ [0-9a-zA-Z_]+$|[0-9a-zA-Z_]+ [0-9]+ s$)' $log &&
+  if ! grep -E '^(PASS|FAIL|NOTE|FLAT|CHECK TARGETS|scan_shift_sim|xprop|pass_check_sim|bench_figures|prove|fpc_[a-z]+ [0-9a-zA-Z_]+$|[0-9a-zA-Z_]+ [0-9]+ s$)' $log &&
       [ $status -ne 0 ]; then
     tail -5 $log
   fi
@@ -130,6 +130,7 @@ step "mutant proofs, revision" sh scripts/prove_mutants.sh build/frr/src/rtl $ou
 step "bank reset proof" sh scripts/prove_bank_reset.sh rtl $out/prove_bank_reset
 step "bank reset proof, revision" sh scripts/prove_bank_reset.sh build/frr/src/rtl $out/prove_bank_reset_frr
 step "four-state simulation" sh scripts/xprop_sim.sh rtl $out/xprop
+step "scrub pass check" sh scripts/pass_check_sim.sh rtl $out/pass_check
 for level in $LEVELS; do
   step "targets $level" env LEVEL=$level CHECK_DB=build/$level/6_final.odb openroad -exit -no_init scripts/check_targets.tcl
 done

@@ -3266,6 +3266,14 @@ module fpc_tb;
   localparam int RELEASE_RETURN_CYCLES = 100200;
   localparam logic [31:0] LATE_CYCLES = 32'd32000;  // 1,000 windows of 32 cycles
 
+  // While a header stamped 1,000 windows late waits at dispatch, now stops 2,048 windows past its stamp, and the
+  // limit stands 4,032 windows past that. After a stall of 170,000 cycles the stamps on time lie about 7,500 cycles past
+  // the limit, so the first of them waits for a pass end. The flows come back 7,840 windows after their first packets.
+  localparam int RELEASE_LONG_AGING_CYCLES = 73680;
+  localparam int RELEASE_LONG_STALL_CYCLES = 170000;
+  localparam int RELEASE_LONG_RETURN_CYCLES = 173200;
+  localparam int RELEASE_WAIT_CYCLES = 300;
+
   // One header of the pool every 100 cycles, from transfer to transfer
   task automatic other_headers(input item_t others [$], input int count);
     for (int i = 0; i < count; i++) begin
@@ -3274,7 +3282,7 @@ module fpc_tb;
     end
   endtask
 
-  task automatic test_pass_release();
+  task automatic pass_release(int aging_cycles, int stall_cycles, int return_cycles, bit must_wait);
     spec_t s;
     item_t first [RELEASE_FLOWS];
     item_t second [RELEASE_FLOWS];
@@ -3311,15 +3319,15 @@ module fpc_tb;
       send(first[f], RELEASE_SPACING - 1, int'(VERDICT_NEW));
       wait_sent();
     end
-    other_headers(others, RELEASE_AGING_CYCLES / RELEASE_SPACING);
+    other_headers(others, aging_cycles / RELEASE_SPACING);
 
     // held results until a header waits at dispatch
-    $display("pass_release: %0d headers with res_ready low for %0d cycles", RELEASE_HELD, RELEASE_STALL_CYCLES);
+    $display("pass_release: %0d headers with res_ready low for %0d cycles", RELEASE_HELD, stall_cycles);
     ready_mode = 2;
     fall = cycle;
     for (int i = 0; i < RELEASE_HELD; i++) send(others[i % RELEASE_OTHERS], 0);
     wait_sent(1000);
-    wait_cycles(RELEASE_STALL_CYCLES - int'(cycle - fall));
+    wait_cycles(stall_cycles - int'(cycle - fall));
     ready_mode = 0;
     drain();
 
@@ -3327,11 +3335,14 @@ module fpc_tb;
     $display("pass_release: other flows stamped on time");
     time_offset = offset;
     bound_begin();
-    while (cycle - fall < longint'(RELEASE_RETURN_CYCLES)) other_headers(others, 1);
+    while (cycle - fall < longint'(return_cycles)) other_headers(others, 1);
     while (expect_queue.size() > 0) @(posedge clk_core);
     bound_on = 1'b0;
     $display("pass_release: longest result %0d cycles, for the header transferred %0d cycles after the fall",
              bound_worst, bound_worst_cycle - fall);
+    if (must_wait && bound_worst < RELEASE_WAIT_CYCLES) begin
+      fail($sformatf("bench: pass_release: no header waited for a pass end after a stall of %0d cycles", stall_cycles));
+    end
 
     // returning flows, stamped 1,000 windows late again
     $display("pass_release: %0d flows return in direction 1", RELEASE_FLOWS);
@@ -3363,16 +3374,28 @@ module fpc_tb;
     time_offset = offset;
   endtask
 
+  task automatic test_pass_release();
+    pass_release(RELEASE_AGING_CYCLES, RELEASE_STALL_CYCLES, RELEASE_RETURN_CYCLES, 1'b0);
+    $display("pass_release: a longer stall, after which a header waits for the limit");
+    pass_release(RELEASE_LONG_AGING_CYCLES, RELEASE_LONG_STALL_CYCLES, RELEASE_LONG_RETURN_CYCLES, 1'b1);
+  endtask
+
   // TEST: STALL_GAP
   localparam int GAP_LEADING = 200;
   localparam int GAP_HELD = 70;
-  localparam int GAP_AFTER_CYCLES = 130000;
+  localparam int GAP_AFTER_CYCLES = 90000;     // past the 82,943 cycles that a sample waits to go under the limit
+  localparam int GAP_CATCH_UP_CYCLES = 5400;   // after a stall of 2,048 windows or more a header may wait this long
+  localparam int GAP_QUIET_CYCLES = 20000;
+  localparam int GAP_LONE_CYCLES = 20000;
 
-  // Headers alone in the block after a stall shorter than 2,048 windows
-  task automatic stall_gap(string what, logic [31:0] lag, int stall_cycles);
+  // Headers alone in the block after a stall of results. Those transferred in the first free_cycles after the drain
+  // are not held to the bound, and their longest result is printed.
+  task automatic stall_gap(string what, logic [31:0] lag, int stall_cycles, int free_cycles, int quiet_cycles,
+                           int after_cycles);
     item_t none [$];
     logic [31:0] offset;
     longint fall;
+    longint drained;
 
     latency_reset();
     reg_write(ADDR_WINDOW_SHIFT, 32'd0);
@@ -3393,18 +3416,37 @@ module fpc_tb;
     wait_cycles(stall_cycles - int'(cycle - fall));
     ready_mode = 0;
     drain();
+    drained = cycle;
+
+    // quiet link
+    time_offset = offset;
+    wait_cycles(quiet_cycles);
 
     // headers alone, stamped on time
-    time_offset = offset;
+    if (free_cycles > 0) begin
+      bound_begin();
+      spaced_headers(free_cycles, 90, 110, none);
+      while (expect_queue.size() > 0) @(posedge clk_core);
+      bound_on = 1'b0;
+      $display("latency: %s, %0d results in the first %0d cycles after the drain, longest %0d cycles, for the header transferred %0d cycles after the drain",
+               what, bound_results, free_cycles, bound_worst, bound_worst_cycle - drained);
+    end
     bound_begin();
-    spaced_headers(GAP_AFTER_CYCLES, 90, 110, none);
+    spaced_headers(after_cycles - int'(cycle - drained), 90, 110, none);
     bound_end(what);
   endtask
 
   task automatic test_stall_gap();
     make_flows(200, 10);
-    stall_gap("after a stall of 33,000 cycles that follows stamps 1,000 windows late", LATE_CYCLES, 33000);
-    stall_gap("after a stall of 64,000 cycles with stamps on time", 32'd0, 64000);
+    stall_gap("after a stall of 33,000 cycles that follows stamps 1,000 windows late", LATE_CYCLES, 33000, 0, 0,
+              GAP_AFTER_CYCLES);
+    stall_gap("after a stall of 64,000 cycles with stamps on time", 32'd0, 64000, 0, 0, GAP_AFTER_CYCLES);
+    stall_gap("after a stall of 100,000 cycles that follows stamps 1,000 windows late", LATE_CYCLES, 100000,
+              GAP_CATCH_UP_CYCLES, 0, GAP_AFTER_CYCLES);
+    stall_gap("after a stall of 130,000 cycles with stamps on time", 32'd0, 130000, GAP_CATCH_UP_CYCLES, 0,
+              GAP_AFTER_CYCLES);
+    stall_gap("after a stall of 192,000 cycles and a quiet link of 20,000 cycles, with stamps on time", 32'd0, 192000, 0,
+              GAP_QUIET_CYCLES, GAP_QUIET_CYCLES + GAP_LONE_CYCLES);
   endtask
 
   // RUN
@@ -3425,11 +3467,12 @@ module fpc_tb;
     end
 
     case (test_name)
-      "held_quiet": watchdog_us = 1500.0;
-      "latency": watchdog_us = 800.0;
+      "held_quiet": watchdog_us = 2000.0;
+      "latency": watchdog_us = 1500.0;
       "window": watchdog_us = 700.0;
-      "stall_gap": watchdog_us = 500.0;
-      "workload", "pass_release": watchdog_us = 400.0;
+      "stall_gap": watchdog_us = 1200.0;
+      "pass_release": watchdog_us = 800.0;
+      "workload": watchdog_us = 400.0;
       "reset_core", "reset_reg", "regs": watchdog_us = 300.0;
       default: watchdog_us = 150.0;
     endcase
