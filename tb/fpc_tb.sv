@@ -2789,9 +2789,19 @@ module fpc_tb;
     while (next_time() % 32'd4096 != 32'(place)) @(posedge clk_core);
   endtask
 
-  // Stamps that move the time ahead, each followed by a header that must find it moved
+  // Parsed flow with a set latency in another bank
+  function automatic item_t other_bank_item(int exact, logic [1:0] bank);
+    item_t item;
+    item = good_flow_item(exact);
+    while (item.bank == bank) item = good_flow_item(exact);
+    return item;
+  endfunction
+
+  // Stamps that move the time ahead, each followed by a header that must find it moved. The first follower comes
+  // before eight quiet cycles have passed, so only the dispatch itself can have moved the time.
   task automatic latency_time_jumps();
     logic [31:0] offset;
+    item_t jump;
     offset = time_offset;
 
     // Time below 2^31, stamps from block 3 to block 12 of one 65,536-cycle span
@@ -2801,7 +2811,9 @@ module fpc_tb;
     wait_sent();
     wait_cycles(100);
     time_offset = time_offset + 32'h9000;
-    send(good_flow_item(IDLE_LATENCY + 1));
+    jump = good_flow_item(IDLE_LATENCY + 1);
+    send(jump);
+    send(other_bank_item(IDLE_LATENCY, jump.bank), 4);
     wait_sent();
     wait_cycles(40);
     send(good_flow_item(IDLE_LATENCY));
@@ -2818,6 +2830,19 @@ module fpc_tb;
     wait_sent();
     wait_block_place(12'hf9c);
     send_at(good_flow_item(IDLE_LATENCY), next_time() + 32'd4296);
+    drain();
+
+    // Time above 2^31, a step of 220 cycles within one 256-cycle span to four cycles short of the next block. Headers
+    // on time follow every six cycles, so clock cannot catch up, and the last one is stamped in the block after next.
+    latency_reset();
+    time_offset = 32'h9876_4e00 - 32'(cycle + 1);
+    send(good_flow_item(0));
+    wait_sent();
+    wait_block_place(12'hf20);
+    jump = good_flow_item(IDLE_LATENCY);
+    send_at(jump, next_time() + 32'd220);
+    for (int i = 0; i < 5; i++) send(good_flow_item(0), 5);
+    send_at(other_bank_item(IDLE_LATENCY, jump.bank), next_time() + 32'd4332, 5);
     drain();
 
     time_offset = offset;
