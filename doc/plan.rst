@@ -353,7 +353,7 @@ The top's two-entry key skid (with ``key_ready`` from a flip-flop) feeds the has
 
 Dispatch takes headers strictly in order. The head goes when fewer than 64 tags are in flight and it is either unparsed or its bank has a queue credit. It takes the next tag from a 6-bit counter. An unparsed header sets that tag's unparsed flag and sends nothing to a bank. Dispatch also samples the limit of the header's class, the idle setting and the header's window W = (``hdr_timestamp`` >> (code + 5))[14:0], and these travel with the operation.
 
-Each bank starts with ``BANK_QUEUE_DEPTH`` queue credits at dispatch. The dispatch register loads at edge t and the spine register at t+1, the queue entry is written at t+2, and the earliest issue at t+3 raises the bank's ``op_credit`` flip-flop. That flip-flop drives the dispatch counter directly, without a spine register, so the credit is used again by the dispatch at t+4, a round trip of four cycles.
+Each bank starts with ``BANK_QUEUE_DEPTH`` queue credits at dispatch. The dispatch register loads at edge t and the spine register at t+1, the queue entry is written at t+2, and the earliest issue at t+3 raises the bank's ``op_credit`` flip-flop. That flip-flop drives the dispatch counter directly, without a spine register, and the dispatch spends the credit again from t+5 on, a round trip of five cycles. The pulse reaches the top about 470 ps after the bank's clock at SS, which leaves no room to spend it in the cycle in which it arrives (run route-25).
 
 One spine register per bank sits beside it. Each bank result is written into a six-entry result buffer for its bank, beside the write arbiter, and the bank field (bits 10:9) is inserted there. The bank holds six result credits, spends one at each issue of a header's operation and gets one back on each ``res_credit`` pulse, which a top flip-flop sends when the buffer frees an entry. The write arbiter picks one buffer head per cycle by round robin and writes it into the reorder memory at its tag's address, setting the tag's done flag. Every tag owns its slot from dispatch to output, so a write always has room.
 
@@ -511,7 +511,7 @@ The figure is headers transferred per cycle once the pipeline is full, over a ru
      - 0.9972
      - 12,555
 
-Depth 4 misses 0.99 on the close-reverse workload. Depths 5 and 6 both meet 0.99 on both workloads, so the cell count decides, and depth 6 is the nearer of the two to the bank's estimate. It also gives the higher close-reverse figure.
+The table was measured with a round trip of four cycles for a queue credit. With the five of section Top pipeline, depth 6 gives 1.0000 and 0.9948 (run route-25). Depth 4 misses 0.99 on the close-reverse workload. Depths 5 and 6 both meet 0.99 on both workloads, so the cell count decides, and depth 6 is the nearer of the two to the bank's estimate. It also gives the higher close-reverse figure.
 
 Scan
 ----
@@ -668,7 +668,7 @@ Deviations from the architecture plan
 This specification departs from the didgeridoo-fpc architecture plan in these points:
 
 - The result buffers sit in the top beside the write arbiter, and the bank holds credits for them. The arbitration loop from grant to buffer pop then stays local, and no grant has to cross the spine.
-- Queue credits return from the bank's flip-flop straight to the dispatch counter, without a spine register, which gives the round trip of four cycles that the queue depth needs.
+- Queue credits return from the bank's flip-flop straight to the dispatch counter, without a spine register, which gives a round trip of five cycles, within what the queue depth of six covers.
 - Stale ways count as misses, and the scrub clears only ways at least 12288 windows old, which are already stale for every operation (section Scrub).
 - The top keeps a time register for the scrub, so that time runs on while the link is quiet. It never goes back, moves up to each dispatched header's timestamp, stops once it lies 2,048 windows past the timestamp of a header that waits at dispatch, and keeps below a limit of 4,032 windows past a sample of itself that is older than one scrub pass. A header at or past the limit, which only a long stall can bring, waits at dispatch while passes of the idle scrub move the limit on (section Time base).
 - The shift mode leaves ``scan_en`` free instead of holding it at 1, so that ``scan_en``, which the test lowers for the capture cycles, is timed as data at the test clock together with the shift and capture paths. At the top, ``scan_en`` reaches chain 8 and its clock gate on ``clk_reg`` through a buffer and a net of its own, apart from the tree of the ``clk_core`` enables. The tester drives both clock ports from one clock, in phase, and captures with one clock at a time, so in this mode a path between the clocks is timed at the test period for setup and has no hold check, and ``scan_en`` has the scan budget on both clocks. In this mode the resets come from their ports as data, and the tester drives them with the scan ports' budgets and holds them high for the whole test.

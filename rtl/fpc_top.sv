@@ -172,6 +172,8 @@ module fpc_top
   logic [TIME_BITS-1:0]              clock_half;
   logic [TIME_BITS-1:0]              clock_next;
   logic                              head_moves_clock;
+  logic                              clock_take;
+  logic [TIME_BITS-1:0]              clock_stamp;
   logic                              clock_ahead;
   logic                              clock_below_top;
   logic [3:0]                        quiet_cycles;
@@ -486,7 +488,8 @@ module fpc_top
 
   // CLOCK
   // clock reads what now would read had it never stopped. It counts every
-  // cycle and moves up to each dispatched header's timestamp. Once no header
+  // cycle and moves up to each dispatched header's timestamp, a cycle later
+  // to keep the dispatch decision's load small. Once no header
   // has been at dispatch or in the skid for eight cycles, every header still
   // in the front was taken within its latency, and now catches up with clock
   // as far as the limit allows.
@@ -499,13 +502,22 @@ module fpc_top
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
+      clock_take <= 1'b0;
+    end else begin
+      clock_take <= head_take & head_moves_clock;
+    end
+    clock_stamp <= head_timestamp + 1'b1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
       clock_low <= '0;
       clock_high <= '0;
       clock_low_full <= 1'b0;
-    end else if (head_take & head_moves_clock) begin
-      clock_low <= head_timestamp[15:0];
-      clock_high <= head_timestamp[31:16];
-      clock_low_full <= head_timestamp[15:0] == 16'hffff;
+    end else if (clock_take) begin
+      clock_low <= clock_stamp[15:0];
+      clock_high <= clock_stamp[31:16];
+      clock_low_full <= clock_stamp[15:0] == 16'hffff;
     end else begin
       clock_low <= clock_low + 1'b1;
       clock_high <= clock_high + 16'(clock_low_full);

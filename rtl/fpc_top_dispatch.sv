@@ -65,10 +65,11 @@ module fpc_top_dispatch
   logic [IDLE_BITS-1:0]   dispatch_idle;
 
   // DISPATCH DECISION
-  // A credit returned by the bank this cycle is spent at once.
+  // A credit returned by the bank is spent from the next cycle on, since the
+  // bank's credit pulse arrives too late for the dispatch decision.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      credit_available[b] = (credits[b] != '0) | op_credit[b];
+      credit_available[b] = credits[b] != '0;
     end
   end
 
