@@ -270,3 +270,8 @@ The signed-off layouts of both revisions were read again against the specificati
      - serious
      - While a header waits at dispatch, ``now`` counts on until it lies 2,048 windows past that header's timestamp, so a stall shorter than 2,464 windows at code 0 (5,055 at code 12) leaves no header waiting for the limit, and the scrub still never judges against a time more than 3,073 windows past an operation that its bank has to issue. After a longer stall the time base catches up within a few passes: a pass now counts the idle scrubs of every bank across short idle runs and gives the samples the value of ``now`` at its start, and a second register, ``clock``, which never stops, lets ``now`` catch up in the limit's steps once no header is at dispatch (specification, sections Time base and Scrub).
      - test=stall_gap: both sequences fail on the RTL before the mend, and stalls of 100,000 and 130,000 cycles and one of 192,000 cycles followed by a quiet link leave no lone header over 26 cycles; ``scripts/pass_check_sim.sh`` checks every pass's scrub visits in RTL simulation (fails on short passes, ``tests/pass_check_bad.sh``)
+   * - C22
+     - The top laid out for C20 and C21 ended its routed ECO and threshold swaps at -41.3 ps of setup at SS, on the path from a bank's ``op_credit`` pin, which arrives 465 ps after the bank's clock pin, through the dispatch decision into the clock-gate enables of the key skid's entries. A credit that came home was spent in the cycle in which it arrived.
+     - moderate
+     - A returned credit is spent from the next cycle, a round trip of five cycles, within what a queue of six covers (random flows 1.0000, close reverse 0.9948), and ``clock`` takes a dispatched timestamp a cycle later, so the decision drives no more loads than before C21 (specification, sections Top pipeline and Throughput).
+     - run route-25, bench test=workload and test=reverse
