@@ -32,23 +32,28 @@ global_route -start_incremental
 
 # PORT BUFFERS
 # The reset ports met the reset synchronizers' logic straight from their pins once the repair left no buffer on their
-# nets (run route-23). Each listed port without one gets the port buffer beside its pin.
+# nets (run route-23), and in run route-25 reg_addr[5] and scan_in[8] met their port registers straight, where earlier
+# layouts had a hold buffer on them. Each input port whose net holds no buffer gets the port buffer beside its pin.
 set changed_insts {}
 set port_master [[ord::get_db] findMaster $port_buffer_cell]
-foreach name $close_port_buffers {
-  set bterm [$block findBTerm $name]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
   set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
   set buffered 0
   foreach iterm [$net getITerms] {
-    if {[regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
+    if {[regexp {^(BUFx|HB)} [[[$iterm getInst] getMaster] getName]]} {
       set buffered 1
     }
   }
-  if {$buffered} {
+  if {$buffered || [llength [$net getITerms]] == 0} {
     continue
   }
-  set buffer [odb::dbInst_create $block $port_master port_$name]
-  set buffered_net [odb::dbNet_create $block port_net_$name]
+  set base [regsub -all {[^A-Za-z0-9_]} $name _]
+  set buffer [odb::dbInst_create $block $port_master port_$base]
+  set buffered_net [odb::dbNet_create $block port_net_$base]
   foreach iterm [$net getITerms] {
     $iterm disconnect
     $iterm connect $buffered_net
@@ -62,7 +67,7 @@ foreach name $close_port_buffers {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend changed_insts $buffer
-  puts "Close: port_$name buffers port $name"
+  puts "Close: port_$base buffers port $name"
 }
 
 # USEFUL SKEW AT SS

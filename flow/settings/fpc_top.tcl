@@ -201,8 +201,7 @@ set swap_hold_margin_ps 5
 # LAST VIOLATIONS
 # After the edge stage the final report read -0.4 ps of setup at SS from res_ready into two result registers and
 # -3.0 ps of hold at SS on a scan path, and the reset ports had no buffer (run route-23). A stage on the routed
-# database gives the reset ports their buffers and closes the misses at SS with margins.
-set close_port_buffers {rst_core_n rst_reg_n}
+# database gives the input ports without a buffer theirs and closes the misses at SS with margins.
 set close_hold_margin_ps 4
 set close_hold_cell HB1xp67_ASAP7_75t_L
 set close_setup_margin_ps 3
