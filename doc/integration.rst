@@ -63,23 +63,23 @@ The block builds its own clock tree from each clock pin. The port budgets below 
    * - base
      - ``clk_core``
      - SS
-     - 524.5, 611.3
-     - 489.2, 633.2
+     - 515.3, 596.3
+     - 470.7, 614.8
    * - base
      - ``clk_core``
      - FF
-     - 317.4, 365.5
-     - 315.6, 426.5
+     - 311.4, 356.6
+     - 303.9, 409.8
    * - base
      - ``clk_reg``
      - SS
-     - 223.3, 256.2
-     - 146.9, 204.6
+     - 194.6, 223.8
+     - 170.7, 257.0
    * - base
      - ``clk_reg``
      - FF
-     - 129.0, 147.8
-     - 105.4, 147.2
+     - 119.5, 136.6
+     - 108.4, 174.8
    * - fast-reroute
      - ``clk_core``
      - SS
@@ -101,7 +101,7 @@ The block builds its own clock tree from each clock pin. The port budgets below 
      - 129.0, 147.8
      - 105.4, 147.2
 
-Each reading of the views reports these figures in ``reports/readback_SS.rpt`` and ``reports/readback_FF.rpt`` of its revision, and fails where a minimum stands above its maximum. The figures are from the hand-off of run route-24 (commit 2ee0806, on that run's layouts; the fast-reroute revision's bank is the ECO of route-23, which is not signed off). Both revisions name the same reference registers, ``u_skid.entry0[223]`` and ``reg_rdata[29]``, at the same arrivals. The insertion of ``clk_core`` differs slightly between the revisions because the revised bank's own tree differs. ``write_timing_model`` as installed picks the earliest and latest sinks with the partitions' own trees counted but writes their arrivals without them, so views written before commit e4905d7, those of releases 1.0 and 1.1 among them, give for ``clk_core`` only the top's tree to a partition pin (284.8 ps minimum against 150.2 ps maximum at FF in the base). Take the views of a later commit.
+Each reading of the views reports these figures in ``reports/readback_SS.rpt`` and ``reports/readback_FF.rpt`` of its revision, and fails where a minimum stands above its maximum. The base figures are from ``make handoff-base`` of run route-25 (commit 2ec3f2c's layouts), whose reference registers are ``g_result[2].u_result_buffer.words[4][60]`` and ``reg_rdata[28]``. The fast-reroute figures are from the hand-off of run route-24 (commit 2ee0806, on that run's layouts, with ``u_skid.entry0[223]`` and ``reg_rdata[29]`` as references; the revision's bank is the ECO of route-23, which is not signed off), since the revision's hand-off was not run on route-25's layouts. The insertion of ``clk_core`` differs slightly between the revisions because the revised bank's own tree differs. ``write_timing_model`` as installed picks the earliest and latest sinks with the partitions' own trees counted but writes their arrivals without them, so views written before commit e4905d7, those of releases 1.0 and 1.1 among them, give for ``clk_core`` only the top's tree to a partition pin (284.8 ps minimum against 150.2 ps maximum at FF in the base). Take the views of a later commit.
 
 ``rst_core_n`` and ``rst_reg_n`` are active low, may be asserted asynchronously and alone at any time, and are synchronized inside. The chip needs no order between them.
 
@@ -255,8 +255,8 @@ Our analysis feeds the top at the bump sites, not over all its straps. It takes 
    * - top, base
      - 1.2%
      - 1.08%
-     - 0.94%
-     - route-24
+     - 0.78%
+     - route-25
    * - top, fast-reroute
      - 1.2%
      - 1.08%

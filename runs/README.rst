@@ -623,6 +623,36 @@ this table.
      - not read
      - 0 (router)
      - 4,429.7 (sign-off's figure)
+   * - route-25
+     - 5374fea
+     - fpc_bank, fpc_front
+     - from an empty build folder; sign-off with ``--release`` in ``make signoff`` (PASS; GDS equal to release-1.1's)
+     - +9.8, +4.7 (sign-off)
+     - 0
+     - +18.3 (FF +2.1), +23.9 (FF +4.3)
+     - not read
+     - 0 (router)
+     - 3,136.2, 3,562.0 (sign-off's figures)
+   * - route-25
+     - 5374fea
+     - fpc_top
+     - from synthesis on those partitions, stopped after the threshold swaps (setup missed on the credit path)
+     - -41.3 (flow, after the swaps)
+     - -461.8
+     - +0.6 (flow)
+     - not read
+     - 0 (router)
+     - not read
+   * - route-25
+     - 432278b, 2ec3f2c
+     - fpc_top
+     - from synthesis on those partitions, then the close stage again; sign-off with ``--release`` (FAIL on clocks and levels)
+     - +3.2 (sign-off)
+     - 0
+     - +8.3 (FF +4.1)
+     - not read
+     - 0 (router)
+     - 4,636.7 (sign-off's figure)
 
 Records:
 
@@ -680,3 +710,6 @@ Records:
   route-23's routed top; the edge stage's rail-end zones, the close stage's FF pass and useful skew at SS; the top's
   SIGNOFF PASS under the release bars, the revision's top failing ``levels`` alone, the hand-off read-back fix, and
   the causes found for the revised bank's shorts and slew misses.
+- ``route_25.rst``: the time base's mends of C20 and C21, each shown on the earlier RTL; the top's first layout of them
+  and its miss on the credit path (C22); the top built again with the credit spent a cycle later and the close
+  stage's port buffers; the partitions rebuilt from empty, equal to release-1.1's; and the sign-off runs.
