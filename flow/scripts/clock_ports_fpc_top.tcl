@@ -264,6 +264,164 @@ if {$close_pass} {
   }
 }
 
+# CLOCK REPEATERS
+# A leaf can hang far from the driver above it, on a wire whose delay scales less than the cells' at FF. The core
+# reset synchronizer's leaf stands by its port at the die's edge, 150 um from its driver; without a repeater it comes
+# 45.6 ps after the mean at FF with every driver above it at the fastest threshold (run route-26). In the close pass,
+# for each leaf whose port registers stay beyond the bar less the margin and whose driver above lies more than
+# close_clock_repeater_um away, a repeater is tried on the wire between them: each cell of close_clock_repeater_cells
+# at several points along the line from the driver to the leaf, with placement estimates for the two nets it splits.
+# The try that brings the leaf's port registers nearest the mean stays if they stand within the bar less the margin,
+# every other port register below the driver stands within that or no further from the mean than before, and the
+# worst hold slack at FF stays at the floor. The estimate is optimistic: it puts the synchronizer 2.8 ps from the
+# mean, where the routed wires put it 31.3 ps after it (run route-26). The room below is measured with the repeaters
+# in place. The database is written without them: the close stage's edit pass inserts each one at the point named
+# here once its incremental route has started, and routes both nets.
+set clock_repeaters {}
+if {$close_pass} {
+  set_parasitic_estimates
+  proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        return $iterm
+      }
+    }
+    return ""
+  }
+  proc estimate_nets {nets} {
+    foreach net $nets {
+      est::estimate_parasitic_net [get_nets [string map {\\ ""} [$net getName]]]
+    }
+  }
+  proc insert_repeater {name cell x y leaf} {
+    set block [ord::get_db_block]
+    set input [clock_input $leaf]
+    set above [$input getNet]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block clock_repeater_net_[string range $name [string length clock_repeater_] end]]
+    $net setSigType CLOCK
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $input disconnect
+    $input connect $net
+    [$inst findITerm A] connect $above
+    [$inst findITerm Y] connect $net
+    estimate_nets [list $above $net]
+    return $inst
+  }
+  proc remove_repeater {inst leaf} {
+    set input [clock_input $leaf]
+    set net [$input getNet]
+    set above [[$inst findITerm A] getNet]
+    $input disconnect
+    $input connect $above
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    estimate_nets [list $above]
+  }
+  proc port_offsets {names mean} {
+    set offsets [dict create]
+    foreach name $names {
+      dict set offsets $name [register_offset $name $mean]
+    }
+    return $offsets
+  }
+  set mean [mean_clock_arrival $scan_core_clock]
+  set hold_floor [expr {min([sta::worst_slack_cmd min], $close_hold_margin_ps * 1e-12)}]
+  set reach [expr {$close_clock_repeater_um * [$block getDbUnitsPerMicron]}]
+  set tried 0
+  dict for {leaf_name names} $leaves {
+    set names [lmap name $names {expr {[string match ICG* [[[$block findInst $name] getMaster] getName]] ? [continue] : $name}}]
+    set leaf [$block findInst $leaf_name]
+    set driver [driver_above $leaf]
+    if {[llength $names] == 0 || $driver eq "" || [clock_input $leaf] eq ""} {
+      continue
+    }
+    set worst 0.0
+    foreach register $names {
+      set offset [register_offset $register $mean]
+      if {$offset ne "" && abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+    if {abs($worst) <= $limit} {
+      continue
+    }
+    lassign [$leaf getLocation] x_leaf y_leaf
+    lassign [$driver getLocation] x_driver y_driver
+    set span [expr {abs($x_leaf - $x_driver) + abs($y_leaf - $y_driver)}]
+    if {$span <= $reach} {
+      puts [format "Port registers at FF: %s lies %.1f um from %s above it, no repeater" $leaf_name \
+        [expr {$span / double([$block getDbUnitsPerMicron])}] [$driver getName]]
+      continue
+    }
+    set below {}
+    foreach name [subtree_registers $driver] {
+      if {[dict exists $port_registers $name] && [lsearch -exact $names $name] < 0} {
+        lappend below $name
+      }
+    }
+    set before [port_offsets $below $mean]
+    set name clock_repeater_[llength $clock_repeaters]
+    set best ""
+    set best_worst 1e9
+    foreach cell $close_clock_repeater_cells {
+      foreach fraction {0.35 0.5 0.65} {
+        set x [expr {round($x_driver + $fraction * ($x_leaf - $x_driver))}]
+        set y [expr {round($y_driver + $fraction * ($y_leaf - $y_driver))}]
+        set inst [insert_repeater $name $cell $x $y $leaf]
+        incr tried
+        set worst 0.0
+        foreach register $names {
+          set offset [register_offset $register $mean]
+          if {$offset eq ""} {
+            set worst 1e9
+          } elseif {abs($offset) > abs($worst)} {
+            set worst $offset
+          }
+        }
+        set other ""
+        dict for {register now} [port_offsets $below $mean] {
+          set was [dict get $before $register]
+          if {$now ne "" && $was ne "" && abs($now) > $limit && abs($now) > abs($was)} {
+            set other [format "%s to %.1f ps" $register $now]
+          }
+        }
+        set hold [sta::worst_slack_cmd min]
+        set fits [expr {abs($worst) <= $limit && $other eq "" && $hold >= $hold_floor}]
+        puts [format "Port registers at FF: %s at %.2f of the way from %s to %s puts its port registers %.1f ps from\
+          the mean, hold %.1f ps%s" $cell $fraction [$driver getName] $leaf_name $worst [expr {$hold * 1e12}] \
+          [expr {$fits ? "" : ", not taken[expr {$other eq "" ? "" : " ($other)"}]"}]]
+        if {$fits && abs($worst) < abs($best_worst)} {
+          set best [list $name $cell $x $y $leaf_name]
+          set best_worst $worst
+        }
+        remove_repeater $inst $leaf
+      }
+    }
+    if {$best eq ""} {
+      puts [format "Port registers at FF: no repeater takes the port registers of %s within %.1f ps of the mean" \
+        $leaf_name $limit]
+      continue
+    }
+    lassign $best name cell x y
+    insert_repeater $name $cell $x $y $leaf
+    lappend clock_repeaters $best
+    puts [format "Port registers at FF: %s, a %s at (%.2f, %.2f) um above %s, puts its port registers %.1f ps from\
+      the mean" $name $cell [expr {$x / double([$block getDbUnitsPerMicron])}] \
+      [expr {$y / double([$block getDbUnitsPerMicron])}] $leaf_name $best_worst]
+  }
+  if {$tried} {
+    # The tries left estimates on the nets they split; the extracted wires stand again, and the kept repeaters' nets
+    # keep their estimates.
+    read_spef $out_dir/5_7_close_input.spef
+    foreach repeater $clock_repeaters {
+      set inst [$block findInst [lindex $repeater 0]]
+      estimate_nets [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]]
+    }
+  }
+}
+
 set beyond 0
 set mean [mean_clock_arrival $scan_core_clock]
 dict for {driver names} $leaves {
@@ -370,9 +528,14 @@ if {$close_pass} {
     lappend hold_ends [get_full_name $pin] [get_property $pin slack_min]
   }
   puts $channel [list set ff_hold_ends $hold_ends]
+  # Clock repeaters for the edit pass: name, cell, location (database units) and the leaf that it drives.
+  puts $channel [list set ff_clock_repeaters $clock_repeaters]
   close $channel
   puts "Port registers at FF: room of $registers registers and [expr {[llength $hold_ends] / 2}] hold endpoints under\
     $close_hold_margin_ps ps written"
+  foreach repeater $clock_repeaters {
+    remove_repeater [$block findInst [lindex $repeater 0]] [$block findInst [lindex $repeater 4]]
+  }
   write_db $out_dir/5_7_close_ports.odb
 } else {
   write_db $out_dir/5_3_repair.odb

@@ -70,6 +70,43 @@ foreach bterm [$block getBTerms] {
   puts "Close: port_$base buffers port $name"
 }
 
+# CLOCK REPEATERS
+# The FF pass names each repeater that brings a far clock leaf's port registers within the bar, with its cell, its
+# point on the wire from the driver above and the leaf (flow/scripts/clock_ports_fpc_top.tcl). Each goes in here,
+# after the start of the incremental route; its two nets get placement estimates until they are routed, and the
+# placement and wiring below treat it as a changed cell.
+source $out_dir/5_7_close_room.tcl
+foreach repeater $ff_clock_repeaters {
+  lassign $repeater name cell x y leaf_name
+  set leaf [$block findInst $leaf_name]
+  set input ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set input $iterm
+    }
+  }
+  if {$input eq ""} {
+    error "close: no clock input on $leaf_name for $name"
+  }
+  set above [$input getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block clock_repeater_net_[string range $name [string length clock_repeater_] end]]
+  $net setSigType CLOCK
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $input disconnect
+  $input connect $net
+  [$inst findITerm A] connect $above
+  [$inst findITerm Y] connect $net
+  foreach changed [list $above $net] {
+    est::estimate_parasitic_net [get_nets [string map {\\ ""} [$changed getName]]]
+  }
+  lappend changed_insts $inst
+  puts [format "Close: %s, a %s at (%.2f, %.2f) um, drives %s from %s" $name $cell \
+    [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] $leaf_name \
+    [$above getName]]
+}
+
 # USEFUL SKEW AT SS
 # The result registers' inputs from res_ready meet setup at SS only while their clock comes late enough there, and the
 # same registers must stand within 41.65 ps of the port registers' mean at FF, where their long clock wires count for
@@ -78,7 +115,6 @@ foreach bterm [$block getBTerms] {
 # other path falls under the margins at SS, and the delay that the step adds at FF, as the FF pass measured it, stays
 # within the room that the FF pass left: the bar less a margin for each port register below the driver, and the hold
 # slack at FF less the hold margin for every register below it.
-source $out_dir/5_7_close_room.tcl
 set port_bar_ps [expr {0.05 * $clock_period_ps - $close_skew_port_margin_ps}]
 set flavours {R L SL}
 proc clock_arrival_ps {pin_name} {

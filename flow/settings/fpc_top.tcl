@@ -210,3 +210,7 @@ set close_setup_margin_ps 3
 set close_skew_port_margin_ps 1.5
 # An FF hold endpoint gets its buffer only where SS setup has this much slack for it.
 set close_ff_hold_setup_ps 40
+# A clock leaf whose port registers the threshold steps leave beyond the bar at FF may get a repeater on the wire from
+# the driver above it, when that driver lies further than this, by the cells here.
+set close_clock_repeater_um 60
+set close_clock_repeater_cells {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
