@@ -101,7 +101,7 @@ The block builds its own clock tree from each clock pin. The port budgets below 
      - 129.0, 147.8
      - 105.4, 147.2
 
-Each reading of the views reports these figures in ``reports/readback_SS.rpt`` and ``reports/readback_FF.rpt`` of its revision, and fails where a minimum stands above its maximum. The base figures are from ``make handoff-base`` of run route-25 (commit 2ec3f2c's layouts), whose reference registers are ``g_result[2].u_result_buffer.words[4][60]`` and ``reg_rdata[28]``. The fast-reroute figures are from the hand-off of run route-24 (commit 2ee0806, on that run's layouts, with ``u_skid.entry0[223]`` and ``reg_rdata[29]`` as references; the revision's bank is the ECO of route-23, which is not signed off), since the revision's hand-off was not run on route-25's layouts. The insertion of ``clk_core`` differs slightly between the revisions because the revised bank's own tree differs. ``write_timing_model`` as installed picks the earliest and latest sinks with the partitions' own trees counted but writes their arrivals without them, so views written before commit e4905d7, those of releases 1.0 and 1.1 among them, give for ``clk_core`` only the top's tree to a partition pin (284.8 ps minimum against 150.2 ps maximum at FF in the base). Take the views of a later commit.
+Each reading of the views reports these figures in ``reports/readback_SS.rpt`` and ``reports/readback_FF.rpt`` of its revision, and fails where a minimum stands above its maximum. The base figures are from ``make handoff-base`` of run route-25 (commit 2ec3f2c's layouts), whose reference registers are ``g_result[2].u_result_buffer.words[4][60]`` and ``reg_rdata[28]``. The fast-reroute figures are from the hand-off of run route-24 (commit 2ee0806, on that run's layouts, with ``u_skid.entry0[223]`` and ``reg_rdata[29]`` as references; the revision's bank is the ECO of route-23, which is not signed off), since the revision's hand-off was not run on route-25's layouts. The hand-off was not run on the top of run route-26, which adds a clock repeater above the core reset synchronizer's leaf in the close stage. The insertion of ``clk_core`` differs slightly between the revisions because the revised bank's own tree differs. ``write_timing_model`` as installed picks the earliest and latest sinks with the partitions' own trees counted but writes their arrivals without them, so views written before commit e4905d7, those of releases 1.0 and 1.1 among them, give for ``clk_core`` only the top's tree to a partition pin (284.8 ps minimum against 150.2 ps maximum at FF in the base). Take the views of a later commit.
 
 ``rst_core_n`` and ``rst_reg_n`` are active low, may be asserted asynchronously and alone at any time, and are synchronized inside. The chip needs no order between them.
 

@@ -653,6 +653,26 @@ this table.
      - not read
      - 0 (router)
      - 4,636.7 (sign-off's figure)
+   * - route-26
+     - 915ce99
+     - fpc_bank, fpc_front
+     - from an empty build folder; sign-off with ``--release`` (PASS; GDS equal to release-1.1's)
+     - +9.8, +4.7 (sign-off)
+     - 0
+     - +18.3 (FF +2.1), +23.9 (FF +4.3)
+     - not read
+     - 0 (router)
+     - 3,136.2, 3,562.0 (sign-off's figures)
+   * - route-26
+     - 915ce99, 61a1558
+     - fpc_top
+     - from synthesis on those partitions, then the close stage again with its clock repeater; sign-off with ``--release`` (PASS)
+     - +3.1 (sign-off)
+     - 0
+     - +8.3 (FF +4.1)
+     - not read
+     - 0 (router)
+     - 4,637 (sign-off's figure)
 
 Records:
 
@@ -713,3 +733,6 @@ Records:
 - ``route_25.rst``: the time base's mends of C20 and C21, each shown on the earlier RTL; the top's first layout of them
   and its miss on the credit path (C22); the top built again with the credit spent a cycle later and the close
   stage's port buffers; the partitions rebuilt from empty, equal to release-1.1's; and the sign-off runs.
+- ``route_26.rst``: the core reset synchronizer's late leaf at the die's edge, the close stage's clock repeater that
+  brings it within the bar, and every configuration built and signed off again: SIGNOFF PASS at the bank, the front
+  and the top, the revised bank failing as before and the revision's top failing ``levels`` alone.
