@@ -154,6 +154,7 @@ Run by hand, as ``scripts/signoff.sh`` runs them, on this run's layouts::
     FAIL  flat timing frr func SS (-9.6 ps on the same path as the base)
     pass  flat timing frr func FF, shift SS, shift FF
     FAIL  clock wires, revision (in make eco-frr-bank: 2 differences, as in route-25)
+    pass  scan shift simulation, revision (every chain of the revised bank and top)
 
 The revision's port skew across levels had missed at 41.8 ps in route-24; ``signoff/pending`` no longer lists it.
 
@@ -162,5 +163,5 @@ Not run
 
 - The mutant proofs, the bank reset proofs, the four-state simulation and the scrub pass check: they read the RTL,
   which has not changed since route-25, where they passed.
-- The revision's scan shift simulation, and the bench figures step of ``scripts/signoff.sh``.
+- The bench figures step of ``scripts/signoff.sh``.
 - The hand-off (``make handoff-base``, ``make handoff-frr``) on this run's layouts.

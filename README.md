@@ -53,7 +53,7 @@ Closed:
 - `fpc_bank`, `fpc_front` and `fpc_top` end SIGNOFF PASS under the release bars (route-26). The top's port skew at FF is 31.3 ps against 41.65 ps: the close stage's FF pass gives a clock leaf whose port registers its threshold steps leave beyond the bar a repeater on the wire from a driver more than 60 um away, and the core reset synchronizer's leaf, 150 um from its driver, has one.
 - `scan_en` into chain 8 and its clock gate is timed in the shift mode at SS, TT and FF (C16).
 - `make signoff` counts every sign-off verdict other than SIGNOFF PASS, a non-zero exit and a missing verdict as failures (`tests/signoff_verdict_bad.sh`, in CI).
-- The project's own checks on route-26's base layouts pass: scan shift through every chain, the targets of every level (SLVT share 3.8% over all levels and 7.3% at the top, utilization, channels, port skew across levels 34.1 to 35.9 ps at the banks and 34.7 ps at the front), the compare stage, and flat timing in the shift mode at SS and FF and in the func mode at FF. Flat timing in the func mode at SS misses (Open). The mutant and reset proofs, the four-state simulation and the scrub pass check read the RTL, which has not changed since route-25, where they passed; they were not run again. On the revision's layouts the targets pass at every level (port skew across levels 38.2 to 39.6 ps at the banks), flat timing passes in the shift mode and in the func mode at FF and misses in the func mode at SS by 9.6 ps on the base's path, and the clock-wire check fails (C17); the revision's scan shift simulation was not run.
+- The project's own checks on route-26's base layouts pass: scan shift through every chain, the targets of every level (SLVT share 3.8% over all levels and 7.3% at the top, utilization, channels, port skew across levels 34.1 to 35.9 ps at the banks and 34.7 ps at the front), the compare stage, and flat timing in the shift mode at SS and FF and in the func mode at FF. Flat timing in the func mode at SS misses (Open). The mutant and reset proofs, the four-state simulation and the scrub pass check read the RTL, which has not changed since route-25, where they passed; they were not run again. On the revision's layouts the targets pass at every level (port skew across levels 38.2 to 39.6 ps at the banks), flat timing passes in the shift mode and in the func mode at FF and misses in the func mode at SS by 9.6 ps on the base's path, the clock-wire check fails (C17), and scan shift passes through every chain of the revised bank and top.
 - The hand-off Liberty views take out of each input's setup and hold arcs only the delay of the specification's driver into the pin's capacitance, as the chip's session adds it back; the read-back at SS and FF had disagreed by up to 9.8 ps on `reg_addr[5]` and `reg_addr[7]`, whose wires to their first cell are 57 um long.
 - The fast-reroute bank's ECO keeps every clock wire of the base except on the three leaves that its flip-flops join and on any clock net that its third route releases, which it lists; `scripts/check_clock_wires.tcl` compares them (seen to fail on bad inputs by `tests/clock_wires_bad.sh`).
 - The reserved result nets of the banks are timed and repaired as live nets in the base top's flow, and the revision's top has its own constraints with bit 58 live. GDS is written without time stamps.
