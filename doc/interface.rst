@@ -355,7 +355,7 @@ Results of several banks completing together
    The order in which they enter the reorder memory is free and not visible. They leave in header order.
 
 ``res_ready`` held low
-   The offered result and ``res_valid`` stay as they are. The block goes on taking headers until 64 results are pending and its input stages are full, and then lowers ``hdr_ready``. A gap between headers taken before that can stay in an input stage and counts as full there, so a block that had no header pending takes at least 73 and at most 78 headers before ``hdr_ready`` stays low. When ``res_ready`` rises, the results follow in header order with none lost. The scrub goes on during the stall. The time base runs on while a header waits at dispatch until it lies 2,048 windows past that header's timestamp, and then stops, so a stall of any length cannot age the entries that the waiting headers refer to. After a stall in which a header waited at dispatch for more than 5,056 windows less 82,944 cycles (2,464 windows at WINDOW_SHIFT 0), a header can find its timestamp at or past the limit of the time base until the time base has caught up. That takes about 5,200 cycles after the stall has drained when the banks are idle in between, and up to 82,944 cycles while other headers keep the banks busy without a break of a few hundred cycles. Such a header waits at dispatch for about 5,200 cycles at most, while the scrub clears every entry that it could find 16,384 windows old or more (didgeridoo-fpc specification, section Time base). Each header therefore gets the result of the table rules for its own timestamp, as long as the timestamps in the block lie less than 2^31 cycles apart.
+   The offered result and ``res_valid`` stay as they are. The block goes on taking headers until 64 results are pending and its input stages are full, and then lowers ``hdr_ready``. A gap between headers taken before that can stay in an input stage and counts as full there, so a block that had no header pending takes at least 73 and at most 78 headers before ``hdr_ready`` stays low. When ``res_ready`` rises, the results follow in header order with none lost. The scrub goes on during the stall. The time base runs on while a header waits at dispatch until it lies 2,048 windows past that header's timestamp, and then stops, so a stall of any length cannot age the entries that the waiting headers refer to. After a stall in which a header waited at dispatch for more than 5,056 windows less 82,944 cycles (2,464 windows at WINDOW_SHIFT 0), a header can find its timestamp at or past the limit of the time base until the time base has caught up. That takes about 5,200 cycles after the stall has drained with the banks idle, and about 6,100 with a header every three cycles over the banks in turn. Only headers that give one bank an operation in every second cycle leave it no idle slot to scrub in; a header can then meet the limit up to 82,944 cycles after the drain, and waits about 650 cycles. Such a header waits at dispatch for about 5,200 cycles at most, while the scrub clears every entry that it could find 16,384 windows old or more (didgeridoo-fpc specification, section Time base). Each header therefore gets the result of the table rules for its own timestamp, as long as the timestamps in the block lie less than 2^31 cycles apart.
 
 Core reset alone in mid-traffic
    No header is taken and no result leaves from the first ``clk_core`` edge after ``rst_core_n`` falls. Headers taken before it and not yet answered get no result. After release, ``hdr_ready`` rises within 300 ``clk_core`` cycles. A header offered in the first cycle with ``hdr_ready`` high is taken and meets an empty table, so a parsed header gets NEW. A register request raised in the first ``clk_reg`` cycle after release is acknowledged after the sweep, reads the reset values and writes normally.

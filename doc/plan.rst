@@ -464,9 +464,9 @@ Time base
 
 ``now`` stays below a limit, and a header whose timestamp lies at or past the limit waits at dispatch. The limit is a sample of ``now`` plus 4,032 windows. The top samples ``now`` every 16,384 cycles, and 1,024 cycles after each sampling the limit takes the sample from four samplings earlier, so between the events below that load every sample the sample under the limit is 66,560 to 82,943 cycles old. That is longer than the 65,536 cycles in which a busy bank's scrub visits every bucket, so ``now`` moves by less than 4,032 windows between two visits to a bucket (section Scrub).
 
-A pass proves every bucket visited sooner, whenever the banks are often idle. It counts one idle scrub for every two cycles in which all four banks are empty, from the ninth such cycle in a row, when every bank's window has caught up with ``now``, and takes one back when such a run ends, because the operation that ends it can cancel a bank's last scrub. An idle bank scrubs every second cycle, so when the count reaches 316 every bucket has been visited against the value that ``now`` had when the pass began, or a later one. The pass then ends, and every sample takes that value, the pass's base. A pass starts again when it ends, when ``now`` reaches the limit, at a dispatch that clears the table and at a change of the window scale, which both load every sample with ``now``, and after 65,535 cycles, which keeps its base at or above the sample under the limit. With the banks idle a pass takes 640 cycles, and with a lone header every 90 to 110 cycles about 750.
+A pass proves every bucket visited sooner, whenever the banks have idle slots between their operations. The top follows each bank's issue slots a cycle late from what it sees of the bank: its sweep flag, its spine register, its queue credits and its credit pulses, which show every issue of an operation a cycle after it. In a cycle in which a bank has no operation queued or arriving, and issued none one or three cycles earlier, the bank issues an idle scrub (section Bank pipeline), and the top marks it. A scrub that a bank forces while operations wait is not marked; it never closes the slot of a marked cycle, because the bank is busy in the cycle after it, and idle three cycles after it only when an operation issued in the cycle before, which closes that slot. A marked scrub counts when the bank's copy of ``now_window`` has been updated twice since the pass began, so that it judged against the value that ``now`` had then or a later one, and once the credit pulses show that no operation issued three cycles after it, which would have cancelled its write-back. Each bank counts its own scrubs, and the pass ends in the cycle in which the last of the four reaches 316. Every scrub that a bank writes back visits the next bucket, so every bucket of every bank has then been visited against the pass's base or later, with room for the write-backs still under way. Every sample then takes that value, the pass's base. A pass starts again when it ends, when ``now`` reaches the limit, at a dispatch that clears the table and at a change of the window scale, which both load every sample with ``now``, and after 65,535 cycles, which keeps its base at or above the sample under the limit. With the banks idle a pass takes 640 cycles. Headers leave a bank fewer idle slots: one every three cycles, each in the next bank, leaves each bank five in twelve cycles, so a pass takes about 760. A bank that takes an operation in each of its slots, one every second cycle, has no idle slot, and a pass ends only after such a run.
 
-With timestamps that follow the clock, a header's timestamp lies at most 82,943 cycles and the interface's spread of 1,024 windows past the sample under the limit, which is less than 4,032 windows at every code, so such a header never waits for the limit. The margin is smallest at code 0, where the 82,943 cycles are 2,592 windows. ``now`` falls behind the timestamps only while it stops for a waiting header, which can happen as early as 1,024 windows into a stall, when that header's delay is the longest that the spread allows. A header can therefore meet the limit only after a stall in which a header waited at dispatch for more than 5,056 windows less 82,944 cycles (2,464 windows at code 0, 3,760 at code 1, 5,055 at code 12), and only until the time base has caught up. That takes two passes once the stall has drained, or at most eight if a header waits for the limit meanwhile, about 5,200 cycles with the banks idle. While headers keep the banks busy without a break of a few hundred cycles, no pass ends, and the wait can come up to 82,944 cycles after the stall.
+With timestamps that follow the clock, a header's timestamp lies at most 82,943 cycles and the interface's spread of 1,024 windows past the sample under the limit, which is less than 4,032 windows at every code, so such a header never waits for the limit. The margin is smallest at code 0, where the 82,943 cycles are 2,592 windows. ``now`` falls behind the timestamps only while it stops for a waiting header, which can happen as early as 1,024 windows into a stall, when that header's delay is the longest that the spread allows. A header can therefore meet the limit only after a stall in which a header waited at dispatch for more than 5,056 windows less 82,944 cycles (2,464 windows at code 0, 3,760 at code 1, 5,055 at code 12), and only until the time base has caught up. That takes two passes once the stall has drained, or at most eight if a header waits for the limit meanwhile, about 5,200 cycles with the banks idle and 6,100 with a header every three cycles over the banks in turn. Only headers that fill every slot of one bank, an operation every second cycle, keep its passes from ending; a header that then meets the limit, up to 82,944 cycles after the stall, stops that run at dispatch and waits about 650 cycles for the pass that the idle banks complete.
 
 A header at or past the limit waits, and ``now`` moves to the limit. Each pass that ends with the header waiting then moves the limit on by 4,032 windows, and ``now`` follows once the new limit stands. A hold decided against the limit before it rose never moves ``now``, since the new limit may release the header. With no header waiting, ``now`` catches up with ``clock`` in the same steps. After eight passes that end with ``now`` held at the limit, by a header or by ``clock``, every way of the present scale that was valid when they began has been cleared (section Scrub), and the next header is dispatched whatever its timestamp; ``now`` and every sample then take its timestamp. Such a header waits about 5,200 cycles at most. The table is clear after a core reset too, so the first header after it is dispatched whatever its timestamp. Timestamps are compared modulo 2^32 cycles, so one that lies 2^31 cycles (1.79 s) or more past the sample under the limit is read as behind it, and fits.
 

@@ -158,10 +158,20 @@ module fpc_top
   logic                              pass_end;
   logic                              pass_restart;
   logic [TIME_BITS-1:0]              pass_base;
-  logic [8:0]                        pass_visits;
-  logic [3:0]                        run_cycles;
-  logic                              run_settled;
-  logic                              run_phase;
+  logic [BANKS-1:0]                  spine_loads;
+  logic [BANKS-1:0]                  slot_idle;
+  logic [BANKS-1:0]                  sweep_seen;
+  logic [BANKS-1:0]                  credit_late;
+  logic [BANKS-1:0]                  credit_later;
+  logic [BANKS-1:0]                  scrub_mark;
+  logic [BANKS-1:0][2:0]             scrub_marks;
+  logic [BANKS-1:0][1:0]             window_updates;
+  logic [BANKS-1:0]                  window_fresh;
+  logic [BANKS-1:0][3:0]             fresh_scrubs;
+  logic [BANKS-1:0]                  visit_counted;
+  logic [BANKS-1:0]                  visit_last;
+  logic [BANKS-1:0][8:0]             bank_visits;
+  logic [BANKS-1:0]                  bank_done;
   logic [15:0]                       pass_age;
   logic                              now_was_below;
   logic                              limit_reached;
@@ -346,6 +356,7 @@ module fpc_top
     .op_limit       (op_limit),
     .op_idle        (op_idle),
     .op_credit      (op_credit),
+    .spine_loads    (spine_loads),
     .bank_empty     (bank_empty),
     .credits_away   (credits_away)
   );
@@ -361,7 +372,7 @@ module fpc_top
   //   cycles earlier plus 4,032 windows, so it moves less than 4,096 windows
   //   between two visits of the scrub to a bucket. A header at or past the
   //   limit waits at dispatch.
-  // - A pass ends once every bank's idle scrubs have visited every bucket,
+  // - A pass ends once every bank's scrubs have visited every bucket,
   //   and the samples take the value of now at its start. While a header
   //   waits at the limit, or clock stands past it, now moves to the limit,
   //   and after eight such passes the table is clear.
@@ -369,8 +380,7 @@ module fpc_top
   // that the low half is all ones.
   localparam logic [13:0] SAMPLE_USE = 14'd1024;
   localparam logic [TIME_BITS-1:0] BUDGET_WINDOWS = 32'd4032;
-  localparam logic [3:0] RUN_SETTLE = 4'd8;
-  localparam logic [8:0] PASS_VISITS_LAST = 9'd315;       // 256 idle scrubs and a margin
+  localparam logic [8:0] PASS_VISITS_LAST = 9'd315;       // 256 scrubs and a margin
   localparam logic [3:0] QUIET_SETTLE = 4'd8;
   localparam logic [2:0] CATCH_UP_LAST = 3'd7;
   localparam int HOLD_WINDOW_BITS = 11;
@@ -612,19 +622,35 @@ module fpc_top
   end
 
   // PASSES
-  // A pass ends once every bank has made 316 idle scrubs since it began,
-  // enough to visit every bucket. An idle bank scrubs every second cycle, so
-  // the count takes one scrub for every two cycles in which all banks are
-  // empty, from the ninth such cycle in a row, when their windows have caught
-  // up with now. It gives one back when the run ends, since the operation that
-  // ends it can cancel a bank's last scrub. Every counted scrub judged against
-  // the pass's base or later, and the samples take the base at the end.
+  // A pass ends once every bank has written back 316 scrubs since it began
+  // that judged against the pass's base or later, enough to visit every
+  // bucket, and the samples then take the base. The top follows each bank's
+  // issue slots from what it sees of the bank, a cycle late:
+  // - The bank has no operation queued or arriving in a cycle when its spine
+  //   register is clear and its credits away are only the one that the spine
+  //   loads, with no issue in the cycle before.
+  // - In such a cycle, after its reset sweep, the bank issues a scrub unless
+  //   it issued one or three cycles earlier, as its slot rule says, and the
+  //   top marks it. Issues of operations show in the bank's credit pulses. A
+  //   scrub that the bank forces while operations wait is not marked, and it
+  //   never closes the slot of a cycle that the top marks: the bank is busy in
+  //   the cycle after it, and idle three cycles after it only when an
+  //   operation issued in the cycle before, which closes that slot.
+  // - A marked scrub is current when the bank's copy of the window has taken
+  //   a value of now from the pass's restart or later, which two window
+  //   updates since the restart make sure of. An operation issued three cycles
+  //   after an idle scrub cancels its write-back, so a current scrub counts
+  //   four cycles after its issue, once the credit pulses show that none did.
+  // - Every scrub that a bank writes back after its first current one visits
+  //   the next bucket, so 316 counted write-backs visit all 256 buckets, with
+  //   room for the write-backs still under way at the end.
+  // This counts idle slots between operations at any spacing. A bank that
+  // takes an operation in every one of its slots scrubs only when forced, and
+  // a pass ends only once it has gaps again.
   // A pass starts again when now reaches the limit, at the other events that
   // load the samples, and after 65,535 cycles, which keeps its base no older
   // than the sample under the limit.
   assign all_banks_empty = &bank_empty;
-  assign run_settled = run_cycles == RUN_SETTLE;
-  assign pass_end = all_banks_empty & run_settled & run_phase & (pass_visits == PASS_VISITS_LAST);
   assign limit_reached = now_was_below & ~now_below_top;
   assign pass_restart = pass_end | clear_taken | shift_switch | limit_reached | (pass_age == '1);
 
@@ -635,23 +661,61 @@ module fpc_top
   always_ff @(posedge clk_core) begin
     if (!core_reset_n || pass_restart) begin
       pass_base <= now;
-      pass_visits <= '0;
-      run_cycles <= '0;
-      run_phase <= 1'b0;
       pass_age <= '0;
     end else begin
       pass_age <= pass_age + 1'b1;
-      if (!all_banks_empty) begin
-        run_cycles <= '0;
-        run_phase <= 1'b0;
-        if (run_settled && pass_visits != '0) begin
-          pass_visits <= pass_visits - 1'b1;
-        end
-      end else if (!run_settled) begin
-        run_cycles <= run_cycles + 1'b1;
+    end
+  end
+
+  // Each term of the slot model is a register, so the late credit pulses
+  // reach no further than one gate ahead of a register.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      scrub_mark[b] = sweep_seen[b] & slot_idle[b] & ~credit_seen[b] & ~scrub_marks[b][0] &
+                      ~credit_later[b] & ~scrub_marks[b][2];
+      visit_counted[b] = fresh_scrubs[b][3] & ~credit_seen[b];
+      visit_last[b] = visit_counted[b] & (bank_visits[b] == PASS_VISITS_LAST);
+    end
+  end
+
+  assign pass_end = &(bank_done | visit_last);
+
+  always_ff @(posedge clk_core) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!core_reset_n) begin
+        slot_idle[b] <= 1'b0;
+        sweep_seen[b] <= 1'b0;
+        credit_late[b] <= 1'b0;
+        credit_later[b] <= 1'b0;
+        scrub_marks[b] <= '0;
       end else begin
-        run_phase <= ~run_phase;
-        pass_visits <= pass_visits + 9'(run_phase);
+        slot_idle[b] <= ~op_valid[b] & (credits_away[b] == CREDIT_BITS'(spine_loads[b]));
+        sweep_seen[b] <= sweep_done[b];
+        credit_late[b] <= credit_seen[b];
+        credit_later[b] <= credit_late[b];
+        scrub_marks[b] <= {scrub_marks[b][1:0], scrub_mark[b]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!core_reset_n || pass_restart) begin
+        window_updates[b] <= '0;
+        window_fresh[b] <= 1'b0;
+        fresh_scrubs[b] <= '0;
+        bank_visits[b] <= '0;
+        bank_done[b] <= 1'b0;
+      end else begin
+        if (window_done[b] && window_updates[b] != 2'd2) begin
+          window_updates[b] <= window_updates[b] + 1'b1;
+        end
+        window_fresh[b] <= window_updates[b] == 2'd2;
+        fresh_scrubs[b] <= {fresh_scrubs[b][2:0], scrub_mark[b] & window_fresh[b]};
+        if (visit_counted[b] && !bank_done[b]) begin
+          bank_visits[b] <= bank_visits[b] + 1'b1;
+          bank_done[b] <= bank_visits[b] == PASS_VISITS_LAST;
+        end
       end
     end
   end

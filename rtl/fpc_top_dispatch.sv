@@ -37,6 +37,7 @@ module fpc_top_dispatch
   output logic [BANKS-1:0][LIMIT_BITS-1:0]  op_limit,
   output logic [BANKS-1:0][IDLE_BITS-1:0]   op_idle,
   input  logic [BANKS-1:0]                  op_credit,
+  output logic [BANKS-1:0]                  spine_loads,
   output logic [BANKS-1:0]                  bank_empty,
   output logic [BANKS-1:0][$clog2(BANK_QUEUE_DEPTH+1)-1:0] credits_away
 );
@@ -151,6 +152,7 @@ module fpc_top_dispatch
     logic spine_load;
 
     assign spine_load = dispatch_valid & dispatch_parsed & (dispatch_bank == BANK_BITS'(b));
+    assign spine_loads[b] = spine_load;
 
     always_ff @(posedge clk_core) begin
       if (!reset_n) begin

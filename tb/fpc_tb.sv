@@ -2773,6 +2773,23 @@ module fpc_tb;
     end
   endtask
 
+  // Parsed headers one at a time at a fixed spacing, each in the bank after the previous one's, so every bank takes
+  // one operation every four headers.
+  task automatic rotating_headers(input int cycles, input int spacing);
+    longint stop;
+    item_t item;
+    logic [1:0] bank;
+    stop = cycle + longint'(cycles);
+    bank = 2'd0;
+    while (cycle < stop) begin
+      item = good_flow_item(0);
+      while (item.bank != bank) item = good_flow_item(0);
+      send(item, spacing - 1);
+      wait_sent();
+      bank = bank + 2'd1;
+    end
+  endtask
+
   // Parsed flow with a set latency
   function automatic item_t good_flow_item(int exact);
     item_t item;
@@ -3413,10 +3430,11 @@ module fpc_tb;
   localparam int GAP_QUIET_CYCLES = 20000;
   localparam int GAP_LONE_CYCLES = 20000;
 
-  // Headers alone in the block after a stall of results. Those transferred in the first free_cycles after the drain
-  // are not held to the bound, and their longest result is printed.
+  // Headers without contention after a stall of results, one every spacing_min to spacing_max cycles, or at a fixed
+  // spacing in each bank in turn when rotate is set. Those transferred in the first free_cycles after the drain are
+  // not held to the bound, and their longest result is printed.
   task automatic stall_gap(string what, logic [31:0] lag, int stall_cycles, int free_cycles, int quiet_cycles,
-                           int after_cycles);
+                           int after_cycles, int spacing_min = 90, int spacing_max = 110, bit rotate = 1'b0);
     item_t none [$];
     logic [31:0] offset;
     longint fall;
@@ -3450,14 +3468,16 @@ module fpc_tb;
     // headers alone, stamped on time
     if (free_cycles > 0) begin
       bound_begin();
-      spaced_headers(free_cycles, 90, 110, none);
+      if (rotate) rotating_headers(free_cycles, spacing_min);
+      else spaced_headers(free_cycles, spacing_min, spacing_max, none);
       while (expect_queue.size() > 0) @(posedge clk_core);
       bound_on = 1'b0;
       $display("latency: %s, %0d results in the first %0d cycles after the drain, longest %0d cycles, for the header transferred %0d cycles after the drain",
                what, bound_results, free_cycles, bound_worst, bound_worst_cycle - drained);
     end
     bound_begin();
-    spaced_headers(after_cycles - int'(cycle - drained), 90, 110, none);
+    if (rotate) rotating_headers(after_cycles - int'(cycle - drained), spacing_min);
+    else spaced_headers(after_cycles - int'(cycle - drained), spacing_min, spacing_max, none);
     bound_end(what);
   endtask
 
@@ -3472,6 +3492,12 @@ module fpc_tb;
               GAP_AFTER_CYCLES);
     stall_gap("after a stall of 192,000 cycles and a quiet link of 20,000 cycles, with stamps on time", 32'd0, 192000, 0,
               GAP_QUIET_CYCLES, GAP_QUIET_CYCLES + GAP_LONE_CYCLES);
+    // Headers close enough that the four banks are seldom empty together, and then so close that each bank is empty
+    // for less than nine cycles between its operations: passes must count the scrubs between operations.
+    stall_gap("after a stall of 130,000 cycles with stamps on time, one header every 10 to 14 cycles", 32'd0, 130000,
+              GAP_CATCH_UP_CYCLES, 0, GAP_AFTER_CYCLES, 10, 14);
+    stall_gap("after a stall of 130,000 cycles with stamps on time, one header every 3 cycles in each bank in turn",
+              32'd0, 130000, GAP_CATCH_UP_CYCLES, 0, GAP_AFTER_CYCLES, 3, 3, 1'b1);
   endtask
 
   // RUN
@@ -3493,7 +3519,7 @@ module fpc_tb;
 
     case (test_name)
       "held_quiet": watchdog_us = 2000.0;
-      "latency": watchdog_us = 1500.0;
+      "latency": watchdog_us = 2200.0;
       "window": watchdog_us = 700.0;
       "stall_gap": watchdog_us = 1200.0;
       "pass_release": watchdog_us = 800.0;
