@@ -164,10 +164,8 @@ module fpc_top
   logic [BANKS-1:0]                  credit_late;
   logic [BANKS-1:0]                  credit_later;
   logic [BANKS-1:0]                  scrub_mark;
-  logic [BANKS-1:0][2:0]             scrub_marks;
   logic [BANKS-1:0][1:0]             window_updates;
   logic [BANKS-1:0]                  window_fresh;
-  logic [BANKS-1:0][3:0]             fresh_scrubs;
   logic [BANKS-1:0]                  visit_counted;
   logic [BANKS-1:0]                  visit_last;
   logic [BANKS-1:0][8:0]             bank_visits;
@@ -667,43 +665,39 @@ module fpc_top
     end
   end
 
-  // Each term of the slot model is a register, so the late credit pulses
-  // reach no further than one gate ahead of a register.
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      scrub_mark[b] = sweep_seen[b] & slot_idle[b] & ~credit_seen[b] & ~scrub_marks[b][0] &
-                      ~credit_later[b] & ~scrub_marks[b][2];
-      visit_counted[b] = fresh_scrubs[b][3] & ~credit_seen[b];
-      visit_last[b] = visit_counted[b] & (bank_visits[b] == PASS_VISITS_LAST);
-    end
-  end
-
   assign pass_end = &(bank_done | visit_last);
 
-  always_ff @(posedge clk_core) begin
-    for (int b = 0; b < BANKS; b++) begin
+  // Each term of the slot model is a register, so the late credit pulses
+  // reach no further than one gate ahead of a register.
+  for (genvar b = 0; b < BANKS; b++) begin : g_pass_bank
+    logic [2:0] marks;
+    logic [3:0] fresh;
+
+    assign scrub_mark[b] = sweep_seen[b] & slot_idle[b] & ~credit_seen[b] & ~marks[0] & ~credit_later[b] & ~marks[2];
+    assign visit_counted[b] = fresh[3] & ~credit_seen[b];
+    assign visit_last[b] = visit_counted[b] & (bank_visits[b] == PASS_VISITS_LAST);
+
+    always_ff @(posedge clk_core) begin
       if (!core_reset_n) begin
         slot_idle[b] <= 1'b0;
         sweep_seen[b] <= 1'b0;
         credit_late[b] <= 1'b0;
         credit_later[b] <= 1'b0;
-        scrub_marks[b] <= '0;
+        marks <= '0;
       end else begin
         slot_idle[b] <= ~op_valid[b] & (credits_away[b] == CREDIT_BITS'(spine_loads[b]));
         sweep_seen[b] <= sweep_done[b];
         credit_late[b] <= credit_seen[b];
         credit_later[b] <= credit_late[b];
-        scrub_marks[b] <= {scrub_marks[b][1:0], scrub_mark[b]};
+        marks <= {marks[1:0], scrub_mark[b]};
       end
     end
-  end
 
-  always_ff @(posedge clk_core) begin
-    for (int b = 0; b < BANKS; b++) begin
+    always_ff @(posedge clk_core) begin
       if (!core_reset_n || pass_restart) begin
         window_updates[b] <= '0;
         window_fresh[b] <= 1'b0;
-        fresh_scrubs[b] <= '0;
+        fresh <= '0;
         bank_visits[b] <= '0;
         bank_done[b] <= 1'b0;
       end else begin
@@ -711,7 +705,7 @@ module fpc_top
           window_updates[b] <= window_updates[b] + 1'b1;
         end
         window_fresh[b] <= window_updates[b] == 2'd2;
-        fresh_scrubs[b] <= {fresh_scrubs[b][2:0], scrub_mark[b] & window_fresh[b]};
+        fresh <= {fresh[2:0], scrub_mark[b] & window_fresh[b]};
         if (visit_counted[b] && !bank_done[b]) begin
           bank_visits[b] <= bank_visits[b] + 1'b1;
           bank_done[b] <= bank_visits[b] == PASS_VISITS_LAST;
