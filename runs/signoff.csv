@@ -52,19 +52,19 @@ fpc_top,bench_headers_per_cycle,1
 fpc_top,bench_headers_per_cycle_code0,1
 fpc_top,bench_idle_latency_cycles,21
 fpc_top,bench_reverse_headers_per_cycle,0.9948
-fpc_top,cell_area_um2,4636.53
+fpc_top,cell_area_um2,4670.98
 fpc_top,core_area_um2,92474.4
 fpc_top,die_area_um2,93165.3
-fpc_top,excepted_endpoints,6879
+fpc_top,excepted_endpoints,6961
 fpc_top,exceptions,14
-fpc_top,hold_slack_ns,0.004072
+fpc_top,hold_slack_ns,0.00371
 fpc_top,max_delays_ns,0.833
 fpc_top,period_ns,0.833
-fpc_top,power_mw,410.823
-fpc_top,setup_slack_ns,0.001612
-fpc_top,synth_cells,19986
-fpc_top,timed_endpoints,35931
-fpc_top,wire_length_um,318555
+fpc_top,power_mw,411.133
+fpc_top,setup_slack_ns,0.006479
+fpc_top,synth_cells,20332
+fpc_top,timed_endpoints,36964
+fpc_top,wire_length_um,324921
 fpc_top_frr,bench_headers_per_cycle,1
 fpc_top_frr,bench_headers_per_cycle_code0,1
 fpc_top_frr,bench_idle_latency_cycles,21
