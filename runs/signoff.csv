@@ -69,17 +69,17 @@ fpc_top_frr,bench_headers_per_cycle,1
 fpc_top_frr,bench_headers_per_cycle_code0,1
 fpc_top_frr,bench_idle_latency_cycles,21
 fpc_top_frr,bench_reverse_headers_per_cycle,0.9948
-fpc_top_frr,cell_area_um2,4636.75
+fpc_top_frr,cell_area_um2,4671.5
 fpc_top_frr,core_area_um2,92474.4
 fpc_top_frr,die_area_um2,93165.3
-fpc_top_frr,excepted_endpoints,6879
+fpc_top_frr,excepted_endpoints,6961
 fpc_top_frr,exceptions,14
-fpc_top_frr,hold_slack_ns,0.004072
+fpc_top_frr,hold_slack_ns,0.004048
 fpc_top_frr,max_delays_ns,0.833
 fpc_top_frr,period_ns,0.833
 fpc_top_frr,power_mw,411.076
-fpc_top_frr,setup_slack_ns,0.003212
-fpc_top_frr,synth_cells,19986
-fpc_top_frr,timed_endpoints,35979
+fpc_top_frr,setup_slack_ns,0.006479
+fpc_top_frr,synth_cells,20332
+fpc_top_frr,timed_endpoints,37012
 fpc_top_frr,top_cells_changed,0
-fpc_top_frr,wire_length_um,318562
+fpc_top_frr,wire_length_um,324925

@@ -107,6 +107,65 @@ foreach repeater $ff_clock_repeaters {
     [$above getName]]
 }
 
+# FAR CLOCK SINKS
+# A register clock pin whose edge at SS is slower than close_clock_sink_slew_ps on the extracted wires hangs at the end
+# of a long wire; it gets a buffer of its own, halfway along the line from its net's driver to it, which drives it
+# alone. The routed repair's split buffer for three far registers of one leaf stood at their centroid, 108 um from
+# one of them (run route-27).
+set far_sinks {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    continue
+  }
+  set master [[$iterm getInst] getMaster]
+  set net [$iterm getNet]
+  if {[$master isBlock] || [string match ICG* [$master getName]] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew > $close_clock_sink_slew_ps} {
+    lappend far_sinks [list $iterm $slew]
+  }
+}
+set sink_count 0
+foreach far_sink $far_sinks {
+  lassign $far_sink iterm slew
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  if {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      error "close: no driver on [$net getName] for [$inst getName]"
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$iterm getAvgXY] found sx sy
+    set name close_clock_sink_$sink_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $close_clock_sink_cell] $name]
+    set sink_net [odb::dbNet_create $block close_clock_sink_net_$sink_count]
+    $sink_net setSigType CLOCK
+    $buffer setLocation [expr {($dx + $sx) / 2}] [expr {($dy + $sy) / 2}]
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $sink_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $sink_net
+    foreach changed [list $net $sink_net] {
+      est::estimate_parasitic_net [get_nets [string map {\\ ""} [$changed getName]]]
+    }
+    lappend changed_insts $buffer
+    puts [format "Close: %s, a %s halfway from %s, drives %s/%s, whose clock edge was %.1f ps at SS" $name \
+      $close_clock_sink_cell [[$driver getInst] getName] [$inst getName] [[$iterm getMTerm] getName] $slew]
+    incr sink_count
+  }
+}
+report_close "far clock sinks"
+
 # USEFUL SKEW AT SS
 # The result registers' inputs from res_ready meet setup at SS only while their clock comes late enough there, and the
 # same registers must stand within 41.65 ps of the port registers' mean at FF, where their long clock wires count for

@@ -214,3 +214,10 @@ set close_ff_hold_setup_ps 40
 # the driver above it, when that driver lies further than this, by the cells here.
 set close_clock_repeater_um 60
 set close_clock_repeater_cells {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# A register whose clock pin has a slower edge than this at SS on the extracted wires gets a buffer of its own, halfway
+# along the line from its net's driver. The routed repair's split buffer of three far registers stood at their
+# centroid, 108 um from one of them, whose clock edge sign-off then read at 103.6 ps at TT (run route-27). The figure
+# is sign-off's bar, read at SS, where edges are slowest; at 50 ps the step also moved twelve registers whose edges
+# passed, port registers among them.
+set close_clock_sink_slew_ps 60
+set close_clock_sink_cell BUFx12f_ASAP7_75t_L
