@@ -279,4 +279,4 @@ The signed-off layouts of both revisions were read again against the specificati
      - At WINDOW_SHIFT 0, after 200 headers every 90 to 110 cycles, a stall of ``res_ready`` of 130,000 cycles with a header waiting at dispatch, and then one header every 10 to 14 cycles stamped with its own cycle, the header transferred about 64,560 cycles after the drain waited at dispatch for the limit and took 654 to 658 cycles. The samples taken while ``now`` stood in the stall went under the limit until 82,943 cycles after it, and a pass counted scrubs only from the ninth cycle in a row with all four banks empty, which such headers never leave.
      - serious
      - Each bank counts its own scrubs. The top follows the bank's issue slots a cycle late from its sweep flag, spine register, queue credits and credit pulses, counts every idle scrub whose write-back was not cancelled and whose window copy was updated twice since the pass began, and ends the pass when the last of the four banks reaches 316. Idle slots between operations count at any spacing; a bank that takes an operation in each of its slots still scrubs only when forced (specification, section Time base).
-     - test=stall_gap: the sequence above and one with a header every three cycles, each in the next bank, fail on the RTL before the mend (657 and 665 cycles); ``scripts/pass_check_sim.sh`` passes on the mended RTL
+     - test=stall_gap: the sequence above and one with a header every three cycles, each in the next bank, fail on the RTL before the mend (657 and 665 cycles); ``scripts/pass_check_sim.sh`` passes on the mended RTL; run route-27, the top laid out again and signed off

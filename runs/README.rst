@@ -673,6 +673,26 @@ this table.
      - not read
      - 0 (router)
      - 4,637 (sign-off's figure)
+   * - route-27
+     - 839d984
+     - fpc_bank, fpc_front
+     - from an empty build folder; sign-off with ``--release`` (PASS; GDS equal to release-1.1's)
+     - +9.8, +4.7 (sign-off)
+     - 0
+     - +18.3 (FF +2.1), +23.9 (FF +4.3)
+     - not read
+     - 0 (router)
+     - 3,136.2, 3,562.0 (sign-off's figures)
+   * - route-27
+     - 010c789, 323b0d0
+     - fpc_top
+     - from synthesis on those partitions, then the close stage again with its far clock sink buffers; sign-off with ``--release`` (PASS)
+     - +6.5 (sign-off)
+     - 0
+     - +5.5 (FF +4.0)
+     - 2 G-cells, overflow 1 each (global route)
+     - 0 (router)
+     - 4,671.5 (sign-off's figure)
 
 Records:
 
@@ -736,3 +756,6 @@ Records:
 - ``route_26.rst``: the core reset synchronizer's late leaf at the die's edge, the close stage's clock repeater that
   brings it within the bar, and every configuration built and signed off again: SIGNOFF PASS at the bank, the front
   and the top, the revised bank failing as before and the revision's top failing ``levels`` alone.
+- ``route_27.rst``: the time base's per-bank pass counts (design review C23), shown on the earlier RTL; the top laid
+  out again from an empty build folder, its clock-slew miss on a far register and the close stage's step that mends
+  it; SIGNOFF PASS at the bank, the front and the top, the revised bank failing as before.
